@@ -1,0 +1,467 @@
+Interface
+=========
+
+The block ``bpa_top`` has one core clock domain (``core_clk``) and one APB
+domain (``apb_clk``), asynchronous to each other. Every port except the APB
+ports, ``apb_clk`` and ``apb_rst_n`` belongs to the core domain. Bus bit 0 is
+the least significant bit, and every multi-bit quantity is two's complement
+unless it is called unsigned.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - south
+     - Core clock, 80 MHz in functional mode, 20 MHz in scan shift.
+   * - ``apb_clk``
+     - in
+     - south
+     - APB clock, 25 MHz, asynchronous to ``core_clk``; 20 MHz in scan shift.
+   * - ``core_rst_n``
+     - in
+     - south
+     - Core reset, active low, asserted asynchronously, released through a
+       two-flop synchronizer on ``core_clk``.
+   * - ``apb_rst_n``
+     - in
+     - south
+     - APB reset, active low, asserted asynchronously, released through a
+       two-flop synchronizer on ``apb_clk``.
+   * - ``scan_en``
+     - in
+     - south
+     - Scan shift enable. Also forces every clock gate open.
+   * - ``test_mode``
+     - in
+     - south
+     - Bypasses the reset synchronizers, so that the reset ports drive the
+       flops directly. Low in functional use.
+   * - ``scan_in[10:0]``
+     - in
+     - south
+     - Scan chain inputs (see `Scan chains`_).
+   * - ``scan_out[10:0]``
+     - out
+     - south
+     - Scan chain outputs.
+   * - ``rl_valid``
+     - in
+     - north
+     - Range line beat valid.
+   * - ``rl_ready``
+     - out
+     - north
+     - Range line beat accepted in a cycle where ``rl_valid`` is also high.
+       Driven from a flop.
+   * - ``rl_data[63:0]``
+     - in
+     - north
+     - Two bins: bin 2m in bits 31:0 and bin 2m + 1 in bits 63:32. Each bin
+       holds I in its low 16 bits and Q in its high 16 bits.
+   * - ``rl_last``
+     - in
+     - north
+     - Marks the last beat of a line, which must be beat 511.
+   * - ``img_valid``
+     - out
+     - south
+     - Image pixel valid. Driven from a flop.
+   * - ``img_ready``
+     - in
+     - south
+     - Image pixel accepted in a cycle where ``img_valid`` is also high.
+   * - ``img_data[63:0]``
+     - out
+     - south
+     - One pixel: I accumulator in bits 31:0, Q accumulator in bits 63:32.
+   * - ``img_last``
+     - out
+     - south
+     - Marks the last pixel of a tile (output index 1023).
+   * - ``pt_in[127:0]``
+     - in
+     - west
+     - Pass-through bus input.
+   * - ``pt_out[127:0]``
+     - out
+     - east
+     - ``pt_in`` delayed by exactly two ``core_clk`` cycles. No reset, no
+       enable.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - south
+     - APB controls (AMBA APB, without PPROT and PSTRB).
+   * - ``apb_paddr[11:0]``
+     - in
+     - south
+     - Byte address. Bits 1:0 are ignored.
+   * - ``apb_pwdata[31:0]``
+     - in
+     - south
+     - Write data.
+   * - ``apb_prdata[31:0]``
+     - out
+     - south
+     - Read data, valid in the cycle where ``apb_pready`` is high; zero
+       otherwise.
+   * - ``apb_pready``
+     - out
+     - south
+     - Ends the access phase. Driven from a flop.
+   * - ``apb_pslverr``
+     - out
+     - south
+     - Error response, valid with ``apb_pready``.
+   * - ``apb_irq``
+     - out
+     - south
+     - Interrupt, active high, level, driven from an ``apb_clk`` flop.
+
+Range line
+----------
+
+A line is 512 beats. A beat is transferred in a cycle where ``rl_valid`` and
+``rl_ready`` are both high. ``rl_ready`` may be high without ``rl_valid``, and
+``rl_valid`` may rise or fall in any cycle; ``rl_data`` and ``rl_last`` are
+only read in a transfer cycle.
+
+``rl_ready`` is low while the core is in reset and in the first cycle after
+its release, then high while the loader can take a beat. It is low while both
+line halves hold lines that the lanes have not finished with. It is computed
+from the loader's next state, so it is already low in the cycle after the
+beat that fills the second half.
+
+A line whose ``rl_last`` arrives on a beat other than 511, or whose beat 511
+has no ``rl_last``, is malformed. Its beats are written up to the point of
+detection, the loader discards every further beat through the next
+``rl_last`` (with ``rl_ready`` high), and the line is paired with the next
+geometry record as a void pulse, in which every pixel is out of range. The
+interrupt flag ``LINE_ERROR`` is set and ``LINE_DROPS`` counts it.
+
+After a core reset the loader discards beats through the first ``rl_last``
+that it accepts (the status bit ``RESYNC`` is high meanwhile). Those beats
+form no line and consume no geometry record, whether a line was cut by the
+reset or the reset fell between lines.
+
+Image drain
+-----------
+
+After the last pulse of a tile the 1,024 pixels are sent in the order of
+output index q = 4p + j, for pixel p = 0 to 255 of lane j = 0 to 3. A pixel is
+transferred in a cycle where ``img_valid`` and ``img_ready`` are both high.
+``img_valid`` stays high until the pixel is taken, and ``img_data`` and
+``img_last`` do not change meanwhile. ``img_valid`` is low while the core is in
+reset. The drain can send one pixel a cycle.
+
+Pass-through
+------------
+
+``pt_out`` in cycle t + 2 equals ``pt_in`` in cycle t, for every t. The bus
+has no reset, so ``pt_out`` is unknown for the first two cycles after power
+up. A core reset has no effect on it.
+
+APB
+---
+
+Each access has a setup phase and one or more access phases (wait states).
+Every access takes at least five ``apb_clk`` cycles, because its request
+crosses into the core domain and its acknowledge crosses back. An access ends
+with ``apb_pslverr`` high, and has no effect, when:
+
+- the core is in reset, or its reset ended less than four ``apb_clk`` cycles
+  before the access reached the core;
+- the address is not in the register map;
+- it is a write to ``PUSH`` that the queue refuses (see ``PUSH_ERROR``).
+
+While ``apb_rst_n`` is low ``apb_pready`` and ``apb_irq`` are low, and no
+access completes.
+
+Registers
+---------
+
+Registers live in the core domain. Offsets are byte addresses. Reads of
+write-only fields return zero. A write to a read-only register has no effect
+and no error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4250_0100.
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - Bit 0 ``RUN``: pulses start only while it is set. Clearing it lets
+       the pulse in progress and any drain finish, then holds the sequencer.
+       Reset 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - Bit 0 ``TILE_ACTIVE`` (a tile has started and not yet drained),
+       bit 1 ``PULSE_ACTIVE``, bit 2 ``DRAINING``, bit 3 ``RESYNC``,
+       bits 5:4 ``QUEUE_COUNT`` (records waiting, 0 to 2),
+       bits 7:6 ``LINES_READY`` (loaded lines not yet started, 0 to 2),
+       bit 8 ``GEOMETRY_READY`` (the lanes hold the next pulse's coefficients).
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - Bit 0 ``TILE_DONE`` (the last pixel of a tile was taken),
+       bit 1 ``LINE_ERROR`` (a malformed line), bit 2 ``PUSH_ERROR`` (a push
+       was refused). Writing 1 clears a bit; an event in the same cycle as
+       its clear sets it.
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - Bits 2:0 enable the flags of ``IRQ_STATUS`` onto ``apb_irq``. Reset 0.
+   * - 0x014
+     - ``TILE_PULSES``
+     - RW
+     - Bits 15:0, pulses a tile. Captured when a tile's first pulse starts;
+       0 is taken as 1. Reset 1.
+   * - 0x018
+     - ``WAVE_RATIO``
+     - RW
+     - Unsigned two-way wavelength ratio L, cycles of phase a bin, 8 integer
+       and 24 fraction bits. Captured with each record at its push. Reset 0.
+   * - 0x01C
+     - ``PUSH``
+     - WO
+     - A write of any value pushes the six ``GEO_*`` words and ``WAVE_RATIO``
+       as one record. It is refused (``apb_pslverr``, ``PUSH_ERROR``) when the
+       queue holds two records or any ``GEO_*`` word has not been written
+       since the last accepted push.
+   * - 0x020
+     - ``GEO_R0``
+     - RW
+     - Range R0 of lane 0's pixel 0, bins, 12 integer and 20 fraction bits.
+   * - 0x024
+     - ``GEO_D1``
+     - RW
+     - First difference D1 of range along lane 0, same format.
+   * - 0x028
+     - ``GEO_D2``
+     - RW
+     - Second difference D2 along a lane, 4 integer and 28 fraction bits.
+   * - 0x02C
+     - ``GEO_E1``
+     - RW
+     - First difference E1 of R0 across lanes, 12.20 format.
+   * - 0x030
+     - ``GEO_E2``
+     - RW
+     - Second difference E2 of R0 across lanes, 12.20 format.
+   * - 0x034
+     - ``GEO_F1``
+     - RW
+     - Difference F1 of D1 across lanes, 12.20 format.
+   * - 0x038
+     - ``PULSE_COUNT``
+     - RO
+     - Bits 15:0, pulses finished in the current tile.
+   * - 0x03C
+     - ``TILE_COUNT``
+     - RO
+     - Bits 15:0, tiles drained since reset, wrapping.
+   * - 0x040
+     - ``LINE_DROPS``
+     - RO
+     - Bits 15:0, malformed lines since reset, saturating.
+   * - 0x044
+     - ``LAST_PULSE_CYCLES``
+     - RO
+     - Bits 15:0, cycles of the last pulse, from the lanes' start to the
+       last accumulator write of the pulse, both counted.
+   * - 0x048
+     - ``MAX_PULSE_CYCLES``
+     - RW
+     - Bits 15:0, the longest pulse since reset or since the last write to
+       this register, which clears it.
+
+The ``GEO_*`` words read back as last written. Each has a written flag, set
+by its write and cleared by an accepted push.
+
+``apb_irq`` is the OR of the enabled ``IRQ_STATUS`` flags, passed through two
+``apb_clk`` flops and a third that drives the port, so it follows a change of
+the flags by two to four ``apb_clk`` cycles.
+
+Contention and ordering
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Two lanes want one bank at different addresses
+     - The lane first in the rotating priority order is granted; the other
+       holds its request. See the arbitration rules in the plan.
+   * - Two lanes want the same bin
+     - Both are granted in the same cycle from one read, if neither conflicts
+       elsewhere.
+   * - A push into a full queue
+     - Refused with ``apb_pslverr``; ``PUSH_ERROR`` is set; the queue and the
+       staged words are unchanged.
+   * - A ``GEO_*`` or ``WAVE_RATIO`` write during a pulse
+     - Changes only the staged words. Records already pushed keep the values
+       they were pushed with.
+   * - A ``TILE_PULSES`` write during a tile
+     - Takes effect at the next tile's first pulse. A tile ends when its
+       finished pulses reach the captured count.
+   * - ``CTRL.RUN`` cleared during a pulse or drain
+     - The pulse or drain finishes; no new pulse starts until it is set.
+   * - An APB access during a drain
+     - Served normally; the drain is not disturbed.
+   * - ``IRQ_STATUS`` cleared in the cycle of a new event
+     - The flag stays set.
+   * - A core reset during an APB access
+     - The access ends with ``apb_pslverr``. The core's registers are reset,
+       so a write has no lasting effect.
+   * - An APB reset during an access
+     - The access is abandoned. A write that the core had already taken
+       stays done; one that it had not taken is lost. Which of the two
+       happens near the crossing is free.
+   * - A core reset during a line
+     - The line is lost; the loader discards through the next ``rl_last``.
+   * - A core reset during a drain
+     - The drain stops; ``img_valid`` falls asynchronously with the reset.
+       The tile is lost.
+
+Scan chains
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Chain
+     - Flops
+   * - 0, 1
+     - Lane 0 (its ``scan_in[1:0]`` and ``scan_out[1:0]``)
+   * - 2, 3
+     - Lane 1
+   * - 4, 5
+     - Lane 2
+   * - 6, 7
+     - Lane 3
+   * - 8, 9
+     - Top core-domain flops
+   * - 10
+     - APB-domain flops
+
+Every flop is a scan flop. No chain crosses a clock domain, and no chain
+begins or ends on the first stage of a synchronizer. ``scan_en`` and
+``test_mode`` are high throughout shift.
+
+Lane partition ports
+--------------------
+
+``bpa_lane`` is hardened once and placed four times. Every output is driven
+from a flop. "Cycle" counts are ``core_clk`` cycles, with cycle 0 the cycle in
+which a request is on ``gq_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Port
+     - Dir
+     - Function
+   * - ``core_clk``
+     - in
+     - Core clock.
+   * - ``core_rst_n``
+     - in
+     - The top's released core reset (asynchronous assertion).
+   * - ``scan_en``, ``test_mode``
+     - in
+     - As at the top.
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - The lane's two scan chains.
+   * - ``geo_valid``
+     - in
+     - Writes ``geo_data`` into shadow coefficient ``geo_addr``.
+   * - ``geo_addr[2:0]``
+     - in
+     - 0 range, 1 first difference, 2 second difference, 3 phase, 4 phase
+       first difference, 5 phase second difference.
+   * - ``geo_data[31:0]``
+     - in
+     - Coefficient value.
+   * - ``ctl_start``
+     - in
+     - One-cycle pulse: copy the shadow coefficients and start a pulse.
+   * - ``ctl_first``
+     - in
+     - With ``ctl_start``: the tile's first pulse (write, do not add).
+   * - ``ctl_void``
+     - in
+     - With ``ctl_start``: every pixel of this pulse is out of range.
+   * - ``ctl_busy``
+     - out
+     - High from the cycle after ``ctl_start`` until the cycle after the
+       pulse's last accumulator write.
+   * - ``ctl_done``
+     - out
+     - One-cycle pulse in the cycle after the pulse's last accumulator write.
+   * - ``gq_valid``
+     - out
+     - A gather request is on ``gq_*``. Held, with ``gq_bin``, ``gq_lo`` and
+       ``gq_hi`` unchanged, until the cycle after ``gq_grant``.
+   * - ``gq_bin[9:0]``
+     - out
+     - k, the lower bin of the pair, 0 to 1022.
+   * - ``gq_lo``, ``gq_hi``
+     - out
+     - Bin k, bin k + 1, or both, are wanted. At least one is set with
+       ``gq_valid``.
+   * - ``gq_grant``
+     - in
+     - The request on ``gq_*`` in the previous cycle was granted. Registered
+       at the top.
+   * - ``gd_valid``
+     - in
+     - The bins of this lane's request granted three cycles earlier are on
+       ``gd_lo`` and ``gd_hi``.
+   * - ``gd_lo[31:0]``, ``gd_hi[31:0]``
+     - in
+     - Bins k and k + 1, in the range line's bin format. A bin that was not
+       asked for carries no defined value.
+   * - ``acc_csb0``, ``acc_web0``, ``acc_addr0[8:0]``, ``acc_din0[31:0]``
+     - out
+     - Port 0 of the lane's accumulator SRAM: writes during a pulse, reads
+       during a drain.
+   * - ``acc_csb1``, ``acc_addr1[8:0]``
+     - out
+     - Port 1 of the accumulator SRAM: reads during a pulse.
+   * - ``acc_dout1[31:0]``
+     - in
+     - Port 1 read data, valid after the falling edge that follows the
+       read's rising edge.
+   * - ``dr_read``
+     - in
+     - One-cycle pulse: read pixel ``dr_pixel`` on port 0, its I word in the
+       next cycle and its Q word in the cycle after.
+   * - ``dr_pixel[7:0]``
+     - in
+     - Pixel to read.
+
+The accumulator SRAM's clocks, ``wmask0`` (all ones) and ``dout0`` are
+connected at the top.

@@ -1,0 +1,508 @@
+SAR back-projection accumulator
+===============================
+
+The block forms a SAR image tile of 1,024 pixels by back-projection. Each
+range-compressed line (one pulse) adds its contribution to every pixel of the
+tile. It is built in sky130 (sky130_fd_sc_hd, with sky130_sram_macros) at
+80 MHz as a two-level hierarchy: the top ``bpa_top`` and four copies of the
+hardened lane partition ``bpa_lane`` (instances ``u_lane0`` to ``u_lane3``).
+All eight SRAMs are instances of ``sky130_sram_2kbyte_1rw1r_32x512_8`` (512 x
+32, one read-write port and one read port) and sit at the top.
+
+Ports and registers are specified in the interface document, which this
+specification relies on.
+
+Operation
+---------
+
+A tile is a number of pulses (``TILE_PULSES``), captured when the tile's first
+pulse starts. For each pulse the line loader writes one range line into the
+idle half of the four line banks, the geometry unit loads each lane with its
+coefficients, and the sequencer starts the four lanes together once a line and
+the coefficients are both ready, ``CTRL.RUN`` is set and no pulse or drain is
+in progress. A pulse ends when the last lane has written its last pixel.
+After the last pulse of a tile the sequencer drains the tile, raises
+``TILE_DONE`` when the last pixel is taken, and then starts the next tile.
+
+The first pulse of a tile writes its contribution instead of adding it, so no
+clearing pass is needed. A pixel is in range when 0 <= k <= 1022, where k is
+the integer part of its range in bins. An out-of-range pixel contributes zero,
+so it is still written in the first pulse. Every pixel of a void pulse (one
+paired with a malformed line) is out of range.
+
+Each lane steps through its 256 pixels at one pixel every two cycles at most.
+The rate is set by the accumulator SRAM, which needs two reads and two writes
+for each pixel and has one read and one write port. Four lanes give the peak
+of two pixel updates a cycle. A cycle that a lane loses to a bank conflict is
+never made up.
+
+The intended pixel layout is a strip of 1,024 pixels in which lane j takes
+pixel 4n + j, so that the drain order is the strip's raster order. Layouts of
+four rows of 256 pixels are also supported.
+
+Arithmetic
+----------
+
+Every register is two's complement and wraps modulo its width. The host keeps
+geometries within the ranges that it needs; no saturation is applied except
+where stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Quantity
+     - Format
+     - Definition
+   * - r(n), range of pixel n
+     - 40 bits, 12.28
+     - r(0) = R0_j with 8 zero fraction bits appended; r(n + 1) = r(n) + d(n)
+   * - d(n), range step
+     - 40 bits, 12.28
+     - d(0) = D1_j with 8 zero fraction bits appended; d(n + 1) = d(n) + D2,
+       with D2 sign-extended
+   * - k, bin
+     - 12 bits, signed
+     - r(n)[39:28]; in range when 0 <= k <= 1022
+   * - f, fraction
+     - 8 bits, unsigned
+     - r(n)[27:20]
+   * - p(n), phase
+     - 32 bits, cycles mod 1
+     - p(0) = P0_j; p(n + 1) = p(n) + q(n)
+   * - q(n), phase step
+     - 32 bits, cycles mod 1
+     - q(0) = P1_j; q(n + 1) = q(n) + P2
+   * - u, phasor index
+     - W bits
+     - p(n)[31:32 - W]
+   * - sample
+     - 16 + 16 bits
+     - I and Q of the interpolated bin pair
+   * - rotated sample
+     - 17 + 17 bits
+     - rounded product of sample and phasor
+   * - accumulator
+     - 32 + 32 bits
+     - sum over the tile's pulses
+
+Lane coefficients
+~~~~~~~~~~~~~~~~~
+
+For lane j the geometry unit forms, in 32-bit wrapping arithmetic:
+
+- R0_j = R0 + j E1 + j(j - 1)/2 E2, by forward differences (lane 0 R0, the
+  step from lane j to j + 1 being E1 + j E2);
+- D1_j = D1 + j F1;
+- D2 for every lane.
+
+With L the unsigned ``WAVE_RATIO`` (8.24), the phase coefficients are bit
+slices of exact products, with R0_j, D1_j and D2 signed and L unsigned:
+
+- P0_j = (R0_j x L)[43:12];
+- P1_j = (D1_j x L)[43:12];
+- P2 = (D2 x L)[51:20].
+
+These give the phase in cycles with 32 fraction bits. The phase recurrence is
+exact in its own terms and tracks r(n) L to within the truncation of the
+three coefficients.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For a pixel with pair (a, b) = (bin k, bin k + 1) and fraction f, each of I
+and Q is
+
+    s = a + floor(f (b - a) / 256)
+
+which lies between a and b, so it fits 16 bits.
+
+Phasor
+~~~~~~
+
+W is the phasor width, the RTL parameter ``PHASOR_WIDTH`` (10 to 14; see
+`Size`_ for the value chosen). The quarter-wave table has N = 2^(W-2) entries
+of W - 1 magnitude bits,
+
+    T[i] = round((2^(W-1) - 1) sin(2 pi (i + 0.5) / 2^W)),  i = 0 .. N - 1
+
+with round to nearest, halves away from zero. The phasor index u is split
+into the quadrant u[W-1:W-2] and the offset i = u[W-3:0]. With
+i' = N - 1 - i:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant
+     - cos
+     - sin
+   * - 0
+     - T[i']
+     - T[i]
+   * - 1
+     - -T[i]
+     - T[i']
+   * - 2
+     - -T[i']
+     - -T[i]
+   * - 3
+     - T[i]
+     - -T[i']
+
+This is cos and sin of 2 pi (u + 0.5) / 2^W, scaled by 2^(W-1) - 1.
+
+Rotation
+~~~~~~~~
+
+With sample (I, Q) and phasor (c, s):
+
+    I' = round((I c - Q s) / 2^(W-1)),  Q' = round((I s + Q c) / 2^(W-1))
+
+where round(x / 2^m) is (x + 2^(m-1)) >> m, an arithmetic shift. Each
+product is exact. The rotated components satisfy |I'|, |Q'| <= 46,342.
+
+Accumulation
+~~~~~~~~~~~~
+
+I of pixel n is at accumulator address 2n and Q at 2n + 1. In a tile's first
+pulse each word is written with the rotated component sign-extended to 32 bits
+(zero for an out-of-range pixel). In later pulses it is read, the component
+is added, and the sum is written back. A tile of up to 46,339 pulses cannot
+overflow (46,339 x 46,342 < 2^31); a longer tile wraps.
+
+Geometry record and queue
+-------------------------
+
+A record is the six ``GEO_*`` words and ``WAVE_RATIO``, pushed by a write to
+``PUSH``. The queue holds two records. The geometry unit takes the head
+record as soon as the lanes' shadow coefficients are free, computes the
+twelve phase products on one shared pipelined multiplier, and writes the six
+coefficients of each lane into its shadow registers over ``geo_*``. The
+shadow is free again when a pulse starts and copies it. So the record of pulse
+n + 1 is loaded during pulse n, and up to two further records can wait in the
+queue.
+
+Records are paired with lines in order: the first record waiting with the
+first line loaded. A malformed line consumes its record as a void pulse, so a
+bad line never shifts the pairing of later lines. The remainder of a line cut
+by a core reset consumes no record.
+
+Tile sequence and drain
+-----------------------
+
+``TILE_PULSES`` is captured at the first pulse of a tile; a value of 0 is
+taken as 1. The tile ends after the pulse at which the count of finished
+pulses reaches the captured value. The drain then reads every pixel from the
+accumulator SRAMs through port 0, pairs I and Q into a 64-bit pixel, and sends
+the pixels in output order q = 4p + j. Reads are paced by credits against a
+pixel FIFO of six entries, at least as deep as the loop from ``img_ready`` to
+a captured pixel, so no read is issued without space for its pixel. A new
+tile's first pulse waits until the drain has sent its last pixel.
+
+``LAST_PULSE_CYCLES`` counts from the cycle of ``ctl_start`` to the cycle of
+the pulse's last accumulator write, both included, and ``MAX_PULSE_CYCLES``
+keeps the largest value.
+
+Line loader
+-----------
+
+Beat m of a line carries bins 2m and 2m + 1. Bin k goes to line bank k mod 4
+at address {h, k div 4}, where h is the half being written (address bit 8).
+Even beats write banks 0 and 1, odd beats banks 2 and 3, each through port 0.
+A half is free when no started or waiting pulse uses it. The loader writes
+the halves alternately, beginning with half 0 after reset.
+
+The loader has three states: writing a line, discarding, and waiting for a
+free half. Beats are accepted while writing or discarding. See the interface
+for malformed lines and for the discard after a core reset.
+
+Gather
+------
+
+The lane keeps the pair of bins k and k + 1 that its last pixel used, with a
+valid flag. The flag is cleared at reset, at the start of every pulse, and by
+every out-of-range pixel. For each in-range pixel:
+
+- if the flag is set and k is unchanged, no request is sent;
+- if the flag is set and k moved by +1, only bin k + 1 is requested
+  (``gq_hi``), and the old bin k + 1 becomes bin k;
+- if the flag is set and k moved by -1, only bin k is requested (``gq_lo``),
+  and the old bin k becomes bin k + 1;
+- otherwise both bins are requested, and the flag is set.
+
+An out-of-range pixel sends no request. Bin k is in bank k mod 4 at address
+{h, k div 4}, where h is the half that the pulse reads.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Action
+   * - 0
+     - The lane's request flops drive ``gq_*``. The arbiter settles and the
+       grant is registered at the top at the end of the cycle.
+   * - 1
+     - The registered grant drives ``addr1`` and ``csb1`` of the line banks
+       and returns to the lane on ``gq_grant``.
+   * - 2
+     - The banks read; data leaves each macro after the falling edge and is
+       captured in flops next to it at the end of the cycle.
+   * - 3
+     - The crossbar steers bins k and k + 1 to the lane (``gd_*``), which
+       captures them at the end of the cycle.
+   * - 4, 5
+     - Interpolation of I and Q. The sample is in the lane at the end of
+       cycle 5.
+
+The uncontended latency from request to interpolated sample is therefore six
+cycles, within the limit of seven, and the lane's return buffer of four
+entries is sized to it. A pixel that needs no request waits in the same
+buffer behind earlier pixels, so samples stay in pixel order.
+
+Arbitration
+~~~~~~~~~~~
+
+A request of lane j names bank addresses: bin k when ``gq_lo`` is set and
+bin k + 1 when ``gq_hi`` is set. In each cycle the arbiter:
+
+1. takes as candidates the lanes whose ``gq_valid`` is high, leaving out any
+   lane that it granted in the previous cycle (its request is still on
+   ``gq_*`` for one cycle after the grant);
+2. visits the candidates in priority order, starting at the pointer lane and
+   going up modulo 4;
+3. grants a candidate if every bank that it needs is either unclaimed or
+   already claimed at the same address by a lane granted before it in this
+   cycle, and then claims those banks at those addresses;
+4. moves the pointer to one past the first granted lane, if any lane was
+   granted.
+
+A lane is therefore granted all the bins of its request in one cycle or none,
+requests for the same bin are merged into one read, each bank serves one
+address, and a lane is granted at most every second cycle. The pointer is 0
+after reset.
+
+Supported geometries
+~~~~~~~~~~~~~~~~~~~~
+
+The cycle model of this arbitration (``model/arbitration.py``, run by
+``make model-cycles``) simulates each lane's request sequence with the
+pipeline above: a lane offers a pixel every second cycle at most, and holds a
+refused request. It gives the pulse length from the lanes' start to the last
+accumulator write. The 700-cycle limit holds for every geometry in which each
+lane's range moves by at most 1.5 bins a pixel (|d(n)| <= 1.5), whatever the
+offsets between lanes. The table gives the model's results; the workload run
+of the testbench measures the same cases on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Model (cycles)
+   * - Interleaved strip, lane j at pixel 4n + j, 0.25 bin a pixel along the strip
+     - see runs/model_cycles.rst
+   * - Four rows, lanes 4 bins apart, 1 bin a pixel
+     - see runs/model_cycles.rst
+   * - Steps of 1.5 bins a pixel, random lane offsets
+     - see runs/model_cycles.rst
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Minimum low time
+     - Effect of this reset alone
+   * - ``core_rst_n``
+     - 160 ns (four ``apb_clk`` periods)
+     - Every core-domain flop, the lanes included, is reset. Both line halves
+       become free, the queue and staged words are emptied, every register
+       takes its reset value, a pulse or drain in progress is abandoned, and
+       the loader discards through the next ``rl_last``. ``rl_ready`` and
+       ``img_valid`` are low during the reset. APB accesses end with
+       ``apb_pslverr`` from the core reset's assertion until four ``apb_clk``
+       cycles after its release. The pass-through is unaffected.
+   * - ``apb_rst_n``
+     - 80 ns (two ``apb_clk`` periods)
+     - The APB interface is reset: ``apb_pready`` and ``apb_irq`` go low and
+       an access in progress is abandoned. Core registers keep their values.
+       After the release the interface waits for the core's acknowledge to be
+       low before it forwards a new access.
+
+The core reset's minimum covers the four ``apb_clk`` cycles in which the APB
+side sees the core reset, drops its request and lets the core see it low.
+A shorter core reset still resets every core flop, because the assertion is
+asynchronous, but an access in flight may then end later. The APB reset's
+minimum covers the two-flop release synchronizer.
+
+With both resets together the longer minimum applies. ``test_mode`` bypasses
+both synchronizers.
+
+APB crossing
+~~~~~~~~~~~~
+
+An access is forwarded to the core by a four-phase request and acknowledge,
+each passed through a two-flop synchronizer. The address, write data and
+direction are held in APB-domain flops from the request's rise to the
+acknowledge's fall, so the core samples them stable. The core acts on a rising
+request only after it has seen the request low since its own reset. A flag in
+the APB domain is set asynchronously by the core reset and released through
+two ``apb_clk`` flops; it then passes through two further ``apb_clk`` flops
+with no asynchronous set before any APB logic uses it, so its assertion is
+synchronized too. While it is set every access ends with ``apb_pslverr`` and
+the request is dropped.
+
+Workload
+--------
+
+The sustained workload run (``+test=workload``) has three tiles:
+
+1. the interleaved strip: lane j takes strip pixel 4n + j, R0 = 300.0,
+   E1 = 0.25 and D1 = 1.0 bins (0.25 a strip pixel), D2 and E2 small;
+2. four rows, lanes four bins apart at one bin a pixel: E1 = 4.0, D1 = 1.0
+   (every lane on the same banks);
+3. the step limit: D1 = 1.5 with lane offsets E1 of 0.0, 1.5 and 37.0 in
+   turn and F1 = 0.
+
+Each tile has four pulses with random line data and ``WAVE_RATIO`` = 66.7
+cycles a bin. The run prints ``FIGURE pulse_cycles N``, the largest
+``MAX_PULSE_CYCLES`` over the run, which the specification bounds by 700.
+
+Floorplan
+---------
+
+Utilization is the area of standard cells, taps and macros (SRAMs and lane
+partitions) over the core area. The top starts at 44% and the lane at 50%,
+both rectangles. The data flow runs from north to south:
+
+1. north band: ``rl_*`` pins, the line loader, and the pass-through channel
+   along the north edge with its two stations at about one third and two
+   thirds of the width (``pt_in`` on the west edge, ``pt_out`` on the east);
+2. the four line banks in a row, mirrored about x so that ``dout1`` faces
+   south;
+3. the crossbar band: arbiter, bank capture flops, crossbar, geometry unit
+   and sequencer;
+4. the four lanes in a row, lane j under line bank j, with channels of 30 um
+   at most between lanes;
+5. the four accumulator SRAMs, each under its lane, unmirrored so that
+   ``dout1`` faces north;
+6. south band: drain, APB and crossing logic, with ``img_*``, ``apb_*``,
+   clock, reset and test pins.
+
+The lane core is sized from its synthesized cell area plus taps at 50%; the
+lanes and the SRAMs below and above them share a pitch of 775.1 um (1,685
+sites), which leaves 92 um between macros for the pin drivers. Each SRAM
+address and mask pin gets its own strong driver in rows beside the macro
+edge, because the macro allows a 40 ps transition there. Macros lie on the
+manufacturing grid, flush with their row edges, with halos that keep short
+rows out.
+
+Layers: the lane routes on met1 to met4, with its supply pins on met4; the
+top routes on met1 to met5, with power straps on met4 and met5.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Sinks
+   * - ``core_clk``
+     - 12.5 ns
+     - 50 ns
+     - Every macro clock pin, lane flop and top flop except APB
+   * - ``apb_clk``
+     - 40 ns
+     - 50 ns
+     - APB-domain flops
+
+Every ``core_clk`` sink (the lanes' flops through each lane's own tree, the
+sixteen macro clock pins, and the top's flops) must arrive within 0.7 ns of
+the others, with insertion delay at most 6.0 ns at the slow corner. The
+lane's own insertion delay is budgeted at 1.5 ns. The top drives each lane's
+clock pin that much earlier than the macro pins and top flops, which are
+balanced to the lanes' mean arrival. Flat timing of the assembled design is
+the judge of this.
+
+Clock gates (``bpa_clock_gate``, on sky130_fd_sc_hd__sdlclkp) gate the
+coefficient registers of the lanes and the staging and queue registers of the
+geometry unit. Each passes the clock while ``scan_en`` is high.
+
+Power
+-----
+
+The top has met4 and met5 straps, and the lanes have met1 rails and met4
+straps whose pins the top joins from met5. The SRAMs' ``vccd1`` and ``vssd1``
+join the top's supplies. Each SRAM is taken as 6 mW. The 3% static drop per
+rail is shared as 2.0% at the top and 1.0% in the lane, because the drops of
+the two levels add. The top is fed at its edges, as a chip grid would join
+it.
+
+Lane timing budget
+------------------
+
+The lane's ports are budgeted against its own clock pin's mean arrival at
+its flops, as fractions of the 12.5 ns period, in the lane's functional
+constraints. Inputs give the time after the clock edge at which the top
+delivers the signal; outputs give the time that the top needs after the
+lane's port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Ports
+     - Input (ns)
+     - Output (ns)
+     - Reason
+   * - ``gq_*``
+     - 3.0
+     - 9.5
+     - The arbiter needs most of cycle 0 at the top; the lane drives its
+       request flops straight to the port.
+   * - ``gd_*``
+     - 7.0
+     -
+     - The crossbar's mux and the wire from the bank capture flops to the lane.
+   * - ``geo_*``, ``ctl_*``, ``dr_*``
+     - 3.0
+     - 7.0
+     - Flop to flop across the boundary with a wire of up to 2 mm.
+   * - ``acc_*`` to the SRAM
+     -
+     - 9.0
+     - The wire to the macro, its pin driver and the macro's setup time.
+   * - ``acc_dout1``
+     - 8.0
+     -
+     - Half-cycle path: the falling edge at 6.25 ns, the macro's access time
+       and the wire to capture flops at the lane's south edge.
+
+Minimum input delays are 0.0 ns except ``acc_dout1``, whose earliest arrival
+is the falling edge plus the macro's fastest access, 6.6 ns.
+
+Scan
+----
+
+Every flop is a scan flop. The lanes have two chains each, passed through the
+top's ports. The top's core-domain flops have two chains and its APB-domain
+flops one, so no chain crosses a clock domain. Chains are stitched by
+location after the first global placement. Clock gates pass the clock while
+``scan_en`` is high, and ``test_mode`` bypasses the reset synchronizers.
+
+Size
+----
+
+The statement of work estimates 16,000 cells a lane and 13,000 at the top
+(77,000 placed in all). The phasor width moves the lane's size most; it is
+planned at 12 and accepted from 10 to 14 after the first synthesis. The
+figures of that synthesis and the width chosen are in runs/.
