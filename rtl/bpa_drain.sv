@@ -1,0 +1,170 @@
+module bpa_drain (
+    input  logic             clock,
+    input  logic             reset_n,
+
+    input  logic             start,
+    output logic             done,
+
+    output logic [3:0]       dr_read,
+    output logic [3:0][7:0]  dr_pixel,
+    input  logic [3:0][31:0] acc_dout,
+
+    output logic             img_valid,
+    output logic [63:0]      img_data,
+    output logic             img_last,
+    input  logic             img_ready
+);
+
+    // pixels that a credit covers: the output register and five stored
+    localparam int DEPTH = 6;
+    localparam int STORED = DEPTH - 1;
+    // read stages at which the I word and then the Q word sit in the capture flops
+    localparam int I_STAGE = 3;
+    localparam int Q_STAGE = 4;
+
+    logic             active_q;
+    logic [9:0]       index_q;
+    logic [2:0]       credit_q;
+    logic             pop;
+    logic             issue;
+    logic [3:0]       read_q;
+    logic [3:0][7:0]  pixel_q;
+    logic [Q_STAGE:0]      stage_valid_q;
+    logic [Q_STAGE:0][1:0] stage_lane_q;
+    logic [Q_STAGE:0]      stage_last_q;
+    logic [3:0][31:0] capture_q;
+    logic [31:0]      i_word_q;
+    logic             arrive;
+    logic [64:0]      arrival;
+
+    logic [STORED-1:0][64:0] store_q;
+    logic [2:0]       store_count_q;
+    logic [2:0]       store_read_q;
+    logic [2:0]       store_write_q;
+    logic [64:0]      store_head;
+    logic             output_free;
+    logic             from_store;
+    logic             to_store;
+    logic             valid_q;
+    logic [63:0]      data_q;
+    logic             last_q;
+    logic             done_q;
+
+    assign pop = valid_q && img_ready;
+    assign issue = active_q && (credit_q != 3'd0 || pop);
+
+    // read issue in output order, pixel p of lanes 0 to 3 then pixel p + 1
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            active_q <= 1'b0;
+            index_q <= 10'd0;
+            credit_q <= 3'(DEPTH);
+            read_q <= 4'b0;
+            pixel_q <= '0;
+        end else begin
+            if (start) begin
+                active_q <= 1'b1;
+            end else if (issue && index_q == 10'd1023) begin
+                active_q <= 1'b0;
+            end
+            if (issue) begin
+                index_q <= index_q + 10'd1;
+                pixel_q[index_q[1:0]] <= index_q[9:2];
+            end
+            credit_q <= credit_q + 3'(pop) - 3'(issue);
+            for (int j = 0; j < 4; j++) begin
+                read_q[j] <= issue && index_q[1:0] == 2'(j);
+            end
+        end
+    end
+
+    assign dr_read = read_q;
+    assign dr_pixel = pixel_q;
+
+    // reads in flight
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            stage_valid_q <= '0;
+            stage_lane_q <= '0;
+            stage_last_q <= '0;
+        end else begin
+            stage_valid_q <= {stage_valid_q[Q_STAGE-1:0], issue};
+            stage_lane_q <= {stage_lane_q[Q_STAGE-1:0], index_q[1:0]};
+            stage_last_q <= {stage_last_q[Q_STAGE-1:0], index_q == 10'd1023};
+        end
+    end
+
+    // read data leaves the macro after the falling edge, so nothing sits ahead of these flops
+    always_ff @(posedge clock) begin
+        capture_q <= acc_dout;
+    end
+
+    always_ff @(posedge clock) begin
+        i_word_q <= capture_q[stage_lane_q[I_STAGE]];
+    end
+
+    assign arrive = stage_valid_q[Q_STAGE];
+    assign arrival = {stage_last_q[Q_STAGE], capture_q[stage_lane_q[Q_STAGE]], i_word_q};
+
+    // pixel buffer behind the output register
+    always_comb begin
+        store_head = '0;
+        for (int e = 0; e < STORED; e++) begin
+            if (store_read_q == 3'(e)) begin
+                store_head = store_q[e];
+            end
+        end
+    end
+
+    assign output_free = !valid_q || pop;
+    assign from_store = output_free && store_count_q != 3'd0;
+    assign to_store = arrive && !(output_free && store_count_q == 3'd0);
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            store_count_q <= 3'd0;
+            store_read_q <= 3'd0;
+            store_write_q <= 3'd0;
+            valid_q <= 1'b0;
+            data_q <= 64'd0;
+            last_q <= 1'b0;
+            done_q <= 1'b0;
+        end else begin
+            done_q <= pop && last_q;
+            store_count_q <= store_count_q + 3'(to_store) - 3'(from_store);
+            if (to_store) begin
+                store_write_q <= store_write_q == 3'(STORED - 1) ? 3'd0 : store_write_q + 3'd1;
+            end
+            if (from_store) begin
+                store_read_q <= store_read_q == 3'(STORED - 1) ? 3'd0 : store_read_q + 3'd1;
+            end
+            if (from_store) begin
+                valid_q <= 1'b1;
+                {last_q, data_q} <= store_head;
+            end else if (output_free && arrive) begin
+                valid_q <= 1'b1;
+                {last_q, data_q} <= arrival;
+            end else if (pop) begin
+                valid_q <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (to_store) begin
+            store_q[store_write_q] <= arrival;
+        end
+    end
+
+    assign img_valid = valid_q;
+    assign img_data = data_q;
+    assign img_last = last_q;
+    assign done = done_q;
+
+    assert property (@(posedge clock) disable iff (!reset_n)
+        to_store |-> store_count_q != 3'(STORED) || from_store);
+    assert property (@(posedge clock) disable iff (!reset_n)
+        32'(credit_q) + 32'(store_count_q) + 32'(valid_q) + 32'(stage_valid_q[0]) + 32'(stage_valid_q[1])
+        + 32'(stage_valid_q[2]) + 32'(stage_valid_q[3]) + 32'(stage_valid_q[4]) == DEPTH);
+
+endmodule
