@@ -1,0 +1,16 @@
+SYNTHESIZER = gatesyn
+PLACER = laypnr
+SIMULATOR = poppy
+EQUIVALENCE = eqcheck
+
+# synthesis from the flow's variables, by tools/synth.tcl
+SYNTH_RUN = $(SYNTHESIZER) tools/synth.tcl
+
+# one layout stage: a plain OpenROAD script, with the thread count of the flow
+PNR_RUN = $(PLACER) -no_init -no_splash -threads $(THREADS) -exit
+
+# equivalence of the last netlist of the placement flow against the RTL
+EQUIV_RUN = tools/eqcheck/run
+
+# clock tree limits, which the tree builder takes as its own options
+PNR_CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -clone_clock_gates
