@@ -1,0 +1,55 @@
+# core clock
+create_clock -name core_clk -period 12.5 [get_ports core_clk]
+set_clock_uncertainty -setup 0.375 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test controls
+# scan_en and test_mode are low in functional use, so the clock gates follow their enables and every
+# scan flop loads its functional input
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# port drive and load
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports core_clk]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.02 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# reset and test
+set_input_delay {*}$outside -max 3.0 [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
+set_output_delay {*}$outside -max 7.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# geometry load, pulse control and drain pacing
+set_input_delay {*}$outside -max 3.0 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
+set_output_delay {*}$outside -max 7.0 [get_ports {ctl_busy ctl_done}]
+set_output_delay {*}$outside -min 0.0 [get_ports {ctl_busy ctl_done}]
+
+# gather request and grant
+set_input_delay {*}$outside -max 3.0 [get_ports gq_grant]
+set_input_delay {*}$outside -min 0.0 [get_ports gq_grant]
+set_output_delay {*}$outside -max 9.5 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
+set_output_delay {*}$outside -min 0.0 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
+
+# gather return
+set_input_delay {*}$outside -max 7.0 [get_ports {gd_*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {gd_*}]
+
+# accumulator SRAM
+set_output_delay {*}$outside -max 9.0 [get_ports {acc_csb0 acc_web0 acc_addr0[*] acc_din0[*] acc_csb1 acc_addr1[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {acc_csb0 acc_web0 acc_addr0[*] acc_din0[*] acc_csb1 acc_addr1[*]}]
+
+# read data leaves the macro after the falling edge, so its earliest arrival is the fall at 6.25 ns plus
+# the fastest access, and its latest leaves the wire to the capture flops at the south edge
+set_input_delay {*}$outside -max 8.0 [get_ports {acc_dout1[*]}]
+set_input_delay {*}$outside -min 6.6 [get_ports {acc_dout1[*]}]

@@ -1,0 +1,17 @@
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/report_stage.tcl
+set_propagated_clock [all_clocks]
+
+# detailed route
+detailed_route -output_drc $reports/10_detail_route.drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(ROUTE_DETAIL_ITERATIONS) -verbose 1
+set antenna_violations [check_antennas -report_file $reports/10_detail_route.antenna.txt]
+
+# the database and DEF are written before extraction, which drops the router's patches
+source flow/save.tcl
+
+extract_corners $stage_output
+report_stage 10_detail_route router_violations [drc_count $reports/10_detail_route.drc.rpt] \
+    antenna_violations $antenna_violations

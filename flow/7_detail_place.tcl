@@ -1,0 +1,27 @@
+source flow/open.tcl
+
+# ports and electrical repair
+# every port gets a buffer of its own, so the top sees one pin load and one driver; scan_en, which is
+# under case analysis, gets its tree from the fanout repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -max_wire_length $::env(DETAIL_MAX_WIRE)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# placed timing, with ideal clocks
+estimate_parasitics -placement
+report_worst_slack -max > $reports/7_detail_place.slack.txt
+report_tns -max >> $reports/7_detail_place.slack.txt
+report_worst_slack -min >> $reports/7_detail_place.slack.txt
+report_tns -min >> $reports/7_detail_place.slack.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/7_detail_place.setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/7_detail_place.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_detail_place.electrical.txt
+report_design_area > $reports/7_detail_place.area.txt
+
+source flow/save.tcl
+write_verilog -remove_cells [list $::env(TAP_CELL) $::env(ENDCAP_CELL)] $stage_output.v

@@ -1,0 +1,34 @@
+export DESIGN_NAME = bpa_top
+export PLATFORM = sky130hd
+
+# views
+# the lane is hardened on its own; until its abstract exists, a stand-in of its outline and pins serves the floorplan
+LANE_VIEWS = build/bpa_lane/views
+export LANE_LEF = $(if $(wildcard $(LANE_VIEWS)/bpa_lane.lef),$(LANE_VIEWS)/bpa_lane.lef,build/bpa_top/standin/bpa_lane.lef)
+export LANE_LIB_SLOW = $(LANE_VIEWS)/bpa_lane_ss_100C_1v60.lib
+export LANE_LIB_FAST = $(LANE_VIEWS)/bpa_lane_ff_n40C_1v95.lib
+export SRAM_VIEWS = build/bpa_top/views
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(LANE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# synthesis
+export SYNTH_BLACKBOXES = bpa_lane
+export SDC_FILE = constraints/bpa_top_func.sdc
+
+# floorplan
+export FLOORPLAN_TCL = flow/bpa_top/floorplan.tcl
+export FLOORPLAN_UTILIZATION = 44
+export FLOORPLAN_ASPECT_RATIO = 0.625
+export MACRO_PITCH_SITES = 1685
+export LANE_SRAM_GAP = 40
+export SOUTH_BAND_SHARE = 0.30
+export CROSSBAR_BAND_SHARE = 0.40
+
+# power grid
+export PDN_TCL = flow/bpa_top/pdn.tcl
+export POST_PDN_TCL = flow/bpa_top/sram_drivers.tcl
+
+# placement
+export PLACE_DENSITY = 0.50
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5

@@ -1,0 +1,3 @@
+global_connect
+write_db $stage_output.odb
+write_def $stage_output.def

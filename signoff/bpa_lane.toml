@@ -1,0 +1,103 @@
+include = "signoff/bpa_lane.limits.toml"
+design = "designs/bpa_lane.json"
+
+[files]
+synth = "build/bpa_lane/1_synth.v"
+def = "build/bpa_lane/11_finish.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpa_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpa_lane_shift.sdc"]
+
+# Port budgets from the lane timing budget of the specification, counted from the lane's own mean clock
+# arrival. Inputs are driven by a buf_4 at the top and outputs see one buffer input and a short wire.
+
+[[timing.port]]
+name = "core_clk"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+# The released core reset leaves a flop of the top's reset synchronizer and crosses the boundary like
+# the control ports.
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 3.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+# Test controls are held by case analysis in both modes; their delay is that of a flop-to-flop crossing.
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+input_ns = [0.0, 3.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+# In shift the chains run straight through the top to its test pins with no flop between, so each side
+# of the lane takes a fifth of the 50 ns shift period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# In functional mode scan_out is an ordinary flop output, and scan_in feeds only the held scan muxes.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# The arbiter needs most of cycle 0 at the top, and the lane drives its request flops straight out.
+[[timing.port]]
+name = "gq_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 9.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# The crossbar's mux and the wire from the bank capture flops.
+[[timing.port]]
+name = "gd_*"
+input_ns = [0.0, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+# Flop to flop across the boundary, with up to 2 mm of wire.
+[[timing.port]]
+name = ["geo_*", "ctl_*", "dr_*"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# Half-cycle read data: the falling edge, the macro's access time and the wire to the capture flops at
+# the south edge; the earliest is the falling edge plus the fastest access.
+[[timing.port]]
+name = "acc_dout1*"
+modes = ["func"]
+input_ns = [6.6, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+# In shift the falling edge is at 25 ns, with the same access and wire times.
+[[timing.port]]
+name = "acc_dout1*"
+modes = ["shift"]
+input_ns = [25.35, 26.75]
+driver = "sky130_fd_sc_hd__buf_4"
+
+# The wire to the macro, its pin driver and the macro's setup time.
+[[timing.port]]
+name = "acc_*"
+output_ns = [0.0, 9.0]
+load_ff = 20
+
+# Scan flops and chains are added by the layout and are compared in functional mode.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
