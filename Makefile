@@ -1,4 +1,5 @@
 THREADS ?= 4
+.DEFAULT_GOAL := all
 LEVEL ?= bpa_lane
 BUILD = build/$(LEVEL)
 LEVEL_DIR = flow/$(LEVEL)

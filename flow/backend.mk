@@ -18,7 +18,7 @@ BACKEND_KIT_VARIABLES = LIB_TYPICAL RC_RULES_SLOW RC_RULES_FAST RC_RULES_TYPICAL
     FILL_CELLS HOLD_CELL_PATTERNS CELL_GDS LAYOUT_TECH PNR_CTS_ARGS SDC_MODES ADDITIONAL_GDS
 
 backend_variables_before := $(.VARIABLES)
-include $(LEVEL_DIR)/backend.mk
+-include $(LEVEL_DIR)/backend.mk
 BACKEND_VARIABLES := $(filter-out $(backend_variables_before) backend_variables_before,$(.VARIABLES))
 backend_settings = $(filter $(addsuffix _%,$(1)),$(BACKEND_VARIABLES))
 

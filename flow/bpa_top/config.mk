@@ -2,9 +2,9 @@ export DESIGN_NAME = bpa_top
 export PLATFORM = sky130hd
 
 # views
-# the lane is hardened on its own; until its abstract exists, a stand-in of its outline and pins serves the floorplan
+# the lane is hardened on its own, and its flow writes the abstract and timing views that the top reads
 LANE_VIEWS = build/bpa_lane/views
-export LANE_LEF = $(if $(wildcard $(LANE_VIEWS)/bpa_lane.lef),$(LANE_VIEWS)/bpa_lane.lef,build/bpa_top/standin/bpa_lane.lef)
+export LANE_LEF = $(LANE_VIEWS)/bpa_lane.lef
 export LANE_LIB_SLOW = $(LANE_VIEWS)/bpa_lane_ss_100C_1v60.lib
 export LANE_LIB_FAST = $(LANE_VIEWS)/bpa_lane_ff_n40C_1v95.lib
 export SRAM_VIEWS = build/bpa_top/views
@@ -32,3 +32,8 @@ export POST_PDN_TCL = flow/bpa_top/sram_drivers.tcl
 export PLACE_DENSITY = 0.50
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
+
+# the lane's views come from its own flow, run without this level's settings
+SYNTH_PREREQUISITES += $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
+$(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) &: FORCE
+	env $(foreach variable,$(LEVEL_VARIABLES),-u $(variable)) $(MAKE) --no-print-directory LEVEL=bpa_lane views
