@@ -389,9 +389,10 @@ which a request is on ``gq_*``.
    * - ``core_rst_n``
      - in
      - The top's released core reset (asynchronous assertion).
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
-     - As at the top.
+     - As at the top. The lane has no reset synchronizer, so it needs no
+       ``test_mode``.
    * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, out
      - The lane's two scan chains.

@@ -4,7 +4,6 @@ module bpa_lane #(
     input  logic        core_clk,
     input  logic        core_rst_n,
     input  logic        scan_en,
-    input  logic        test_mode,
     input  logic [1:0]  scan_in,
     output logic [1:0]  scan_out,
 
