@@ -26,6 +26,11 @@ PDN_TCL ?= $(LEVEL_DIR)/pdn.tcl
 POST_PDN_TCL ?=
 export ADDITIONAL_LEFS ADDITIONAL_LIBS SYNTH_BLACKBOXES FLOORPLAN_TCL PDN_TCL POST_PDN_TCL
 
+# corner views of a level's hardened blocks, which layout sessions read with the kit's library of that corner
+ADDITIONAL_LIBS_SLOW ?=
+ADDITIONAL_LIBS_FAST ?=
+CORNER_LIBS = LIB_SLOW='$(strip $(LIB_SLOW) $(ADDITIONAL_LIBS_SLOW))' LIB_FAST='$(strip $(LIB_FAST) $(ADDITIONAL_LIBS_FAST))'
+
 .PHONY: all ci synth floorplan pdn scan_swap global_place scan_stitch detail_place place \
     timing equivalence check-floorplan check-floorplan-fails check-place check-place-fails \
     signoff-sources early-placed early-synth clean FORCE
@@ -40,7 +45,7 @@ all: detail_place
 # counts for the floorplan)
 KIT_VARIABLES = PLATFORM_DIR LIB_SLOW LIB_FAST TECH_LEF SC_LEF RC_FILE TRACKS_FILE SRAM_MASTER SITE \
     TAP_CELL ENDCAP_CELL TAP_DISTANCE DONT_USE_CELLS POWER_NET GROUND_NET DESIGN_NAME SDC_FILE \
-    ADDITIONAL_LEFS ADDITIONAL_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+    ADDITIONAL_LEFS ADDITIONAL_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PADDED_CELLS
 STAGE_PREFIXES = SYNTH FLOORPLAN PDN SCAN PLACE DETAIL CTS ROUTE FINISH EQUIV
 level_settings = $(filter $(addsuffix _%,$(1)),$(LEVEL_VARIABLES))
 floorplan_settings = $(call level_settings,FLOORPLAN) \
@@ -57,7 +62,7 @@ FLOW_COMMON = flow/open.tcl flow/save.tcl $(SDC_FILE)
 # one layout stage: $(1) stage, $(2) input database or netlist
 define layout_stage
 	@mkdir -p $(BUILD)/logs $(REPORT_DIR)
-	STAGE_INPUT=$(2) STAGE_OUTPUT=$(BUILD)/$(1) $(PNR_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(BUILD)/$(1) $(CORNER_LIBS) $(PNR_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
@@ -136,7 +141,7 @@ FORCE:
 STAGE ?= 7_detail_place
 TIMING_SCRIPT ?= flow/report_timing.tcl
 timing: $(BUILD)/$(STAGE).odb
-	STAGE_INPUT=$< STAGE_OUTPUT=$(BUILD)/timing $(PNR_RUN) $(TIMING_SCRIPT) | tee $(REPORT_DIR)/$(STAGE).timing.txt
+	STAGE_INPUT=$< STAGE_OUTPUT=$(BUILD)/timing $(CORNER_LIBS) $(PNR_RUN) $(TIMING_SCRIPT) | tee $(REPORT_DIR)/$(STAGE).timing.txt
 
 # equivalence of the stitched netlist with the RTL, scan held off
 EQUIV_WALL_S ?= 900

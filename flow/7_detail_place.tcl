@@ -7,6 +7,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -max_wire_length $::env(DETAIL_MAX_WIRE)
 
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -6,7 +6,6 @@ export RC_RULES_SLOW = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 export RC_RULES_FAST = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 export RC_RULES_TYPICAL = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
-export PADDED_CELLS = sky130_fd_sc_hd__conb_1
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 export HOLD_CELL_PATTERNS = *__dlygate* *__dlymetal* *__clkdlybuf* hold*
 export CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -14,7 +13,7 @@ export LAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
 ADDITIONAL_GDS ?=
 PNR_CTS_ARGS ?=
 export ADDITIONAL_GDS PNR_CTS_ARGS
-BACKEND_KIT_VARIABLES = LIB_TYPICAL RC_RULES_SLOW RC_RULES_FAST RC_RULES_TYPICAL DIODE_CELL PADDED_CELLS \
+BACKEND_KIT_VARIABLES = LIB_TYPICAL RC_RULES_SLOW RC_RULES_FAST RC_RULES_TYPICAL DIODE_CELL \
     FILL_CELLS HOLD_CELL_PATTERNS CELL_GDS LAYOUT_TECH PNR_CTS_ARGS SDC_MODES ADDITIONAL_GDS
 
 backend_variables_before := $(.VARIABLES)

@@ -21,6 +21,11 @@ export DONT_USE_CELLS = *__probe_p_8 *__probec_p_8 *__lpflow_* *__edfxtp_* *__ed
 export DONT_USE_SYNTH = $(DONT_USE_CELLS) *__sdfxtp_* *__sdfxbp_* *__sdfrtp_* *__sdfrbp_* *__sdfstp_* \
     *__sdfsbp_* *__sdfbbp_* *__sdfbbn_* *__sdfrtn_* *__dlygate* *__dlymetal* *__clkdlybuf*
 
+# placement padding
+# a conb_1 or an and2_0 that abuts some neighbours breaks the nitride poly cut spacing (npc.2), so these
+# keep a site clear on each side at every legalization
+export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
+
 # scan
 # each flop's scan twin has the same name with s before df, and the same pins beside SCD and SCE
 export SCAN_FLOP_PATTERN = *__df* *__edf*
