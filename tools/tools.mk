@@ -14,3 +14,9 @@ EQUIV_RUN = tools/eqcheck/run
 
 # clock tree limits, which the tree builder takes as its own options
 PNR_CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -clone_clock_gates
+
+# four-state simulation of the file list $(1) with the bench $(2)
+SIM_RUN = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
+
+# netlists run with the cells' timing paths and checks off
+SIM_NETLIST_ARGS = -nospecify
