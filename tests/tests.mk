@@ -1,0 +1,99 @@
+# simulation checks of the netlists and the RTL
+
+CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+.PHONY: scan-shift scan-shift-fails xprop xprop-fails
+
+# scan shift
+# the lane runs its routed netlist, or the placed one before routing, and the top its newest netlist
+# with the lane's; flops get a clock-to-output delay of 1 ns, because the clock trees run without delay
+# and a flop late on its tree could otherwise take its predecessor's new value at the same edge
+SCAN_BUILD = build/scan/$(LEVEL)
+SCAN_LANE_NETLIST = $(firstword $(wildcard build/bpa_lane/views/bpa_lane.v build/bpa_lane/7_detail_place.v))
+SCAN_TOP_CANDIDATES = $(wildcard build/bpa_top/11_finish.v build/bpa_top/7_detail_place.v)
+SCAN_TOP_NETLIST = $(if $(SCAN_TOP_CANDIDATES),$(firstword $(shell ls -t $(SCAN_TOP_CANDIDATES))))
+SCAN_LANE_REPORT = build/bpa_lane/reports/6_scan_stitch.chains.txt
+SCAN_TOP_REPORT = build/bpa_top/reports/6_scan_stitch.chains.txt
+SCAN_DEFINES = +define+FUNCTIONAL +define+UNIT_DELAY=\#1
+
+ifeq ($(LEVEL),bpa_top)
+SCAN_NETLIST = $(SCAN_TOP_NETLIST)
+SCAN_CHAIN_ARGS = --lane-report $(SCAN_LANE_REPORT) --lane-netlist $(SCAN_LANE_NETLIST) \
+    --top-report $(SCAN_TOP_REPORT) --top-netlist $(SCAN_TOP_NETLIST)
+SCAN_SOURCES = $(SCAN_LANE_NETLIST) tb/sram_model.sv
+SCAN_DEFINES += +define+SCAN_LEVEL_TOP
+else
+SCAN_NETLIST = $(SCAN_LANE_NETLIST)
+SCAN_CHAIN_ARGS = --lane-report $(SCAN_LANE_REPORT) --lane-netlist $(SCAN_LANE_NETLIST)
+SCAN_SOURCES =
+endif
+
+# $(1) run name, $(2) the netlist under test
+define scan_shift
+	@mkdir -p $(SCAN_BUILD)
+	@test -n "$(SCAN_LANE_NETLIST)" -a -n "$(2)" || { echo "scan: no netlist of $(LEVEL) to simulate"; exit 1; }
+	python3 tests/scan/chain_lengths.py $(SCAN_CHAIN_ARGS) > $(SCAN_BUILD)/$(1).chains.f
+	printf '%s\n' $(SCAN_DEFINES) $(CELL_MODELS) $(SCAN_SOURCES) $(2) tests/scan/scan_shift_tb.sv \
+	    > $(SCAN_BUILD)/$(1).files.f
+	$(call SIM_RUN,$(SCAN_BUILD)/$(1).files.f,scan_shift_tb) $(SIM_NETLIST_ARGS) -f $(SCAN_BUILD)/$(1).chains.f \
+	    > $(SCAN_BUILD)/$(1).log 2>&1
+endef
+
+scan-shift:
+	@echo "scan: $(SCAN_NETLIST)"
+	@$(call scan_shift,shift,$(SCAN_NETLIST)) || { grep -E 'scan:|rror' $(SCAN_BUILD)/shift.log | head -40; exit 1; }
+	@grep 'scan:' $(SCAN_BUILD)/shift.log
+
+# the shift must fail on a netlist with one scan input tied low, and on one whose chain goes through an
+# inverted output, and must say which
+SCAN_BAD_CASES = stuck inverted
+scan_expect_stuck = fails
+scan_expect_inverted = inverted
+scan-shift-fails:
+	@for case in $(SCAN_BAD_CASES); do \
+	    mkdir -p $(SCAN_BUILD); \
+	    sed -f tests/cases/scan_$$case.sed $(SCAN_NETLIST) > $(SCAN_BUILD)/$$case.v; \
+	    if cmp -s $(SCAN_NETLIST) $(SCAN_BUILD)/$$case.v; then echo "scan: $$case edit changed nothing"; exit 1; fi; \
+	done
+	@$(call scan_shift,stuck,$(SCAN_BUILD)/stuck.v) && { echo "scan: the shift passed a stuck chain"; exit 1; } || true
+	@$(call scan_shift,inverted,$(SCAN_BUILD)/inverted.v) && { echo "scan: the shift passed an inverted chain"; exit 1; } || true
+	@for case in $(SCAN_BAD_CASES); do \
+	    grep -q 'scan: chain .* fails' $(SCAN_BUILD)/$$case.log || { echo "scan: $$case run did not fail on a chain"; \
+	        tail -20 $(SCAN_BUILD)/$$case.log; exit 1; }; \
+	    echo "== $$case"; grep 'scan: chain .* fails' $(SCAN_BUILD)/$$case.log; \
+	done
+	@grep -q 'inverted' $(SCAN_BUILD)/inverted.log || { echo "scan: inversion not reported"; exit 1; }
+	@echo "scan shift fails the broken netlists, as it must"
+
+# unknown outputs after reset
+# the top's RTL from an unknown start, the clock gates on the kit's cell models
+XPROP_BUILD = build/xprop
+XPROP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpa_top.json"))["files"]))')
+XPROP_DEFINES = +define+FUNCTIONAL +define+UNIT_DELAY=
+
+# $(1) run name, $(2) the RTL files
+define xprop_run
+	@mkdir -p $(XPROP_BUILD)
+	printf '%s\n' $(XPROP_DEFINES) $(CELL_MODELS) $(2) tb/sram_model.sv tests/xprop/reset_x_tb.sv \
+	    > $(XPROP_BUILD)/$(1).files.f
+	$(call SIM_RUN,$(XPROP_BUILD)/$(1).files.f,reset_x_tb) > $(XPROP_BUILD)/$(1).log 2>&1
+endef
+
+xprop:
+	@$(call xprop_run,reset,$(XPROP_RTL)) || { grep -E 'xprop:|rror' $(XPROP_BUILD)/reset.log | head -40; exit 1; }
+	@grep 'xprop:' $(XPROP_BUILD)/reset.log
+
+# the check must fail on an APB block whose interrupt flop has lost its reset, and name the output
+XPROP_BAD_FILE = rtl/bpa_apb.sv
+xprop-fails:
+	@mkdir -p $(XPROP_BUILD)/bad
+	@sed -f tests/cases/xprop_no_reset.sed $(XPROP_BAD_FILE) > $(XPROP_BUILD)/bad/$(notdir $(XPROP_BAD_FILE))
+	@if cmp -s $(XPROP_BAD_FILE) $(XPROP_BUILD)/bad/$(notdir $(XPROP_BAD_FILE)); then \
+	    echo "xprop: the edit changed nothing"; exit 1; fi
+	@$(call xprop_run,bad,$(patsubst $(XPROP_BAD_FILE),$(XPROP_BUILD)/bad/$(notdir $(XPROP_BAD_FILE)),$(XPROP_RTL))) \
+	    && { echo "xprop: the check passed a flop without reset"; exit 1; } || true
+	@grep -q 'xprop: apb_irq is' $(XPROP_BUILD)/bad.log || { echo "xprop: apb_irq not reported"; \
+	    tail -20 $(XPROP_BUILD)/bad.log; exit 1; }
+	@grep -m3 'xprop:' $(XPROP_BUILD)/bad.log
+	@echo "xprop check fails the flop without reset, as it must"
