@@ -59,10 +59,11 @@ endef
 
 FLOW_COMMON = flow/open.tcl flow/save.tcl $(SDC_FILE)
 
-# one layout stage: $(1) stage, $(2) input database or netlist
+# one layout stage: $(1) stage, $(2) input database or netlist, $(3) the level's own script for it, if any
 define layout_stage
 	@mkdir -p $(BUILD)/logs $(REPORT_DIR)
-	STAGE_INPUT=$(2) STAGE_OUTPUT=$(BUILD)/$(1) $(CORNER_LIBS) $(PNR_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(BUILD)/$(1) $(CORNER_LIBS) $(PNR_RUN) $(or $(3),flow/$(1).tcl) \
+	    > $(BUILD)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
@@ -164,7 +165,8 @@ define place_check
 	@mkdir -p $(REPORT_DIR)
 	@status=0; for sdc in $(2); do \
 	    report=$(REPORT_DIR)/place_check.$$(basename $$sdc .sdc).txt; \
-	    CHECK_DEF=$(1) CHECK_SDC=$$sdc $(CHECK_OPENROAD) flow/checks/place_check.tcl > $$report 2>&1 || status=1; \
+	    CHECK_DEF=$(1) CHECK_SDC=$$sdc $(CORNER_LIBS) $(CHECK_OPENROAD) flow/checks/place_check.tcl > $$report 2>&1 \
+	        || status=1; \
 	    echo "== $$sdc"; grep -E '^(PASS|FAIL|[0-9]+ failed)|ERROR' $$report; \
 	done; exit $$status
 endef
@@ -173,13 +175,15 @@ check-place: $(BUILD)/6_scan_stitch.def
 	$(call place_check,$<,$(SDC_MODES))
 
 CHECK_TARGETS ?= $(LEVEL_DIR)/targets.tcl
+# a level with macros is judged after legalization, since global placement leaves cells over them
+CHECK_FLOORPLAN_DEF ?= $(BUILD)/6_scan_stitch.def
 define floorplan_check
 	@mkdir -p $(REPORT_DIR)
 	@status=0; CHECK_DEF=$(1) CHECK_TARGETS=$(2) $(CHECK_OPENROAD) flow/checks/floorplan_check.tcl > $(3) 2>&1 \
 	    || status=1; grep -E '^(PASS|FAIL|[0-9]+ failed)|ERROR' $(3); exit $$status
 endef
 
-check-floorplan: $(BUILD)/6_scan_stitch.def $(CHECK_TARGETS)
+check-floorplan: $(CHECK_FLOORPLAN_DEF) $(CHECK_TARGETS)
 	$(call floorplan_check,$<,$(CHECK_TARGETS),$(REPORT_DIR)/floorplan_check.txt)
 
 # the check must fail on a layout that misses its targets: one that is under-filled, has pins on the
@@ -252,3 +256,6 @@ ci:
 
 # stages after placement
 include flow/backend.mk
+
+# simulation checks
+include tests/tests.mk

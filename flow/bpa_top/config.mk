@@ -10,6 +10,9 @@ export LANE_LIB_FAST = $(LANE_VIEWS)/bpa_lane_ff_n40C_1v95.lib
 export SRAM_VIEWS = build/bpa_top/views
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(LANE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+export ADDITIONAL_LIBS_SLOW = $(LANE_LIB_SLOW)
+export ADDITIONAL_LIBS_FAST = $(LANE_LIB_FAST)
+ADDITIONAL_LIBS_TYPICAL = $(LANE_VIEWS)/bpa_lane_tt_025C_1v80.lib
 
 # synthesis
 export SYNTH_BLACKBOXES = bpa_lane
@@ -28,12 +31,32 @@ export CROSSBAR_BAND_SHARE = 0.40
 export PDN_TCL = flow/bpa_top/pdn.tcl
 export POST_PDN_TCL = flow/bpa_top/sram_drivers.tcl
 
-# placement
-export PLACE_DENSITY = 0.50
+# layers
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
+# scan
+# two chains of the core domain and one of the APB domain, by index of scan_in and scan_out; the lanes' own
+# chains take indexes 0 to 7 through the RTL
+export SCAN_CHAINS = 8:core_clk 9:core_clk 10:apb_clk
+export SCAN_BAND_ROWS = 8
+
+# placement
+export PLACE_DENSITY = 0.35
+
+# repair
+# the longest nets cross the die from the line banks to the lanes and the south band
+export DETAIL_MAX_WIRE = 800
+
 # the lane's views come from its own flow, run without this level's settings
+# the back end's settings are unset too, since a lane stage stamped with one of them from the environment
+# would run again; ADDITIONAL_GDS is set before the level's back-end file is read
 SYNTH_PREREQUISITES += $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
-$(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) &: FORCE
-	env $(foreach variable,$(LEVEL_VARIABLES),-u $(variable)) $(MAKE) --no-print-directory LEVEL=bpa_lane views
+$(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) $(ADDITIONAL_LIBS_TYPICAL) $(LANE_VIEWS)/bpa_lane.v \
+    $(LANE_VIEWS)/bpa_lane_ss_100C_1v60.spef \
+    $(LANE_VIEWS)/bpa_lane_ff_n40C_1v95.spef &: FORCE
+	env $(foreach variable,$(LEVEL_VARIABLES) $(BACKEND_VARIABLES) ADDITIONAL_GDS,-u $(variable)) \
+	    $(MAKE) --no-print-directory LEVEL=bpa_lane views
+
+# checks
+CHECK_FLOORPLAN_DEF = $(BUILD)/7_detail_place.def

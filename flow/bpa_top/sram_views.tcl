@@ -3,9 +3,10 @@ set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set out [lindex $argv 0]
 file mkdir $out
 
-# LEF with antenna gate areas
-# the kit's abstract has none, so nets into the macro could break the antenna rule unseen; 0.06 um2 on each
-# input lets the router repair them
+# LEF with antenna gate areas and a foreign cell
+# the kit's abstract has no antenna values, so nets into the macro could break the antenna rule unseen; 0.06 um2
+# on each input lets the router repair them. It names no FOREIGN cell either, without which the GDS merge
+# draws the abstract in place of the macro's layout.
 set source [open $kit/lef/$name.lef]
 set lef [read $source]
 close $source
@@ -14,6 +15,8 @@ foreach line [split $lef \n] {
     lappend patched $line
     if {[string trim $line] eq "DIRECTION INPUT ;"} {
         lappend patched "      ANTENNAGATEAREA 0.06 ;"
+    } elseif {[string trim $line] eq "MACRO $name"} {
+        lappend patched "  FOREIGN $name 0 0 ;"
     }
 }
 set target [open $out/$name.lef w]

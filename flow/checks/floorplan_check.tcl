@@ -194,7 +194,14 @@ proc scan_sinks {net} {
     list $flops $ports
 }
 
-set registers [lmap cell [all_registers -edge_triggered -cells] { sta::sta_to_db_inst $cell }]
+# macros with registers of their own (SRAMs, hardened blocks) are not scan flops of this level
+set registers {}
+foreach cell [all_registers -edge_triggered -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![[$inst getMaster] isBlock]} {
+        lappend registers $inst
+    }
+}
 set on_chain [dict create]
 set chain_report {}
 foreach {index clock} $scan_chains {

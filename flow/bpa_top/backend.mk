@@ -1,0 +1,59 @@
+export SDC_MODES = constraints/bpa_top_func.sdc constraints/bpa_top_shift.sdc
+
+# clock tree
+# the tree builder reads each lane's own insertion from its timing view and drives the lane's clock pin that
+# much earlier, and it balances the macro clock pins with the top's registers
+export CLOCK_NAME = core_clk
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+export CTS_MAX_SKEW = 0.25
+export CTS_MAX_SLEW = 0.3
+export CTS_LANE_BUFFER = sky130_fd_sc_hd__clkbuf_8
+
+# the top's tree and global route repair each mode with its own constraints
+CTS_TCL = flow/bpa_top/8_cts.tcl
+GLOBAL_ROUTE_TCL = flow/bpa_top/9_global_route.tcl
+
+# repair after the tree
+export CTS_SETUP_MARGIN = 0.1
+export CTS_HOLD_MARGIN = 0.1
+
+# routing
+export ROUTE_LAYER_ADJUSTMENTS = met1 0.15 met2 0.05 met3 0.05 met4 0 met5 0
+export ROUTE_SETUP_MARGIN = 0.05
+export ROUTE_HOLD_MARGIN = 0.1
+export ROUTE_ANTENNA_MARGIN = 30
+export ROUTE_CONGESTION_ITERATIONS = 100
+export ROUTE_DETAIL_ITERATIONS = 64
+
+# layout
+# the lane's layout and the kit's SRAM are merged into the top's GDS
+ADDITIONAL_GDS = $(LANE_VIEWS)/bpa_lane.gds $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
+
+# flat timing of both levels
+# the specification's limits on clock insertion, skew and the share of hold cells
+FLAT_MAX_INSERTION ?= 6.0
+FLAT_MAX_SKEW ?= 0.7
+FLAT_MAX_HOLD_SHARE ?= 8
+export FLAT_MAX_INSERTION FLAT_MAX_SKEW FLAT_MAX_HOLD_SHARE
+export FLAT_TOP_NETLIST = $(BUILD)/11_finish.v
+export FLAT_TOP_SPEF_SLOW = $(BUILD)/11_finish.slow.spef
+export FLAT_TOP_SPEF_FAST = $(BUILD)/11_finish.fast.spef
+export FLAT_LANE_NETLIST = $(LANE_VIEWS)/bpa_lane.v
+export FLAT_LANE_SPEF_SLOW = $(LANE_VIEWS)/bpa_lane_ss_100C_1v60.spef
+export FLAT_LANE_SPEF_FAST = $(LANE_VIEWS)/bpa_lane_ff_n40C_1v95.spef
+
+.PHONY: flat-timing
+$(BUILD)/11_finish.v: $(BUILD)/11_finish.odb flow/bpa_top/netlist.tcl
+	STAGE_INPUT=$< STAGE_OUTPUT=$(BUILD)/11_finish $(CORNER_LIBS) $(PNR_RUN) flow/bpa_top/netlist.tcl \
+	    > $(BUILD)/logs/netlist.log 2>&1 || { tail -20 $(BUILD)/logs/netlist.log; exit 1; }
+
+flat-timing: $(BUILD)/11_finish.v $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) $(FLAT_LANE_NETLIST) \
+    $(FLAT_LANE_SPEF_SLOW) $(FLAT_LANE_SPEF_FAST) flow/bpa_top/flat_timing.tcl
+	@mkdir -p $(REPORT_DIR)
+	@status=0; for sdc in $(SDC_MODES); do \
+	    mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
+	    FLAT_SDC=$$sdc FLAT_MODE=$$mode $(PNR_RUN) flow/bpa_top/flat_timing.tcl \
+	        > $(REPORT_DIR)/flat_timing.$$mode.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|[0-9]+ failed)|ERROR|Error' $(REPORT_DIR)/flat_timing.$$mode.log; \
+	done; exit $$status
