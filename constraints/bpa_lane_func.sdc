@@ -10,10 +10,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# scan_en and test_mode are low in functional use, so the clock gates follow their enables and every
+# scan_en is low in functional use, so the clock gates follow their enables and every
 # scan flop loads its functional input
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
 # port drive and load
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports core_clk]
@@ -24,8 +23,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # reset and test
-set_input_delay {*}$outside -max 3.0 [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 3.0 [get_ports {core_rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {core_rst_n scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 7.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 

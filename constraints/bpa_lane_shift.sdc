@@ -10,10 +10,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# scan_en and test_mode are high throughout shift, so every clock gate passes the clock and every
+# scan_en is high throughout shift, so every clock gate passes the clock and every
 # scan flop loads its scan input
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # port drive and load
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports core_clk]
@@ -24,8 +23,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # reset and test
-set_input_delay {*}$outside -max 3.0 [get_ports {core_rst_n scan_en test_mode}]
-set_input_delay {*}$outside -min 0.0 [get_ports {core_rst_n scan_en test_mode}]
+set_input_delay {*}$outside -max 3.0 [get_ports {core_rst_n scan_en}]
+set_input_delay {*}$outside -min 0.0 [get_ports {core_rst_n scan_en}]
 
 # scan chains
 # the chains pass through the top to its own test pins with no flop between, so each side of the lane

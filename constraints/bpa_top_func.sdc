@@ -81,6 +81,9 @@ set_output_delay {*}$apb_outside -max 20.0 [get_ports {scan_out[10]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[10]}]
 
 # resets
+# each reset is given the clock of its own domain so that every port has one; the bound below replaces its timing
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside 0.0 [get_ports apb_rst_n]
 # both resets assert asynchronously and reach only the clears of their synchronizers and of the APB side's core reset
 # flag, so they are bounded to one core period instead of being timed against a clock
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]

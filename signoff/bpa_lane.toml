@@ -30,7 +30,7 @@ driver = "sky130_fd_sc_hd__buf_4"
 
 # Test controls are held by case analysis in both modes; their delay is that of a flop-to-flop crossing.
 [[timing.port]]
-name = ["scan_en", "test_mode"]
+name = "scan_en"
 input_ns = [0.0, 3.0]
 driver = "sky130_fd_sc_hd__buf_4"
 

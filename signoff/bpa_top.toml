@@ -3,7 +3,8 @@ design = "designs/bpa_top.json"
 
 [files]
 synth = "build/bpa_top/1_synth.v"
-def = "build/bpa_top/7_detail_place.def"
+def = "build/bpa_top/11_finish.def"
+gds = "build/bpa_top/views/bpa_top.gds"
 
 [[mode]]
 name = "func"
