@@ -27,7 +27,7 @@ backend_settings = $(filter $(addsuffix _%,$(1)),$(BACKEND_VARIABLES))
 VIEWS = $(BUILD)/views
 BACKEND_COMMON = $(FLOW_COMMON) flow/report_stage.tcl $(SDC_MODES)
 
-.PHONY: cts global_route detail_route route finish gds views
+.PHONY: cts global_route detail_route route finish gds views picture
 
 # clock tree
 $(BUILD)/8_cts.sum: $(BUILD)/7_detail_place.odb $(CTS_TCL) $(BACKEND_COMMON) FORCE
@@ -107,3 +107,12 @@ route: detail_route
 finish: $(BUILD)/11_finish.odb
 gds: $(VIEWS)/$(DESIGN_NAME).gds
 views: gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(call view_name,$(corner)).lib)
+
+# layout picture for the documents, from the final DEF
+PICTURE_WIDTH ?= 640
+doc/$(DESIGN_NAME).png: $(BUILD)/11_finish.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+
+picture: doc/$(DESIGN_NAME).png
