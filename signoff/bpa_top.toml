@@ -114,3 +114,9 @@ reason = "the acknowledge and the interrupt enter the APB domain through two-flo
 scheme = "qualified"
 from = ["u_registers.rdata_q", "u_registers.error_q"]
 reason = "the read data and error are held while the acknowledge is high, and the APB side takes them only once it has seen the synchronized acknowledge"
+
+# The registers are 32-bit words at word addresses, and the interface ignores the two byte-address bits.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned and the interface ignores byte-address bits 1:0"
