@@ -217,6 +217,7 @@ check-place-fails: tests/cases/place_bad.def tests/cases/place_bad.sdc
 
 # signoff of the sources, the early sign-off of placed or synthesized levels
 SIGNOFF = signoff run signoff/$(LEVEL).toml
+SIGNOFF_CORES ?= 8
 signoff-sources:
 	$(SIGNOFF) --only lock,design,bench
 
@@ -259,3 +260,20 @@ include flow/backend.mk
 
 # simulation checks
 include tests/tests.mk
+
+# sign-off of every level, then the project's own checks
+# each level is built from its sources first, the lane before the top; a failing step stops nothing after
+# it, so every miss of one run is known, and the target fails if any step failed
+SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-timing lane-scan-shift \
+    top-scan-shift xprop lane-check-floorplan top-check-floorplan
+.PHONY: signoff signoff-run
+signoff-run:
+	$(SIGNOFF) -j $(SIGNOFF_CORES)
+
+signoff:
+	@mkdir -p build/logs
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > build/logs/signoff.$$step.log 2>&1; then \
+	        echo "PASS $$step"; else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
+	    grep -E '^SIGNOFF ' build/logs/signoff.$$step.log || true; \
+	done; test $$failed -eq 0

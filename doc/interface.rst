@@ -331,8 +331,12 @@ Contention and ordering
    * - ``IRQ_STATUS`` cleared in the cycle of a new event
      - The flag stays set.
    * - A core reset during an APB access
-     - The access ends with ``apb_pslverr``. The core's registers are reset,
-       so a write has no lasting effect.
+     - The access ends with ``apb_pslverr``, unless the core had already
+       answered it and its acknowledge was through the APB side's
+       synchronizer before the reset's flag was: an access whose core reset
+       begins in its last four ``apb_clk`` cycles may then end without an
+       error, with read data from before the reset. Either way the core's
+       registers are reset, so a write has no lasting effect.
    * - An APB reset during an access
      - The access is abandoned. A write that the core had already taken
        stays done; one that it had not taken is lost. Which of the two

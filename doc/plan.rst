@@ -254,13 +254,22 @@ Pipeline
    * - 3
      - The crossbar steers bins k and k + 1 to the lane (``gd_*``), which
        captures them at the end of the cycle.
-   * - 4, 5
-     - Interpolation of I and Q. The sample is in the lane at the end of
-       cycle 5.
+   * - 4 to 6
+     - The pixel leaves the return buffer (cycle 4). The pair is merged with
+       the held bins and differenced, the differences are scaled by the
+       fraction (cycle 5), and the base is added (cycle 6). The sample is in
+       the lane at the end of cycle 6.
+   * - 6 to 12
+     - Table reads for cos and sin (cycles 6 and 7), rotator products
+       (cycles 7 and 8), rounded sums (cycle 9), accumulator reads of 2n and
+       2n + 1 on port 1 (cycles 8 and 9), writes of I and Q on port 0
+       (cycles 11 and 12).
 
-The uncontended latency from request to interpolated sample is therefore six
-cycles, within the limit of seven, and the lane's return buffer of four
-entries is sized to it. A pixel that needs no request waits in the same
+The uncontended latency from request to interpolated sample is therefore
+seven cycles, which the statement of work allows. The return buffer holds a
+pixel from its request to cycle 4, so four entries cover the two or three
+pixels that can be in flight at one pixel every two cycles. An uncontended
+pulse takes 525 cycles from ``ctl_start`` to the last accumulator write. A pixel that needs no request waits in the same
 buffer behind earlier pixels, so samples stay in pixel order.
 
 Arbitration

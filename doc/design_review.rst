@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before any design work,
+by working concrete cases through it. Each finding below has its failing
+case, its severity, the fix now in the specification, and the testbench run
+or flow script that covers it. Testbench runs are named by their
+``+test=`` argument. A second round of cases, found later by reading the plan,
+is listed as S1 to S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lanes four bins apart at one bin a pixel want the same two banks at
+       different addresses on every pixel, so rotating priority grants one
+       lane a cycle and a pulse takes over 1,000 cycles against 700.
+     - Serious
+     - The lane keeps the bin that its last pair shares with the next and
+       requests only the new one. The supported geometries (steps up to
+       1.5 bins a pixel) are stated, backed by the cycle model.
+     - ``workload`` (``FIGURE pulse_cycles``), ``make model-cycles``
+   * - R2
+     - The grant is registered and seen by the lane a cycle later, so a
+       held-until-granted request is granted twice and the second grant is
+       taken for the next pixel.
+     - Serious
+     - The arbiter ignores a lane in the cycle after its grant.
+     - ``pairs`` (bins that carry their own index), RTL assertions in the
+       fetch unit and the arbiter
+   * - R3
+     - ``rl_ready`` registered from the current state stays high one beat
+       after the second half fills, so beat 0 of the next line lands in a
+       half that a pulse is reading.
+     - Serious
+     - ``rl_ready`` is computed from the loader's next state.
+     - ``lines`` (``rl_valid`` held high, pulses longer than 512 cycles), RTL
+       assertion in the loader
+   * - R4
+     - A core reset in mid-line, or an early, late or missing ``rl_last``,
+       leaves the loader out of step with the compressor for every later
+       line.
+     - Serious
+     - After a reset, and after a malformed line, beats are discarded through
+       the next ``rl_last``. A malformed line is flagged and consumes its
+       record as a void pulse (S2).
+     - ``lines``, ``resets``
+   * - R5
+     - A core reset just after the core raised its acknowledge clears it
+       before the APB side sees it; the request stays high and the core,
+       out of reset, pushes a record of cleared words.
+     - Serious
+     - An APB-domain flag set by the core reset ends every access with
+       ``apb_pslverr`` and drops the request; the core acts only on a
+       request it has seen low; a push needs every word written since the
+       last push.
+     - ``resets`` (core reset in each cycle of a write and of a read, access
+       in the first cycle after each reset)
+   * - R6
+     - The macro's port 1 pins are on three edges, and its address and mask
+       pins allow 40 ps of transition, which a register or a long wire
+       cannot meet at the slow corner.
+     - Serious
+     - The real pin map and orientations are kept, gaps are 92 um at a
+       775.1 um pitch, and each such pin gets its own strong driver beside
+       the macro.
+     - Floorplan check in CI, sign-off's electrical check, pins that still
+       miss listed under ``[[timing.macro_pin]]``
+   * - R7
+     - A ratio written while a record is processed gives lanes different
+       ratios; a pulse count lowered below the current count hangs the tile.
+     - Minor
+     - The ratio is captured with each record and the pulse count at tile
+       start; a tile ends on count >= limit.
+     - ``settings``
+   * - R8
+     - About five pixels are in flight when ``img_ready`` falls, against a
+       skid buffer of two.
+     - Minor
+     - A six-entry pixel FIFO with credit pacing.
+     - ``drain`` (random and long-low ``img_ready``), RTL assertion
+   * - R9
+     - k = 1023 needs bin 1024, which wraps into bin 0 or the other half.
+     - Minor
+     - A pixel is in range only for 0 <= k <= 1022.
+     - ``edges``
+   * - R10
+     - Utilization left out taps and end caps, and the macro pitch missed the
+       site grid (59.9 um between macros).
+     - Minor
+     - The lane core is sized from cells plus taps, and the pitch is 775.1 um
+       (1,685 sites).
+     - Floorplan check in CI (utilization at floorplan and after placement)
+   * - R11
+     - The macro has only a typical Liberty, so every half-cycle and
+       macro-pin figure rests on it.
+     - Minor
+     - Those figures are marked as estimates, and a 10% derate applies to the
+       macro cells.
+     - The documents, sign-off's sdc check
+   * - S1
+     - With D1 = D2 = 0 a lane keeps k unchanged into the next pulse and
+       reuses the bins of the previous line, and a pixel at k = 0 after one
+       at k = -1 takes bin 0 from a pair that was never loaded.
+     - Serious
+     - The held pair has a valid flag, cleared at reset, at each pulse start
+       and by every out-of-range pixel; while it is clear both bins are
+       requested. Specified before the RTL.
+     - ``pairs`` (two pulses with the same k and different lines; k = -1
+       then 0)
+   * - S2
+     - A discarded malformed line leaves its record at the head of the
+       queue, so every later line is focused with its predecessor's record.
+     - Serious
+     - A malformed line consumes its record as a void pulse, in which every
+       pixel is out of range. Only the remainder of a line cut by a core
+       reset consumes no record.
+     - ``lines`` (the line after a malformed one uses its own record)
+   * - S3
+     - The core-reset flag is set asynchronously and used directly by APB
+       logic, so at an ``apb_clk`` edge the ready and error flops can
+       capture different values and a lost write can complete without an
+       error.
+     - Serious
+     - The flag passes through two further ``apb_clk`` flops without
+       asynchronous set before any APB logic uses it. The core reset's
+       minimum length covers the drop of the request.
+     - ``resets`` (core reset at its minimum length in each cycle of an APB
+       access), crossing check at sign-off

@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. WNS and TNS are setup
+slack at the slow corner (ss, 1.60 V, 100 C, maximum RC) and hold is the worst
+hold slack at the fast corner (ff, 1.95 V, -40 C, minimum RC), in ns, with 5%
+OCV and the specification's uncertainty. Placed figures use ideal clocks and
+placement wire estimates; routed figures use extracted parasitics. Area is the
+standard-cell area without taps and fill. The record of each run is in the
+file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 8 8 8 8 8 12 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane-1
+     - 2a08b93
+     - placed
+     - -0.60
+     - -0.82
+     - -0.01
+     -
+     -
+     - 97,393
+     - lane_first_pass.rst
+   * - lane-2
+     - 2a08b93
+     - routed, GDS
+     - +0.463
+     - 0
+     - +0.124
+     - 0
+     - 0 router, 2 GDS
+     - 101,631
+     - lane_first_pass.rst
+   * - lane-3
+     - 19c3a4b
+     - routed, GDS
+     - +0.263
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 103,881
+     - lane_first_pass.rst
+   * - top-1
+     - 19c3a4b
+     - routed, GDS
+     - +0.235
+     - 0
+     - +0.107
+     - 0
+     - 0 router
+     - 227,182
+     - top_first_pass.rst
+
+The arbitration cycle model's results are in model_cycles.rst.
