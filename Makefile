@@ -6,9 +6,12 @@ LEVEL_DIR = flow/$(LEVEL)
 
 include tools/tools.mk
 include flow/config.mk
-level_variables_before := $(.VARIABLES)
 include $(LEVEL_DIR)/config.mk
-LEVEL_VARIABLES := $(filter-out $(level_variables_before) level_variables_before,$(.VARIABLES))
+
+# the names that a settings file assigns, read from the file so that a value inherited from another
+# level's make is still counted
+settings_in = $(sort $(shell sed -nE 's/^(export[[:space:]]+)?([A-Z][A-Z0-9_]*)[[:space:]]*[:?+]?=.*/\2/p' $(1)))
+LEVEL_VARIABLES := $(call settings_in,$(LEVEL_DIR)/config.mk)
 
 export THREADS LEVEL LEVEL_DIR
 export REPORT_DIR = $(BUILD)/reports

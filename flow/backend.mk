@@ -19,9 +19,8 @@ export ADDITIONAL_GDS PNR_CTS_ARGS
 BACKEND_KIT_VARIABLES = LIB_TYPICAL RC_RULES_SLOW RC_RULES_FAST RC_RULES_TYPICAL DIODE_CELL \
     FILL_CELLS HOLD_CELL_PATTERNS CELL_GDS LAYOUT_TECH PNR_CTS_ARGS SDC_MODES ADDITIONAL_GDS
 
-backend_variables_before := $(.VARIABLES)
 -include $(LEVEL_DIR)/backend.mk
-BACKEND_VARIABLES := $(filter-out $(backend_variables_before) backend_variables_before,$(.VARIABLES))
+BACKEND_VARIABLES := $(call settings_in,$(wildcard $(LEVEL_DIR)/backend.mk))
 backend_settings = $(filter $(addsuffix _%,$(1)),$(BACKEND_VARIABLES))
 
 VIEWS = $(BUILD)/views
