@@ -12,8 +12,18 @@
         "rtl/bpa_lane.sv"
     ],
     "inc": [],
-    "clocks": [{"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5}],
-    "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+    "clocks": [
+        {
+            "port": "core_clk",
+            "period_ns": 12.5,
+            "target_ns": 12.5
+        }
+    ],
+    "reset": {
+        "port": "core_rst_n",
+        "active": "low",
+        "sync": false
+    },
     "bench": {
         "top": "bpa_tb",
         "files": [
@@ -38,13 +48,36 @@
         "data": [],
         "seconds": 40,
         "instance": "dut.u_lane0",
-        "plusargs": ["+test=workload"]
+        "plusargs": [
+            "+test=workload",
+            "+test=resets",
+            "+test=crossing",
+            "+test=lines",
+            "+test=pairs",
+            "+test=edges",
+            "+test=settings",
+            "+test=drain",
+            "+test=apb_errors",
+            "+test=random +seed=1",
+            "+test=random +seed=2"
+        ]
     },
     "spec": "doc/plan.rst",
     "model": null,
     "macros": [],
     "platform": "sky130hd",
-    "flow": {"config": "flow/bpa_lane/config.mk", "sdc": ["constraints/bpa_lane_func.sdc"]},
-    "goal": {"figure": "cells", "claimed": null},
-    "lineage": {"kind": "own", "documents": []}
+    "flow": {
+        "config": "flow/bpa_lane/config.mk",
+        "sdc": [
+            "constraints/bpa_lane_func.sdc"
+        ]
+    },
+    "goal": {
+        "figure": "cells",
+        "claimed": null
+    },
+    "lineage": {
+        "kind": "own",
+        "documents": []
+    }
 }

@@ -1,0 +1,1538 @@
+module bpa_tb;
+  import bpa_model_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] REG_TILE_PULSES = 12'h014;
+  localparam logic [11:0] REG_WAVE_RATIO = 12'h018;
+  localparam logic [11:0] REG_PUSH = 12'h01C;
+  localparam logic [11:0] REG_GEO_R0 = 12'h020;
+  localparam logic [11:0] REG_PULSE_COUNT = 12'h038;
+  localparam logic [11:0] REG_TILE_COUNT = 12'h03C;
+  localparam logic [11:0] REG_LINE_DROPS = 12'h040;
+  localparam logic [11:0] REG_LAST_PULSE_CYCLES = 12'h044;
+  localparam logic [11:0] REG_MAX_PULSE_CYCLES = 12'h048;
+  localparam logic [31:0] ID_VALUE = 32'h4250_0100;
+
+  localparam int STATUS_TILE_ACTIVE = 0;
+  localparam int STATUS_PULSE_ACTIVE = 1;
+  localparam int STATUS_DRAINING = 2;
+  localparam int STATUS_RESYNC = 3;
+  localparam int STATUS_GEOMETRY_READY = 8;
+
+  localparam int EXPECT_OK = 0;
+  localparam int EXPECT_ERROR = 1;
+  localparam int EXPECT_EITHER = 2;
+
+  localparam int LINE_GOOD = 0;
+  localparam int LINE_EARLY = 1;
+  localparam int LINE_LATE = 2;
+  localparam int LINE_MISSING = 3;
+
+  localparam int MAX_LINES = 48;
+  localparam int MIN_PULSE_CYCLES = 512;
+  localparam int PULSE_LIMIT = 700;
+  localparam real CORE_RESET_NS = 160.0;
+  localparam real APB_RESET_NS = 80.0;
+  localparam real NEVER = 1.0e18;
+
+  // run setup
+  string test_name = "workload";
+  int seed = 1;
+  real core_period = 12.5;
+  real apb_period = 40.0;
+  real apb_offset = 3.1;
+  logic [63:0] test_state = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0] rl_state = 64'h2545_F491_4F6C_DD1D;
+  logic [63:0] img_state = 64'hD1B5_4A32_D192_ED03;
+  logic [63:0] pt_state = 64'h8CB9_2BA7_2F3D_8DD7;
+
+  int errors = 0;
+  int apb_errors;
+  bit checks_on = 1'b0;
+  longint core_cycle = 0;
+
+  // dut ports
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n;
+  logic apb_rst_n;
+  logic rl_valid = 1'b0;
+  logic [63:0] rl_data = '0;
+  logic rl_last = 1'b0;
+  wire rl_ready;
+  wire img_valid;
+  logic img_ready = 1'b0;
+  wire [63:0] img_data;
+  wire img_last;
+  logic [127:0] pt_in = '0;
+  wire [127:0] pt_out;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire apb_irq;
+  wire [10:0] scan_out;
+
+  bpa_top dut (
+    .core_clk(core_clk),
+    .apb_clk(apb_clk),
+    .core_rst_n(core_rst_n),
+    .apb_rst_n(apb_rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(11'b0),
+    .scan_out(scan_out),
+    .rl_valid(rl_valid),
+    .rl_ready(rl_ready),
+    .rl_data(rl_data),
+    .rl_last(rl_last),
+    .img_valid(img_valid),
+    .img_ready(img_ready),
+    .img_data(img_data),
+    .img_last(img_last),
+    .pt_in(pt_in),
+    .pt_out(pt_out),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq)
+  );
+
+  bpa_tb_apb_monitor apb_monitor (
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .enable(checks_on),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr),
+    .irq(apb_irq),
+    .errors(apb_errors)
+  );
+
+  function automatic real now_ns();
+    return $realtime / 1ns;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $error("%0.3f ns: %s: %s", now_ns(), test_name, message);
+  endfunction
+
+  function automatic real larger(real a, real b);
+    return a > b ? a : b;
+  endfunction
+
+  // xorshift generators, one per process so that runs repeat in any simulator
+  function automatic logic [31:0] next_random(inout logic [63:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    return state[31:0] ^ state[63:32];
+  endfunction
+
+  function automatic logic [31:0] random32();
+    return next_random(test_state);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic real random_real(real low, real high);
+    return low + (high - low) * real'(random32()) / 4294967296.0;
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_rst_n = test_name == "resets";
+    apb_rst_n = test_name == "resets";
+    for (int i = 0; i < test_name.len(); i++)
+      test_state = test_state ^ (64'(test_name[i]) << (8 * (i % 8)));
+    test_state = test_state ^ (64'(seed) << 20);
+    rl_state = rl_state ^ 64'(seed);
+    img_state = img_state ^ (64'(seed) << 3);
+    pt_state = pt_state ^ (64'(seed) << 7);
+    for (int i = 0; i < 8; i++)
+      void'(random32());
+    apb_offset = 3.1 + 2.0 * real'(random32() % 16);
+    forever begin
+      #(core_period / 2.0 * 1ns);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #1ps;
+    #(apb_offset * 1ns);
+    forever begin
+      #(apb_period / 2.0 * 1ns);
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  always @(negedge core_clk)
+    core_cycle++;
+
+  // reset bookkeeping
+  real core_reset_assert_ns = 0.0;
+  real core_reset_release_ns = -1.0e9;
+  real apb_reset_release_ns = -1.0e9;
+  bit core_reset_seen = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_assert_ns = now_ns();
+    core_reset_seen = 1'b1;
+    model_core_reset();
+  end
+
+  always @(posedge core_rst_n)
+    core_reset_release_ns = now_ns();
+
+  always @(posedge apb_rst_n)
+    apb_reset_release_ns = now_ns();
+
+  // the outputs fall with the reset itself
+  always @(negedge core_rst_n) begin
+    #0.5ns;
+    if (checks_on && !core_rst_n && (rl_ready !== 1'b0 || img_valid !== 1'b0))
+      fail("rl_ready or img_valid did not fall with the core reset");
+  end
+
+  always @(negedge apb_rst_n) begin
+    #0.5ns;
+    if (checks_on && !apb_rst_n && (apb_pready !== 1'b0 || apb_irq !== 1'b0))
+      fail("apb_pready or apb_irq did not fall with the APB reset");
+  end
+
+  // register shadow
+  logic [31:0] shadow_ctrl;
+  logic [31:0] shadow_irq_enable;
+  logic [31:0] shadow_tile_pulses;
+  logic [31:0] shadow_wave;
+  logic [31:0] shadow_geo [6];
+  bit geo_known [6];
+  bit geo_written [6];
+  real run_on_ns;
+
+  // scoreboard
+  bin_t line_store [MAX_LINES][LINE_BINS];
+  bit line_void [MAX_LINES];
+  real line_done_ns [MAX_LINES];
+  int formed_count;
+  record_t pushed_records [$];
+  real push_ns [$];
+  int tile_plan [$];
+  int plan_history [$];
+  real drain_done_ns [$];
+  int tile_base;
+  int drain_index;
+  int tiles_drained;
+  int pixels_taken;
+  int mismatches;
+  int expected_line_drops;
+  tile_model expected_tile;
+
+  // loader seen from the ports
+  bit loader_resync;
+  bit loader_discard;
+  int loader_beat;
+
+  function automatic void model_core_reset();
+    shadow_ctrl = 0;
+    shadow_irq_enable = 0;
+    shadow_tile_pulses = 1;
+    shadow_wave = 0;
+    foreach (geo_known[i]) begin
+      geo_known[i] = 1'b0;
+      geo_written[i] = 1'b0;
+      shadow_geo[i] = 0;
+    end
+    run_on_ns = NEVER;
+    formed_count = 0;
+    pushed_records.delete();
+    push_ns.delete();
+    tile_plan.delete();
+    plan_history.delete();
+    drain_done_ns.delete();
+    tile_base = 0;
+    drain_index = 0;
+    tiles_drained = 0;
+    expected_line_drops = 0;
+    loader_resync = 1'b1;
+    loader_discard = 1'b0;
+    loader_beat = 0;
+  endfunction
+
+  function automatic void plan_tiles(int sizes [$]);
+    foreach (sizes[i]) begin
+      tile_plan.push_back(sizes[i]);
+      plan_history.push_back(sizes[i]);
+    end
+  endfunction
+
+  // earliest end of pulse index from what the ports have shown
+  function automatic real pulse_end_bound(int index);
+    real finish;
+    real start;
+    int tile;
+    int next_first;
+    finish = -NEVER;
+    tile = 0;
+    next_first = 0;
+    for (int p = 0; p <= index; p++) begin
+      if (p >= formed_count || p >= pushed_records.size())
+        return NEVER;
+      start = larger(line_done_ns[p] + core_period, push_ns[p]);
+      start = larger(start, run_on_ns);
+      start = larger(start, finish + core_period);
+      if (p == next_first && tile < plan_history.size()) begin
+        if (tile > 0) begin
+          if (tile - 1 >= drain_done_ns.size())
+            return NEVER;
+          start = larger(start, drain_done_ns[tile - 1]);
+        end
+        next_first += plan_history[tile];
+        tile++;
+      end
+      finish = start + real'(MIN_PULSE_CYCLES) * core_period;
+    end
+    return finish;
+  endfunction
+
+  function automatic void finish_line(bit malformed);
+    if (formed_count >= MAX_LINES) begin
+      fail("bench line store full");
+      return;
+    end
+    line_void[formed_count] = malformed;
+    line_done_ns[formed_count] = now_ns();
+    formed_count++;
+    loader_beat = 0;
+    if (malformed && expected_line_drops < 65535)
+      expected_line_drops++;
+  endfunction
+
+  function automatic void loader_accept(logic [63:0] data, logic last);
+    real bound;
+    if (loader_resync || loader_discard) begin
+      if (last) begin
+        loader_resync = 1'b0;
+        loader_discard = 1'b0;
+      end
+      return;
+    end
+
+    if (loader_beat == 0 && formed_count >= 2) begin
+      bound = pulse_end_bound(formed_count - 2);
+      if (now_ns() < bound)
+        fail($sformatf("rl beat taken for line %0d with no free half: pulse %0d cannot have ended before %0.1f ns",
+                       formed_count, formed_count - 2, bound));
+    end
+
+    if (formed_count < MAX_LINES) begin
+      line_store[formed_count][2 * loader_beat] = data[31:0];
+      line_store[formed_count][2 * loader_beat + 1] = data[63:32];
+    end
+
+    if (last && loader_beat != LINE_BEATS - 1)
+      finish_line(1'b1);
+    else if (loader_beat == LINE_BEATS - 1) begin
+      finish_line(!last);
+      loader_discard = !last;
+    end else
+      loader_beat++;
+  endfunction
+
+  // range line driver
+  typedef struct {
+    logic [63:0] data;
+    logic last;
+  } beat_t;
+
+  beat_t beat_queue [$];
+  int rl_gap_percent = 0;
+  bit rl_withdraw = 1'b0;
+  logic core_rst_sampled = 1'b0;
+  logic core_rst_n_settled = 1'b1;
+
+  always @(core_rst_n)
+    core_rst_n_settled <= core_rst_n;
+
+  always @(negedge core_clk) begin
+    if (checks_on) begin
+      // a reset that falls on this edge has not yet reached the flops here
+      if (!core_rst_n && core_rst_n_settled)
+        ;
+      else if (!core_rst_n && rl_ready !== 1'b0)
+        fail("rl_ready high in core reset");
+      if (core_rst_n && !core_rst_sampled && rl_ready !== 1'b0)
+        fail("rl_ready high in the first cycle after the core reset");
+      if (core_rst_n && $isunknown(rl_ready))
+        fail("rl_ready unknown");
+    end
+
+    if (beat_queue.size() > 0 && ((rl_valid && !rl_withdraw) || next_random(rl_state) % 100 >= 32'(rl_gap_percent))) begin
+      rl_valid = 1'b1;
+      rl_data = beat_queue[0].data;
+      rl_last = beat_queue[0].last;
+    end else begin
+      rl_valid = 1'b0;
+      rl_data = {next_random(rl_state), next_random(rl_state)};
+      rl_last = next_random(rl_state) % 2 == 0;
+    end
+
+    if (rl_valid && rl_ready === 1'b1 && core_rst_n) begin
+      if (checks_on)
+        loader_accept(rl_data, rl_last);
+      void'(beat_queue.pop_front());
+    end
+    core_rst_sampled = core_rst_n;
+  end
+
+  // image drain
+  int img_ready_percent = 100;
+  bit img_hold_low = 1'b0;
+  bit img_waiting = 1'b0;
+  logic [63:0] img_data_before;
+  logic img_last_before;
+
+  function automatic void build_expected_tile();
+    int size;
+    size = tile_plan[0];
+    if (size == 0)
+      size = 1;
+    expected_tile = new();
+    for (int p = tile_base; p < tile_base + size; p++) begin
+      if (p >= formed_count || p >= pushed_records.size()) begin
+        fail($sformatf("tile %0d drained with %0d lines and %0d records, short of pulse %0d",
+                       tiles_drained, formed_count, pushed_records.size(), p));
+        break;
+      end
+      expected_tile.add_pulse(line_store[p], pushed_records[p], line_void[p]);
+    end
+    mismatches = 0;
+  endfunction
+
+  function automatic void image_pixel(logic [63:0] data, logic last);
+    logic [63:0] expected;
+    if (drain_index == 0) begin
+      if (tile_plan.size() == 0) begin
+        fail($sformatf("pixel %h drained with no tile expected", data));
+        return;
+      end
+      build_expected_tile();
+    end
+
+    expected = expected_tile.image(drain_index);
+    if (data !== expected) begin
+      mismatches++;
+      if (mismatches <= 8)
+        fail($sformatf("tile %0d pixel %0d (lane %0d pixel %0d): expected I %h Q %h, seen I %h Q %h",
+                       tiles_drained, drain_index, drain_index % 4, drain_index / 4,
+                       expected[31:0], expected[63:32], data[31:0], data[63:32]));
+    end
+    if (last !== (drain_index == TILE_PIXELS - 1))
+      fail($sformatf("img_last %b at pixel %0d", last, drain_index));
+
+    pixels_taken++;
+    drain_index++;
+    if (drain_index == TILE_PIXELS) begin
+      if (mismatches > 0)
+        fail($sformatf("tile %0d had %0d wrong pixels", tiles_drained, mismatches));
+      drain_index = 0;
+      tile_base += tile_plan[0] == 0 ? 1 : tile_plan[0];
+      void'(tile_plan.pop_front());
+      drain_done_ns.push_back(now_ns());
+      tiles_drained++;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (checks_on) begin
+      if (!core_rst_n && img_valid !== 1'b0)
+        fail("img_valid high in core reset");
+      if (core_rst_n && $isunknown(img_valid))
+        fail("img_valid unknown");
+      if (img_waiting && core_rst_n && !core_reset_seen) begin
+        if (img_valid !== 1'b1)
+          fail("img_valid fell before the pixel was taken");
+        else if (img_data !== img_data_before || img_last !== img_last_before)
+          fail("img_data or img_last changed while waiting for img_ready");
+      end
+    end
+    core_reset_seen = 1'b0;
+
+    img_ready = !img_hold_low && next_random(img_state) % 100 < 32'(img_ready_percent);
+    img_waiting = img_valid === 1'b1 && !img_ready && core_rst_n;
+    img_data_before = img_data;
+    img_last_before = img_last;
+    if (img_valid === 1'b1 && img_ready && core_rst_n && checks_on)
+      image_pixel(img_data, img_last);
+  end
+
+  // pass-through, two cycles in every state of the resets
+  logic [127:0] pt_sent [2];
+  int pt_samples = 0;
+
+  always @(negedge core_clk) begin
+    if (pt_samples >= 2 && pt_out !== pt_sent[1])
+      fail($sformatf("pt_out %h, expected %h from two cycles before", pt_out, pt_sent[1]));
+    pt_sent[1] = pt_sent[0];
+    pt_in = {next_random(pt_state), next_random(pt_state), next_random(pt_state), next_random(pt_state)};
+    pt_sent[0] = pt_in;
+    if (pt_samples < 2)
+      pt_samples++;
+  end
+
+  // expected outcome of an access for the core reset history
+  function automatic int reset_expectation(real setup_ns, real end_ns);
+    bit in_reset;
+    in_reset = core_reset_assert_ns > core_reset_release_ns;
+    if (core_reset_assert_ns <= setup_ns && (in_reset || core_reset_release_ns >= setup_ns - 2.0 * apb_period))
+      return EXPECT_ERROR;
+    if (core_reset_assert_ns >= setup_ns && core_reset_assert_ns <= end_ns - 4.0 * apb_period)
+      return EXPECT_ERROR;
+    if (!in_reset && core_reset_assert_ns < setup_ns && core_reset_release_ns < setup_ns - 8.0 * apb_period)
+      return EXPECT_OK;
+    return EXPECT_EITHER;
+  endfunction
+
+  function automatic bit mapped(logic [11:0] address);
+    return address[11:2] <= 10'h012;
+  endfunction
+
+  // apb master
+  real last_setup_ns;
+  bit last_error;
+  bit last_completed;
+  bit last_reset_hit;
+  bit apb_busy = 1'b0;
+
+  task automatic apb_raw(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                         output logic [31:0] rdata, output bit error, output bit completed);
+    int waited;
+    completed = 1'b0;
+    error = 1'b0;
+    rdata = 'x;
+    while (apb_busy)
+      @(negedge apb_clk);
+    apb_busy = 1'b1;
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    last_setup_ns = now_ns();
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      if (!apb_rst_n)
+        break;
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        completed = 1'b1;
+        break;
+      end
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("APB %s of %h got no apb_pready", write ? "write" : "read", address));
+        break;
+      end
+      @(negedge apb_clk);
+    end
+    if (completed) begin
+      @(negedge apb_clk);
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'(next_random(test_state));
+    apb_pwdata = next_random(test_state);
+    apb_busy = 1'b0;
+  endtask
+
+  // one access with its pslverr checked; returns whether it took effect
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, input int expectation);
+    bit error;
+    bit completed;
+    int outcome;
+    real setup_ns;
+    apb_raw(write, address, wdata, rdata, error, completed);
+    setup_ns = last_setup_ns;
+    last_error = error;
+    last_completed = completed;
+    last_reset_hit = core_reset_assert_ns >= setup_ns;
+    if (!completed)
+      return;
+    outcome = reset_expectation(setup_ns, now_ns());
+    if (!mapped(address))
+      outcome = EXPECT_ERROR;
+    else if (outcome == EXPECT_OK)
+      outcome = expectation;
+    else if (outcome == EXPECT_EITHER && expectation == EXPECT_ERROR)
+      outcome = EXPECT_EITHER;
+    if (outcome == EXPECT_ERROR && !error)
+      fail($sformatf("APB %s of %h from %0.1f to %0.1f ns ended without apb_pslverr (core reset %0.1f to %0.1f ns)",
+                     write ? "write" : "read", address, setup_ns, now_ns(), core_reset_assert_ns, core_reset_release_ns));
+    if (outcome == EXPECT_OK && error)
+      fail($sformatf("APB %s of %h from %0.1f to %0.1f ns ended with apb_pslverr (core reset %0.1f to %0.1f ns)",
+                     write ? "write" : "read", address, setup_ns, now_ns(), core_reset_assert_ns, core_reset_release_ns));
+  endtask
+
+  function automatic bit took_effect();
+    return last_completed && !last_error && !last_reset_hit;
+  endfunction
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input int expectation = EXPECT_OK);
+    logic [31:0] unused;
+    int index;
+    apb_access(1'b1, address, data, unused, expectation);
+    if (!took_effect())
+      return;
+    case (address & 12'hFFC)
+      REG_CTRL: begin
+        if (data[0] && !shadow_ctrl[0] && run_on_ns == NEVER)
+          run_on_ns = last_setup_ns;
+        shadow_ctrl = {31'b0, data[0]};
+      end
+      REG_IRQ_ENABLE: shadow_irq_enable = {29'b0, data[2:0]};
+      REG_TILE_PULSES: shadow_tile_pulses = {16'b0, data[15:0]};
+      REG_WAVE_RATIO: shadow_wave = data;
+      12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034: begin
+        index = int'((address & 12'hFFC) - REG_GEO_R0) / 4;
+        shadow_geo[index] = data;
+        geo_known[index] = 1'b1;
+        geo_written[index] = 1'b1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // reads are compared with every field that the bench can know
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, input int expectation = EXPECT_OK);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int index;
+    apb_access(1'b0, address, 32'h0, data, expectation);
+    if (!took_effect())
+      return;
+    mask = 0;
+    expected = 0;
+    case (address & 12'hFFC)
+      REG_ID: begin mask = '1; expected = ID_VALUE; end
+      REG_CTRL: begin mask = 32'h1; expected = shadow_ctrl; end
+      REG_IRQ_ENABLE: begin mask = 32'h7; expected = shadow_irq_enable; end
+      REG_TILE_PULSES: begin mask = 32'hFFFF; expected = shadow_tile_pulses; end
+      REG_WAVE_RATIO: begin mask = '1; expected = shadow_wave; end
+      REG_PUSH: begin mask = '1; expected = 0; end
+      12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034: begin
+        index = int'((address & 12'hFFC) - REG_GEO_R0) / 4;
+        if (geo_known[index]) begin
+          mask = '1;
+          expected = shadow_geo[index];
+        end
+      end
+      default: ;
+    endcase
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("read of %h gave %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (took_effect() && (data & mask) !== (expected & mask))
+      fail($sformatf("%s: read of %h gave %h, expected %h under mask %h", what, address, data, expected, mask));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+  endtask
+
+  // geometry records
+  function automatic record_t geometry(real r0, real d1, real d2 = 0.0, real e1 = 0.0, real e2 = 0.0, real f1 = 0.0,
+                                       logic [31:0] wave = 32'h0);
+    record_t record;
+    record.r0 = bins_q20(r0);
+    record.d1 = bins_q20(d1);
+    record.d2 = bins_q28(d2);
+    record.e1 = bins_q20(e1);
+    record.e2 = bins_q20(e2);
+    record.f1 = bins_q20(f1);
+    record.wave_ratio = wave;
+    return record;
+  endfunction
+
+  // range along the strip is r0 + pitch q + curve q^2, with lane j on q = 4n + j
+  function automatic record_t strip(real r0, real pitch, real curve, logic [31:0] wave);
+    return geometry(r0, 4.0 * pitch + 16.0 * curve, 32.0 * curve, pitch + curve, 2.0 * curve, 8.0 * curve, wave);
+  endfunction
+
+  function automatic record_t random_geometry(logic [31:0] wave);
+    real d1;
+    real f1;
+    d1 = random_real(-1.3, 1.3);
+    f1 = random_real(-0.05, 0.05);
+    return geometry(random_real(380.0, 640.0), d1, random_real(-4.0e-4, 4.0e-4),
+                    random_real(-40.0, 40.0), random_real(-1.0, 1.0), f1, wave);
+  endfunction
+
+  function automatic logic [31:0] random_wave();
+    return ratio_q24(random_real(0.0, 255.0));
+  endfunction
+
+  task automatic stage(input record_t record, input int skip = -1);
+    if (record.wave_ratio != shadow_wave)
+      reg_write(REG_WAVE_RATIO, record.wave_ratio);
+    if (skip != 0) reg_write(12'h020, record.r0);
+    if (skip != 1) reg_write(12'h024, record.d1);
+    if (skip != 2) reg_write(12'h028, record.d2);
+    if (skip != 3) reg_write(12'h02C, record.e1);
+    if (skip != 4) reg_write(12'h030, record.e2);
+    if (skip != 5) reg_write(12'h034, record.f1);
+  endtask
+
+  // a push is refused when a word is missing or the caller knows the queue is full
+  task automatic push_staged(input int expectation = EXPECT_OK);
+    logic [31:0] unused;
+    bit complete;
+    record_t record;
+    complete = 1'b1;
+    foreach (geo_written[i])
+      if (!geo_written[i])
+        complete = 1'b0;
+    if (!complete)
+      expectation = EXPECT_ERROR;
+    record = {shadow_geo[0], shadow_geo[1], shadow_geo[2], shadow_geo[3], shadow_geo[4], shadow_geo[5], shadow_wave};
+    apb_access(1'b1, REG_PUSH, random32(), unused, expectation);
+    if (took_effect()) begin
+      pushed_records.push_back(record);
+      push_ns.push_back(last_setup_ns);
+      foreach (geo_written[i])
+        geo_written[i] = 1'b0;
+    end
+  endtask
+
+  task automatic wait_queue_space();
+    logic [31:0] status;
+    for (int tries = 0; tries < 2000; tries++) begin
+      read_status(status);
+      if (took_effect() && status[5:4] < 2)
+        return;
+      wait_cycles(8);
+    end
+    fail("queue never had space");
+  endtask
+
+  task automatic push(input record_t record);
+    wait_queue_space();
+    stage(record);
+    push_staged(EXPECT_OK);
+  endtask
+
+  // lines
+  function automatic line_t random_line();
+    line_t words;
+    foreach (words[k])
+      words[k] = random32();
+    return words;
+  endfunction
+
+  // bins that carry their own index and the line number
+  function automatic line_t index_line(int number);
+    line_t words;
+    foreach (words[k])
+      words[k] = {1'b0, 5'(number), 10'(k), 16'(32 * k - 16384)};
+    return words;
+  endfunction
+
+  task automatic send_line(input line_t words, input int kind = LINE_GOOD, input int amount = 0);
+    int beats;
+    beat_t beat;
+    beats = kind == LINE_EARLY ? amount + 1 : kind == LINE_LATE ? LINE_BEATS + amount : LINE_BEATS;
+    for (int m = 0; m < beats; m++) begin
+      if (m < LINE_BEATS)
+        beat.data = {words[2 * m + 1], words[2 * m]};
+      else
+        beat.data = {random32(), random32()};
+      beat.last = m == beats - 1 && kind != LINE_MISSING;
+      beat_queue.push_back(beat);
+    end
+  endtask
+
+  task automatic send_random_lines(input int count);
+    for (int i = 0; i < count; i++)
+      send_line(random_line());
+  endtask
+
+  // waiting
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic show_state();
+    logic [31:0] status;
+    logic [31:0] pulses;
+    logic [31:0] tiles;
+    logic [31:0] drops;
+    reg_read(REG_STATUS, status);
+    reg_read(REG_PULSE_COUNT, pulses);
+    reg_read(REG_TILE_COUNT, tiles);
+    reg_read(REG_LINE_DROPS, drops);
+    $display("STATUS %h PULSE_COUNT %0d TILE_COUNT %0d LINE_DROPS %0d rl_ready %b img_valid %b",
+             status, pulses[15:0], tiles[15:0], drops[15:0], rl_ready, img_valid);
+  endtask
+
+  task automatic wait_tiles(input int count, input int limit = 40000);
+    for (int i = 0; i < limit && tiles_drained < count; i++)
+      @(negedge core_clk);
+    if (tiles_drained < count)
+      show_state();
+    if (tiles_drained < count)
+      fail($sformatf("%0d tiles drained, expected %0d (%0d lines formed, %0d records, %0d beats queued, pixel %0d)",
+                     tiles_drained, count, formed_count, pushed_records.size(), beat_queue.size(), drain_index));
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit value, input int limit = 4000);
+    logic [31:0] status;
+    for (int i = 0; i < limit; i++) begin
+      read_status(status);
+      if (took_effect() && status[bit_index] == value)
+        return;
+    end
+    fail($sformatf("STATUS bit %0d never became %0d", bit_index, value));
+  endtask
+
+  task automatic wait_apb_window();
+    repeat (8) @(negedge apb_clk);
+  endtask
+
+  // resets
+  task automatic core_reset(input real length_ns = CORE_RESET_NS);
+    core_rst_n = 1'b0;
+    #(length_ns * 1ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input real length_ns = APB_RESET_NS);
+    apb_rst_n = 1'b0;
+    #(length_ns * 1ns);
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets(input real length_ns = CORE_RESET_NS);
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #(length_ns * 1ns);
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic check_reset_values();
+    logic [31:0] status;
+    read_expect(REG_ID, ID_VALUE, '1, "ID");
+    read_expect(REG_CTRL, 0, 32'h1, "CTRL after reset");
+    read_status(status);
+    if (took_effect() && (status & 32'h1F7) != 0)
+      fail($sformatf("STATUS %h after reset", status));
+    read_expect(REG_IRQ_STATUS, 0, 32'h7, "IRQ_STATUS after reset");
+    read_expect(REG_IRQ_ENABLE, 0, 32'h7, "IRQ_ENABLE after reset");
+    read_expect(REG_TILE_PULSES, 1, 32'hFFFF, "TILE_PULSES after reset");
+    read_expect(REG_WAVE_RATIO, 0, '1, "WAVE_RATIO after reset");
+    read_expect(REG_PULSE_COUNT, 0, 32'hFFFF, "PULSE_COUNT after reset");
+    read_expect(REG_TILE_COUNT, 0, 32'hFFFF, "TILE_COUNT after reset");
+    read_expect(REG_LINE_DROPS, 0, 32'hFFFF, "LINE_DROPS after reset");
+    read_expect(REG_LAST_PULSE_CYCLES, 0, 32'hFFFF, "LAST_PULSE_CYCLES after reset");
+    read_expect(REG_MAX_PULSE_CYCLES, 0, 32'hFFFF, "MAX_PULSE_CYCLES after reset");
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    model_core_reset();
+    checks_on = 1'b1;
+    #(CORE_RESET_NS * 1ns + 7.3ns);
+    apb_rst_n = 1'b1;
+    #3.3ns;
+    core_rst_n = 1'b1;
+
+    // the loader drops the first line after a reset
+    send_line(random_line());
+    wait_apb_window();
+    check_reset_values();
+  endtask
+
+  task automatic configure(input int tile_pulses, input int irq_enable = 0);
+    reg_write(REG_TILE_PULSES, tile_pulses);
+    reg_write(REG_IRQ_ENABLE, irq_enable);
+    reg_write(REG_CTRL, 1);
+  endtask
+
+  // apb_irq follows the enabled flags within four apb_clk cycles
+  task automatic check_irq(input logic [2:0] flags, input logic [2:0] mask = 3'b111);
+    logic [31:0] status;
+    repeat (5) @(negedge apb_clk);
+    reg_read(REG_IRQ_STATUS, status);
+    if (took_effect() && (status[2:0] & mask) !== (flags & mask))
+      fail($sformatf("IRQ_STATUS %b, expected %b under mask %b", status[2:0], flags, mask));
+    repeat (5) @(negedge apb_clk);
+    if (apb_irq !== |(status[2:0] & shadow_irq_enable[2:0]))
+      fail($sformatf("apb_irq %b with flags %b enabled %b", apb_irq, status[2:0], shadow_irq_enable[2:0]));
+  endtask
+
+  task automatic read_pulse_cycles(output int cycles);
+    logic [31:0] data;
+    logic [31:0] last;
+    reg_read(REG_MAX_PULSE_CYCLES, data);
+    cycles = int'(data[15:0]);
+    reg_read(REG_LAST_PULSE_CYCLES, last);
+    if (last[15:0] > data[15:0] || last[15:0] < MIN_PULSE_CYCLES)
+      fail($sformatf("LAST_PULSE_CYCLES %0d against MAX_PULSE_CYCLES %0d", last[15:0], data[15:0]));
+  endtask
+
+  // workload: the specification's three tiles of four pulses
+  task automatic test_workload();
+    record_t records [3][4];
+    int worst;
+    int cycles;
+    logic [31:0] wave;
+    real offsets [4] = '{0.0, 1.5, 37.0, 1.5};
+    start_up();
+    wave = ratio_q24(66.7);
+    configure(4, 1);
+    rl_gap_percent = 2;
+    img_ready_percent = 95;
+    for (int p = 0; p < 4; p++) begin
+      records[0][p] = strip(300.0 + 0.37 * p, 0.25, 1.0e-5, wave);
+      records[1][p] = geometry(100.0 + 0.61 * p, 1.0, 0.0, 4.0, 0.0, 0.0, wave);
+      records[2][p] = geometry(100.0 + 0.25 * p, 1.5, 0.0, offsets[p], 0.0, 0.0, wave);
+    end
+    send_random_lines(12);
+    plan_tiles('{4, 4, 4});
+
+    worst = 0;
+    for (int t = 0; t < 3; t++) begin
+      for (int p = 0; p < 3; p++)
+        push(records[t][p]);
+      if (t > 0) begin
+        wait_tiles(t);
+        read_pulse_cycles(cycles);
+        $display("workload tile %0d max_pulse_cycles %0d", t - 1, cycles);
+        worst = cycles > worst ? cycles : worst;
+        reg_write(REG_MAX_PULSE_CYCLES, 0);
+      end
+      push(records[t][3]);
+    end
+    wait_tiles(3);
+    read_pulse_cycles(cycles);
+    $display("workload tile 2 max_pulse_cycles %0d", cycles);
+    worst = cycles > worst ? cycles : worst;
+
+    read_expect(REG_TILE_COUNT, 3, 32'hFFFF, "TILE_COUNT");
+    check_irq(3'b001);
+    reg_write(REG_IRQ_STATUS, 1);
+    check_irq(3'b000);
+    $display("FIGURE pulse_cycles %0d", worst);
+    if (worst > PULSE_LIMIT || worst < MIN_PULSE_CYCLES)
+      fail($sformatf("pulse of %0d cycles against the limit of %0d", worst, PULSE_LIMIT));
+  endtask
+
+  // resets alone and together, in traffic, at their minimum lengths
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] wave;
+    beat_t beat;
+    bit error;
+    bit completed;
+
+    // random start: no reset yet, traffic on every port
+    rl_gap_percent = 30;
+    img_ready_percent = 50;
+    for (int i = 0; i < 700; i++) begin
+      beat.data = {random32(), random32()};
+      beat.last = random32() % 64 == 0;
+      beat_queue.push_back(beat);
+    end
+    wait_cycles(20);
+    @(negedge core_clk);
+    #2.9ns;
+    checks_on = 1'b1;
+    fork
+      both_resets();
+      begin
+        #1ns;
+        beat_queue.delete();
+        send_line(random_line());
+        img_ready_percent = 100;
+        @(posedge core_rst_n);
+        @(negedge apb_clk);
+        reg_read(REG_ID, data, EXPECT_ERROR);
+      end
+    join
+    wait_apb_window();
+    check_reset_values();
+
+    // traffic for two tiles of two pulses
+    wave = random_wave();
+    rl_gap_percent = 5;
+    configure(2, 7);
+    send_random_lines(6);
+    plan_tiles('{2, 2});
+    for (int p = 0; p < 3; p++)
+      push(random_geometry(wave));
+    wait_tiles(1);
+    push(random_geometry(wave));
+
+    // core reset alone in the second tile, mid-line, with a write in flight
+    wait_status(STATUS_PULSE_ACTIVE, 1'b1);
+    wait_cycles(random_range(40, 200));
+    fork
+      begin
+        logic [31:0] unused;
+        apb_access(1'b1, REG_GEO_R0 + 12'h010, 32'h1234_5678, unused, EXPECT_EITHER);
+      end
+      begin
+        #(random_real(20.0, 150.0) * 1ns);
+        core_reset();
+        @(negedge apb_clk);
+        reg_read(REG_CTRL, data, EXPECT_EITHER);
+      end
+    join
+    wait_apb_window();
+    check_reset_values();
+    read_expect(REG_STATUS, 0, 32'h1F7, "STATUS after core reset");
+
+    // traffic again: the rest of the cut line is dropped
+    send_random_lines(3);
+    configure(2, 1);
+    plan_tiles('{2});
+    wave = random_wave();
+    push(random_geometry(wave));
+    push(random_geometry(wave));
+    reg_write(REG_GEO_R0, 32'h0011_2233);
+    reg_write(REG_GEO_R0 + 12'h004, 32'h0000_0100);
+
+    // apb reset alone in a pulse, with a write in flight
+    wait_status(STATUS_PULSE_ACTIVE, 1'b1);
+    fork
+      begin
+        logic [31:0] unused;
+        apb_raw(1'b1, REG_IRQ_ENABLE, 32'h2, unused, error, completed);
+      end
+      begin
+        repeat (2) @(negedge apb_clk);
+        #(random_real(1.0, 30.0) * 1ns);
+        apb_reset();
+        @(negedge apb_clk);
+        reg_read(REG_ID, data, EXPECT_OK);
+      end
+    join
+    reg_read(REG_IRQ_ENABLE, data);
+    if (data[2:0] != 3'h1 && data[2:0] != 3'h2)
+      fail($sformatf("IRQ_ENABLE %h after an APB reset in its write", data[2:0]));
+    shadow_irq_enable = {29'b0, data[2:0]};
+    read_expect(REG_CTRL, 1, 32'h1, "CTRL kept through the APB reset");
+    read_expect(REG_TILE_PULSES, 2, 32'hFFFF, "TILE_PULSES kept through the APB reset");
+    read_expect(REG_WAVE_RATIO, wave, '1, "WAVE_RATIO kept through the APB reset");
+    read_expect(REG_GEO_R0, 32'h0011_2233, '1, "GEO_R0 kept through the APB reset");
+    read_expect(REG_GEO_R0 + 12'h004, 32'h0000_0100, '1, "GEO_D1 kept through the APB reset");
+    wait_tiles(1);
+
+    // both resets together in a drain
+    plan_tiles('{2});
+    send_random_lines(2);
+    push(random_geometry(wave));
+    push(random_geometry(wave));
+    img_ready_percent = 40;
+    wait_status(STATUS_DRAINING, 1'b1);
+    wait_cycles(random_range(20, 300));
+    fork
+      begin
+        logic [31:0] unused;
+        apb_access(1'b0, REG_TILE_COUNT, 32'h0, unused, EXPECT_EITHER);
+      end
+      begin
+        #(random_real(10.0, 100.0) * 1ns);
+        both_resets();
+        @(negedge apb_clk);
+        reg_read(REG_ID, data, EXPECT_EITHER);
+      end
+    join
+    img_ready_percent = 100;
+    wait_apb_window();
+    check_reset_values();
+
+    // and the block works again
+    configure(1, 0);
+    send_random_lines(2);
+    plan_tiles('{1});
+    push(random_geometry(random_wave()));
+    wait_tiles(1);
+    read_expect(REG_TILE_COUNT, 1, 32'hFFFF, "TILE_COUNT after the resets");
+  endtask
+
+  // a core reset in each cycle of an APB write and read
+  task automatic test_crossing();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] unused;
+    record_t record;
+    start_up();
+    record = geometry(100.0, 1.0, 0.0, 1.0, 0.0, 0.0, 0);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 20; offset++) begin
+        if (kind == 1)
+          stage(record);
+        if (kind == 2)
+          reg_write(REG_TILE_PULSES, 7);
+        fork
+          begin
+            case (kind)
+              0: apb_access(1'b1, REG_CTRL, 1, unused, EXPECT_EITHER);
+              1: apb_access(1'b1, REG_PUSH, 0, unused, EXPECT_EITHER);
+              default: begin
+                apb_access(1'b0, REG_TILE_PULSES, 0, data, EXPECT_EITHER);
+                if (last_completed && !last_error && data[15:0] != 7 && data[15:0] != 1)
+                  fail($sformatf("TILE_PULSES read %0d across a core reset", data[15:0]));
+              end
+            endcase
+          end
+          begin
+            @(negedge apb_clk);
+            repeat (offset) @(negedge core_clk);
+            #(random_real(0.5, 11.5) * 1ns);
+            core_reset();
+          end
+        join
+        wait_apb_window();
+        read_expect(REG_CTRL, 0, 32'h1, $sformatf("CTRL after a core reset at cycle %0d of a write", offset));
+        read_status(status);
+        if (took_effect() && status[8:4] != 0)
+          fail($sformatf("STATUS %h after a core reset at cycle %0d of a push", status, offset));
+        read_expect(REG_IRQ_STATUS, 0, 32'h7, $sformatf("IRQ_STATUS after a core reset at cycle %0d", offset));
+        read_expect(REG_TILE_PULSES, 1, 32'hFFFF, $sformatf("TILE_PULSES after a core reset at cycle %0d", offset));
+        data = random32();
+        reg_write(REG_WAVE_RATIO, data);
+        reg_read(REG_WAVE_RATIO, data);
+      end
+    end
+  endtask
+
+  // malformed lines, resets in lines, and rl_valid held with long pulses
+  task automatic test_lines();
+    logic [31:0] wave;
+    logic [31:0] status;
+    record_t records [$];
+    start_up();
+    wave = random_wave();
+    configure(1, 2);
+    rl_gap_percent = 0;
+
+    // both halves full with no record: nothing more may be taken
+    send_random_lines(4);
+    plan_tiles('{1, 1, 1, 1});
+    for (int i = 0; i < 4000 && formed_count < 2; i++)
+      @(negedge core_clk);
+    wait_cycles(50);
+    if (rl_ready !== 1'b0)
+      fail("rl_ready high with both halves holding lines");
+    read_status(status);
+    if (status[7:6] != 2)
+      fail($sformatf("LINES_READY %0d with two lines loaded", status[7:6]));
+    push(geometry(200.0, 0.9, 0.0, 0.3, 0.0, 0.0, wave));
+
+    // records arrive while the next line is half loaded
+    for (int n = 1; n < 3; n++) begin
+      for (int i = 0; i < 20000 && !(formed_count == n + 1 && loader_beat >= 300); i++)
+        @(negedge core_clk);
+      if (formed_count != n + 1)
+        fail($sformatf("line %0d never reached beat 300", n + 1));
+      push(geometry(150.0 + 10.0 * n, 1.2, 0.0, 2.0, 0.0, 0.0, wave));
+    end
+    push(geometry(450.0, -1.1, 0.0, -3.0, 0.0, 0.0, wave));
+    wait_tiles(4);
+
+    // early, late and missing rl_last
+    send_line(random_line());
+    send_line(random_line(), LINE_EARLY, 300);
+    send_line(random_line());
+    send_line(random_line(), LINE_LATE, 3);
+    send_line(random_line());
+    send_line(random_line(), LINE_MISSING);
+    send_line(random_line());
+    send_line(random_line());
+    send_line(random_line());
+    reg_write(REG_TILE_PULSES, 2);
+    plan_tiles('{2, 2, 2, 2});
+    for (int p = 0; p < 8; p++)
+      push(geometry(100.0 + 50.0 * p, 0.8, 0.0, 1.0 + 0.5 * p, 0.0, 0.0, wave));
+    wait_tiles(8);
+    read_expect(REG_LINE_DROPS, 3, 32'hFFFF, "LINE_DROPS");
+    check_irq(3'b010, 3'b110);
+    reg_write(REG_IRQ_STATUS, 2);
+    check_irq(3'b000, 3'b110);
+
+    // core reset in a line, then a reset between lines
+    send_random_lines(3);
+    for (int i = 0; i < 4000 && loader_beat < 200; i++)
+      @(negedge core_clk);
+    #1.7ns;
+    core_reset();
+    wait_apb_window();
+    check_reset_values();
+    configure(1, 0);
+    plan_tiles('{1, 1});
+    push(geometry(321.0, 0.7, 0.0, 0.7, 0.0, 0.0, wave));
+    push(geometry(123.0, 1.3, 0.0, -0.4, 0.0, 0.0, wave));
+    wait_tiles(2);
+    read_expect(REG_LINE_DROPS, 0, 32'hFFFF, "LINE_DROPS after a reset in a line");
+
+    for (int i = 0; i < 4000 && beat_queue.size() > 0; i++)
+      @(negedge core_clk);
+    wait_cycles(30);
+    core_reset();
+    wait_apb_window();
+    send_random_lines(2);
+    configure(1, 0);
+    plan_tiles('{1});
+    push(geometry(400.0, -0.6, 0.0, 0.2, 0.0, 0.0, wave));
+    wait_tiles(1);
+    read_status(status);
+    if (took_effect() && status[3] != 1'b0)
+      fail("RESYNC still set after a whole line");
+  endtask
+
+  // pair reuse, with lines whose bins show their index and WAVE_RATIO 0
+  task automatic test_pairs();
+    int line_number;
+    start_up();
+    configure(1, 0);
+    img_ready_percent = 100;
+    for (int n = 0; n < 7; n++)
+      send_line(index_line(n + 1));
+    plan_tiles('{1, 1, 1, 1, 1, 1, 1});
+    push(geometry(10.3, 0.37, 0.0, 257.0, 0.0, 0.0, 0));
+    push(geometry(500.5, 0.0, 0.0, 0.0, 0.0, 0.0, 0));
+    push(geometry(500.5, 0.0, 0.0, 0.0, 0.0, 0.0, 0));
+    push(geometry(600.25, 0.0, 0.0, 1.0, 0.0, 0.0, 0));
+    push(geometry(-3.25, 1.0, 0.0, 0.5, 0.0, 0.0, 0));
+    push(geometry(20.5, -0.5, 0.004, 0.3, 0.0, 0.0, 0));
+    push(random_geometry(0));
+    wait_tiles(7);
+  endtask
+
+  // bins 1022 and 1023, negative bins and the wrap of the range
+  task automatic test_edges();
+    logic [31:0] wave;
+    start_up();
+    configure(2, 0);
+    wave = random_wave();
+    send_random_lines(6);
+    plan_tiles('{2, 2, 2});
+    push(geometry(1015.3, 0.5, 0.0, 0.25, 0.0, 0.0, wave));
+    push(geometry(1021.0, 0.9, -0.008, 0.1, 0.0, 0.0, wave));
+    push(geometry(-6.0, 0.3, 0.0, -0.5, 0.0, 0.0, wave));
+    push(geometry(2040.0, 1.0, 0.0, 3.0, 0.0, 0.0, wave));
+    push(geometry(-2000.0, 1.5, 0.0, 0.0, 0.0, 0.0, wave));
+    push(geometry(1022.0, 0.0, 0.0, 0.5, 0.0, 0.0, wave));
+    wait_tiles(3);
+  endtask
+
+  // settings written while in use, and refused pushes
+  task automatic test_settings();
+    logic [31:0] status;
+    logic [31:0] wave;
+    record_t refused;
+    record_t record;
+    start_up();
+    reg_write(REG_IRQ_ENABLE, 4);
+    wave = random_wave();
+
+    // queue full with no line: one record in the lanes and two waiting
+    stage(geometry(300.0, 1.0, 0.0, 1.0, 0.0, 0.0, wave));
+    push_staged(EXPECT_OK);
+    wait_status(STATUS_GEOMETRY_READY, 1'b1);
+    read_status(status);
+    if (status[5:4] != 0)
+      fail($sformatf("QUEUE_COUNT %0d with the record in the lanes", status[5:4]));
+    stage(geometry(310.0, -1.0, 0.0, 2.0, 0.0, 0.0, wave));
+    push_staged(EXPECT_OK);
+    stage(geometry(320.0, 0.5, 0.0, -2.0, 0.1, 0.0, wave));
+    push_staged(EXPECT_OK);
+    read_status(status);
+    if (status[5:4] != 2 || !status[STATUS_GEOMETRY_READY])
+      fail($sformatf("STATUS %h with a full queue", status));
+    refused = geometry(330.0, 1.25, 0.0, 0.75, 0.0, 0.0, wave);
+    stage(refused);
+    push_staged(EXPECT_ERROR);
+    read_status(status);
+    if (status[5:4] != 2)
+      fail($sformatf("QUEUE_COUNT %0d after a refused push", status[5:4]));
+    for (int i = 0; i < 6; i++)
+      reg_read(REG_GEO_R0 + 12'(4 * i), status);
+    check_irq(3'b100);
+    reg_write(REG_IRQ_STATUS, 4);
+    check_irq(3'b000);
+
+    // the refused words are still staged and complete
+    reg_write(REG_TILE_PULSES, 3);
+    reg_write(REG_CTRL, 1);
+    send_random_lines(7);
+    plan_tiles('{3, 1, 1, 2});
+    wait_queue_space();
+    push_staged(EXPECT_OK);
+
+    // a new ratio written right after a push and during a pulse
+    stage(geometry(340.0, 0.9, 0.0, 0.5, 0.0, 0.0, random_wave()));
+    wait_queue_space();
+    push_staged(EXPECT_OK);
+    reg_write(REG_WAVE_RATIO, random_wave());
+
+    // lower TILE_PULSES within the tile of three
+    wait_status(STATUS_TILE_ACTIVE, 1'b1);
+    wait_status(STATUS_PULSE_ACTIVE, 1'b1);
+    reg_write(REG_TILE_PULSES, 1);
+    wait_tiles(1);
+    wait_status(STATUS_PULSE_ACTIVE, 1'b1);
+    reg_write(REG_TILE_PULSES, 0);
+    wait_tiles(2);
+    wait_status(STATUS_PULSE_ACTIVE, 1'b1);
+    reg_write(REG_TILE_PULSES, 2);
+
+    // a push with one word missing, then completed
+    record = geometry(350.0, -0.8, 0.0, 1.5, -0.2, 0.01, shadow_wave);
+    wait_queue_space();
+    stage(record, 3);
+    push_staged(EXPECT_ERROR);
+    check_irq(3'b100, 3'b110);
+    reg_write(REG_GEO_R0 + 12'h00C, record.e1);
+    push_staged(EXPECT_OK);
+    reg_write(REG_IRQ_STATUS, 4);
+    push(geometry(360.0, 1.1, 0.0, -0.5, 0.0, 0.0, shadow_wave));
+
+    // RUN cleared in the first pulse of the last tile
+    wait_tiles(3);
+    wait_status(STATUS_PULSE_ACTIVE, 1'b1);
+    reg_write(REG_CTRL, 0);
+    wait_status(STATUS_PULSE_ACTIVE, 1'b0);
+    wait_cycles(1500);
+    read_status(status);
+    if (status[STATUS_PULSE_ACTIVE] || !status[STATUS_GEOMETRY_READY] || status[7:6] == 0)
+      fail($sformatf("STATUS %h with RUN cleared and a pulse ready", status));
+    read_expect(REG_PULSE_COUNT, 1, 32'hFFFF, "PULSE_COUNT with RUN cleared");
+    reg_write(REG_CTRL, 1);
+    wait_tiles(4);
+    read_expect(REG_TILE_COUNT, 4, 32'hFFFF, "TILE_COUNT");
+  endtask
+
+  // drain with random img_ready and with img_ready low for a long time
+  task automatic test_drain();
+    logic [31:0] status;
+    logic [31:0] wave;
+    start_up();
+    configure(1, 1);
+    wave = random_wave();
+    send_random_lines(4);
+    plan_tiles('{1, 1, 1, 1});
+    img_ready_percent = 50;
+    for (int p = 0; p < 3; p++)
+      push(random_geometry(wave));
+    wait_tiles(1);
+
+    img_hold_low = 1'b1;
+    push(random_geometry(wave));
+    wait_status(STATUS_DRAINING, 1'b1);
+    wait_cycles(3000);
+    read_status(status);
+    if (!status[STATUS_DRAINING] || status[STATUS_PULSE_ACTIVE] || !status[STATUS_TILE_ACTIVE]
+        || !status[STATUS_GEOMETRY_READY] || status[7:6] == 0)
+      fail($sformatf("STATUS %h with the drain held and the next pulse ready", status));
+    read_expect(REG_TILE_COUNT, 1, 32'hFFFF, "TILE_COUNT during a held drain");
+    img_hold_low = 1'b0;
+    img_ready_percent = 20;
+    wait_tiles(2);
+    img_ready_percent = 90;
+    wait_tiles(4);
+  endtask
+
+  // pslverr cases and register access rules
+  task automatic test_apb_errors();
+    logic [31:0] data;
+    logic [11:0] unmapped [6] = '{12'h04C, 12'h050, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] read_only [6] = '{REG_ID, REG_STATUS, REG_PULSE_COUNT, REG_TILE_COUNT, REG_LINE_DROPS, REG_LAST_PULSE_CYCLES};
+    bit error;
+    bit completed;
+    start_up();
+
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF, EXPECT_ERROR);
+      reg_read(unmapped[i], data, EXPECT_ERROR);
+    end
+    foreach (read_only[i])
+      reg_write(read_only[i], 32'hFFFF_FFFF, EXPECT_OK);
+    check_reset_values();
+
+    // byte address bits 1:0 are ignored
+    reg_write(REG_TILE_PULSES + 12'h3, 9);
+    read_expect(REG_TILE_PULSES + 12'h2, 9, 32'hFFFF, "TILE_PULSES through an unaligned address");
+    reg_read(REG_PUSH, data);
+
+    // a push with no words, then MAX_PULSE_CYCLES cleared by a write
+    push_staged(EXPECT_ERROR);
+    check_irq(3'b100);
+    reg_write(REG_IRQ_STATUS, 3);
+    check_irq(3'b100);
+    reg_write(REG_IRQ_STATUS, 4);
+    check_irq(3'b000);
+    configure(1, 0);
+    send_random_lines(1);
+    plan_tiles('{1});
+    push(geometry(250.0, 1.0, 0.0, 0.25, 0.0, 0.0, random_wave()));
+    wait_tiles(1);
+    reg_read(REG_MAX_PULSE_CYCLES, data);
+    if (data[15:0] < MIN_PULSE_CYCLES || data[15:0] > PULSE_LIMIT)
+      fail($sformatf("MAX_PULSE_CYCLES %0d after one pulse", data[15:0]));
+    reg_write(REG_MAX_PULSE_CYCLES, 32'h1234);
+    read_expect(REG_MAX_PULSE_CYCLES, 0, 32'hFFFF, "MAX_PULSE_CYCLES after its write");
+    read_expect(REG_LAST_PULSE_CYCLES, data, 32'hFFFF, "LAST_PULSE_CYCLES after the write of MAX_PULSE_CYCLES");
+
+    // accesses in a long core reset and just after it
+    @(negedge core_clk);
+    #4.1ns;
+    fork
+      core_reset(1200.0);
+      begin
+        #30ns;
+        reg_write(REG_CTRL, 1, EXPECT_ERROR);
+        reg_read(REG_ID, data, EXPECT_ERROR);
+        reg_write(REG_GEO_R0, 32'h5, EXPECT_ERROR);
+        @(posedge core_rst_n);
+        @(negedge apb_clk);
+        reg_read(REG_ID, data, EXPECT_ERROR);
+      end
+    join
+    wait_apb_window();
+    check_reset_values();
+
+    // an access held through an APB reset never completes
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b1;
+    apb_paddr = REG_CTRL;
+    apb_pwdata = 1;
+    #5ns;
+    apb_rst_n = 1'b0;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    repeat (3) @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #7ns;
+    apb_rst_n = 1'b1;
+    @(negedge apb_clk);
+    reg_read(REG_ID, data, EXPECT_OK);
+    wait_apb_window();
+    reg_read(REG_CTRL, data);
+  endtask
+
+  // random traffic
+  task automatic test_random();
+    logic [31:0] wave;
+    int sizes [$];
+    int pulses;
+    logic [31:0] data;
+    start_up();
+    rl_gap_percent = random_range(0, 30);
+    rl_withdraw = 1'b1;
+    img_ready_percent = random_range(60, 100);
+    pulses = 0;
+    for (int t = 0; t < 3; t++) begin
+      sizes.push_back(random_range(1, 2));
+      pulses += sizes[t];
+    end
+    configure(sizes[0], random_range(0, 7));
+    plan_tiles(sizes);
+    send_random_lines(pulses);
+    wave = random_wave();
+
+    // each tile's records wait for the last drain, so TILE_PULSES is taken by its own tile
+    for (int t = 0; t < 3; t++) begin
+      wait_tiles(t);
+      reg_write(REG_TILE_PULSES, sizes[t]);
+      for (int p = 0; p < sizes[t]; p++) begin
+        if (random32() % 3 == 0)
+          wave = random_wave();
+        push(random_geometry(wave));
+        reg_read(REG_GEO_R0 + 12'(4 * random_range(0, 5)), data);
+        reg_read(REG_WAVE_RATIO, data);
+      end
+    end
+    wait_tiles(3);
+  endtask
+
+  // watchdog
+  initial begin
+    #2ms;
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    int failures;
+    failures = self_check();
+    if (failures > 0)
+      fail($sformatf("model self check: %0d wrong values", failures));
+    model_core_reset();
+    #1ns;
+    case (test_name)
+      "workload": test_workload();
+      "resets": test_resets();
+      "crossing": test_crossing();
+      "lines": test_lines();
+      "pairs": test_pairs();
+      "edges": test_edges();
+      "settings": test_settings();
+      "drain": test_drain();
+      "apb_errors": test_apb_errors();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    if (tile_plan.size() > 0)
+      fail($sformatf("%0d planned tiles never drained", tile_plan.size()));
+    if (drain_index != 0)
+      fail($sformatf("a drain stopped at pixel %0d", drain_index));
+    $display("%s: %0d pixels checked, %0d tiles, %0d core cycles, %0d errors",
+             test_name, pixels_taken, tiles_drained, core_cycle, errors + apb_errors);
+    if (errors + apb_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,59 @@
+module bpa_tb_apb_monitor (
+  input logic apb_clk,
+  input logic apb_rst_n,
+  input logic enable,
+  input logic psel,
+  input logic penable,
+  input logic [31:0] prdata,
+  input logic pready,
+  input logic pslverr,
+  input logic irq,
+  output int errors
+);
+
+  int cycles = 0;
+  logic ready_before = 1'b0;
+
+  initial errors = 0;
+
+  function automatic void report(string message);
+    errors++;
+    $error("%0.3f ns: apb: %s", $realtime / 1ns, message);
+  endfunction
+
+  // sampled a quarter period before the rising edge, where inputs and outputs are both settled
+  always @(negedge apb_clk) begin
+    #10ns;
+    if (psel && !penable)
+      cycles = 1;
+    else if (psel && penable)
+      cycles++;
+    else
+      cycles = 0;
+
+    if (enable) begin
+      if (!apb_rst_n) begin
+        if (pready !== 1'b0)
+          report("apb_pready not low in APB reset");
+        if (irq !== 1'b0)
+          report("apb_irq not low in APB reset");
+      end else begin
+        if ($isunknown(pready) || $isunknown(irq))
+          report("apb_pready or apb_irq unknown");
+        if (pready === 1'b0 && prdata !== 32'h0)
+          report($sformatf("apb_prdata %h without apb_pready", prdata));
+        if (pready === 1'b1 && !(psel && penable))
+          report("apb_pready outside an access phase");
+        if (pready === 1'b1 && ready_before === 1'b1)
+          report("apb_pready high in two cycles running");
+        if (pready === 1'b1 && $isunknown(pslverr))
+          report("apb_pslverr unknown with apb_pready");
+        if (pready === 1'b1 && cycles < 5 && !pslverr)
+          report($sformatf("access ended after %0d cycles, fewer than five", cycles));
+      end
+    end
+
+    ready_before = pready === 1'b1;
+  end
+
+endmodule
