@@ -280,3 +280,10 @@ signoff:
 	        echo "PASS $$step"; else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
 	    grep -E '^SIGNOFF ' build/logs/signoff.$$step.log || true; \
 	done; test $$failed -eq 0
+
+# cycle model of the arbitration, and the table that the specification cites
+.PHONY: model-cycles
+model-cycles:
+	@mkdir -p build/model
+	python3 model/arbitration.py --rst > build/model/model_cycles.table
+	{ cat runs/model_cycles.head; cat build/model/model_cycles.table; } > runs/model_cycles.rst

@@ -23,8 +23,9 @@ is listed as S1 to S3.
        lane a cycle and a pulse takes over 1,000 cycles against 700.
      - Serious
      - The lane keeps the bin that its last pair shares with the next and
-       requests only the new one. The supported geometries (steps up to
-       1.5 bins a pixel) are stated, backed by the cycle model.
+       requests only the new one. The supported geometries are stated,
+       backed by the cycle model, which puts the supported step at
+       1.25 bins a pixel (at 1.5 some lane offsets exceed 700 cycles).
      - ``workload`` (``FIGURE pulse_cycles``), ``make model-cycles``
    * - R2
      - The grant is registered and seen by the lane a cycle later, so a

@@ -301,22 +301,14 @@ The cycle model of this arbitration (``model/arbitration.py``, run by
 ``make model-cycles``) simulates each lane's request sequence with the
 pipeline above: a lane offers a pixel every second cycle at most, and holds a
 refused request. It gives the pulse length from the lanes' start to the last
-accumulator write. The 700-cycle limit holds for every geometry in which each
-lane's range moves by at most 1.5 bins a pixel (|d(n)| <= 1.5), whatever the
-offsets between lanes. The table gives the model's results; the workload run
-of the testbench measures the same cases on the RTL.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Model (cycles)
-   * - Interleaved strip, lane j at pixel 4n + j, 0.25 bin a pixel along the strip
-     - see runs/model_cycles.rst
-   * - Four rows, lanes 4 bins apart, 1 bin a pixel
-     - see runs/model_cycles.rst
-   * - Steps of 1.5 bins a pixel, random lane offsets
-     - see runs/model_cycles.rst
+accumulator write. The 700-cycle limit is supported for geometries in which
+each lane's range moves by at most 1.25 bins a pixel (|d(n)| <= 1.25),
+whatever the offsets between lanes: over 450 such geometries the model's
+longest pulse is 655 cycles. At 1.5 bins a pixel most offsets stay under 700,
+but some do not (784 cycles at E1 = 39.6 bins, E2 = 0.68 bins), so steps above
+1.25 bins a pixel are outside the supported range. The model's table is in
+runs/model_cycles.rst, and the workload run of the testbench measures the
+specification's cases on the RTL.
 
 Resets
 ------

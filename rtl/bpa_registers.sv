@@ -148,8 +148,6 @@ module bpa_registers (
             write_q <= 1'b0;
             wdata_q <= 32'd0;
             acknowledge_q <= 1'b0;
-            rdata_q <= 32'd0;
-            error_q <= 1'b0;
         end else begin
             case (state_q)
                 IDLE: begin
@@ -161,8 +159,6 @@ module bpa_registers (
                     end
                 end
                 EXECUTE: begin
-                    rdata_q <= write_q ? 32'd0 : read_value;
-                    error_q <= !known || push_refused;
                     acknowledge_q <= 1'b1;
                     state_q <= HOLD;
                 end
@@ -173,6 +169,15 @@ module bpa_registers (
                     end
                 end
             endcase
+        end
+    end
+
+    // the response has no reset, so that an access whose acknowledge is already through the APB side's
+    // synchronizer when a core reset falls still completes with its own data
+    always_ff @(posedge clock) begin
+        if (state_q == EXECUTE) begin
+            rdata_q <= write_q ? 32'd0 : read_value;
+            error_q <= !known || push_refused;
         end
     end
 
