@@ -63,5 +63,36 @@ file named in the last column.
      - 0 router
      - 227,182
      - top_first_pass.rst
+   * - top-2
+     - f3325b9
+     - routed, GDS
+     - -0.057
+     - -0.116
+     - +0.095
+     - 0
+     - 0 router
+     - 227,000
+     - top_first_pass.rst
+   * - top-3
+     - f3325b9
+     - routed, GDS
+     - -0.155
+     - -0.777
+     - +0.106
+     - 0
+     - 0 router
+     - 227,000
+     - top_first_pass.rst
+   * - top-4
+     - e16363d
+     - routed, GDS
+     - -0.032
+     - -0.032
+     - +0.108
+     - 0
+     - 0 router
+     - 225,499
+     - top_first_pass.rst
 
-The arbitration cycle model's results are in model_cycles.rst.
+The top's WNS and TNS from top-2 on are flat figures across both levels,
+which include the lanes' own trees. The arbitration cycle model's results are in model_cycles.rst.

@@ -66,5 +66,57 @@ check was seen to fail with a skew limit of 0.3 ns and an insertion limit of
 4.0 ns. These figures rest on the SRAM's typical-only Liberty with a 10%
 derate, so the macro-pin figures are estimates.
 
-Not yet run on this layout: the whole sign-off run, KLayout's DRC and LVS of
-the top's GDS, and the IR drop check at the workload's power.
+Clock tree after the register change
+------------------------------------
+
+At 0.3 ns the typical-corner clock-pin slew was 175 ps against sign-off's
+150 ps; 0.22 ns on the same RTL (commit 76930c0) passed it with +0.263 ns,
+4.258 ns and 0.494 ns. Commit f3325b9 then took the reset off the APB response registers, which moved
+synthesis, and the tree came out 0.7 ns deeper (top-2): 13 levels to the
+drain's flops, insertion 5.087 ns, and flat setup -0.057 ns on ``img_ready``
+into ``u_drain.index_q``, whose credit logic takes about 4 ns after the
+6.8 ns input budget. A tree of ``clkbuf_16`` alone (top-3) made it worse
+(-0.155 ns, skew 0.717 ns over its limit) and was dropped. The slew bound was
+then derived from the typical-corner limit: 0.3 ns at the slow corner had
+given 175 ps at the typical corner, a ratio of 0.58, so 0.25 ns gives about
+145 ps against 150. That run (top-4) has insertion 4.559 ns, skew 0.523 ns
+and flat setup -0.032 ns on the same path, with the lanes 0.1 ns later than
+the top's flops. The miss stays open: its cause is the depth of the drain's
+credit logic behind ``img_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slew bound (ns)
+     - Buffers
+     - Flat setup (ns)
+     - Insertion (ns)
+     - Skew (ns)
+   * - top-1
+     - 0.3
+     - clkbuf_16, clkbuf_8
+     - +0.235
+     - 4.288
+     - 0.385
+   * - top-2
+     - 0.22
+     - clkbuf_16, clkbuf_8
+     - -0.057
+     - 5.087
+     - 0.524
+   * - top-3
+     - 0.22
+     - clkbuf_16
+     - -0.155
+     - 5.324
+     - 0.717
+   * - top-4
+     - 0.25
+     - clkbuf_16, clkbuf_8
+     - -0.032
+     - 4.559
+     - 0.523
+
+Not yet run on the top-4 layout: a whole sign-off run. Its layout, timing and
+deck groups (DRC passed in 23 minutes) ran on top-1.

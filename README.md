@@ -18,40 +18,45 @@ are listed in [tools/README.rst](tools/README.rst).
 ## Status
 
 The design is **not signed off**. Both levels are placed, routed and streamed
-to GDS at full size. Figures below are from commit `a7e3c1e` unless a row
-names another run. Open items are listed in `signoff/pending` and below.
+to GDS at full size. The figures below come from the build of commit
+`e16363d`; sign-off figures of the lane come from its whole `signoff run` on
+that build. Every open item stands in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner | 12.5 ns | +0.263 ns | flat timing, func |
-| Hold, fast corner | 0 | +0.107 ns | flat timing, func and shift |
-| Scan shift at 20 MHz | 50 ns | +14.3 ns setup, +0.107 ns hold | flat timing, shift |
-| APB clock | 40 ns | met | sign-off slack, top |
+| Core clock, setup, slow corner | 12.5 ns | **-0.032 ns** (open) | flat timing, func |
+| Hold, fast corner | 0 | +0.108 ns | flat timing, func and shift |
+| Scan shift at 20 MHz | 50 ns | +14.4 ns setup, +0.108 ns hold | flat timing, shift |
+| Lane alone, setup and hold | 0 | +0.528 ns, +0.092 ns | sign-off, lane |
 | Pulse length on the workload | at most 700 cycles | 528 cycles | testbench `+test=workload` |
-| Clock insertion, slow corner | at most 6.0 ns | 4.258 ns | flat timing |
-| Core-domain skew, both levels | at most 0.7 ns | 0.494 ns slow, 0.169 ns fast | flat timing |
-| Hold buffers | under 8% of cell area | 0.22% | flat timing |
+| Clock insertion, slow corner | at most 6.0 ns | 4.559 ns | flat timing |
+| Core-domain skew, both levels | at most 0.7 ns | 0.523 ns slow, 0.184 ns fast | flat timing |
+| Hold buffers | under 8% of cell area | 0.24% | flat timing |
 | Outline | about 1.6:1 | 1.592 (3,486.8 x 2,189.6 um) | top floorplan |
-| Starting utilization | 44% top, 50% lane | 45.3%, 50.9% after placement | placement reports |
+| Starting utilization | 44% top, 50% lane | 45%, 51% after placement | placement reports |
 | Channels between lanes | at most 30 um | 29.9 um | top floorplan |
 | Layers | lane met1-met4, top met1-met5 | as required | sign-off routing |
-| Static IR drop | 2.0% top, 1.0% lane | pass at both levels | sign-off ir |
-| Lane cells | 16,000 estimated | 9,131 (synthesis) | lane synthesis |
-| Top cells | 13,000 estimated | 10,335 (synthesis) | top synthesis |
-| Placed cells in all | about 77,000 | 60,494 | placement reports |
+| Static IR drop | 2.0% top, 1.0% lane | pass at both levels (lane 0.02%) | sign-off ir |
+| Lane cells | 16,000 estimated | 9,118 (synthesis), phasor width 14 | lane synthesis |
+| Top cells | 13,000 estimated | 10,343 (synthesis) | top synthesis |
+| Placed cells in all | about 77,000 | 60,598 | routed reports |
 
-Closed: both levels placed and routed with no router violations, no antenna
-violations and zero global-route overflow; flat timing across both levels in
-both modes at both corners; the scan shift simulation through all eleven
-chains; the four-state reset check; the lane's layout sign-off groups (logic,
-timing, layout, DRC and LVS).
+The lane's whole sign-off run passes every check but gatesim and record:
+lock, design, bench, coverage, mutants, size, equiv, rtl, structure,
+crossings, placement, grid, routing, antenna, power, ir, drc, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained and exceptions. The
+top's layout, timing and deck groups passed on an earlier build (commit
+`19c3a4b`) except its LVS, which needs a signed-off lane, and its clock-pin
+slew, since fixed. No whole sign-off run of the top has finished.
 
 Open:
 
-- the testbench does not pass every run yet (see `signoff/pending`);
-- coverage and mutants have not been run, and RTL freeze is not declared;
-- the top's LVS waits for a whole sign-off run of the lane that passes DRC
-  and LVS on the same GDS;
+- flat setup misses by 0.032 ns on `img_ready` into the drain's credit logic;
+- gate-level runs from random starts fail (a register read after reset, and
+  an assertion before the first reset), see `signoff/pending`;
+- the cycle model and the RTL disagree on conflicting geometries at a step of
+  1.5 bins a pixel, so the supported step is stated as 1.25;
+- RTL freeze is not declared;
 - the SRAM has only a typical Liberty, so every figure at its pins is an
   estimate.
 
