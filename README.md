@@ -32,6 +32,7 @@ that build. Every open item stands in `signoff/pending`.
 | Clock insertion, slow corner | at most 6.0 ns | 4.559 ns | flat timing |
 | Core-domain skew, both levels | at most 0.7 ns | 0.523 ns slow, 0.184 ns fast | flat timing |
 | Hold buffers | under 8% of cell area | 0.24% | flat timing |
+| Clock-pin slew, typical corner | at most 150 ps | **158 ps** at 44 of 2,892 top pins (open); lane 139 ps | sign-off clocks |
 | Outline | about 1.6:1 | 1.592 (3,486.8 x 2,189.6 um) | top floorplan |
 | Starting utilization | 44% top, 50% lane | 45%, 51% after placement | placement reports |
 | Channels between lanes | at most 30 um | 29.9 um | top floorplan |
@@ -45,9 +46,10 @@ The lane's whole sign-off run passes every check but gatesim and record:
 lock, design, bench, coverage, mutants, size, equiv, rtl, structure,
 crossings, placement, grid, routing, antenna, power, ir, drc, lvs, corners,
 parasitics, slack, clocks, electrical, sdc, constrained and exceptions. The
-top's layout, timing and deck groups passed on an earlier build (commit
-`19c3a4b`) except its LVS, which needs a signed-off lane, and its clock-pin
-slew, since fixed. No whole sign-off run of the top has finished.
+top's whole sign-off run on the same build fails gatesim (the resets run from
+random starts) and its clock-pin slew at the typical corner; its DRC and the
+other layout groups passed on an earlier build (commit `19c3a4b`), and its
+LVS needs a signed-off lane.
 
 Open:
 
