@@ -46,10 +46,10 @@ The lane's whole sign-off run passes every check but gatesim and record:
 lock, design, bench, coverage, mutants, size, equiv, rtl, structure,
 crossings, placement, grid, routing, antenna, power, ir, drc, lvs, corners,
 parasitics, slack, clocks, electrical, sdc, constrained and exceptions. The
-top's whole sign-off run on the same build fails gatesim (the resets run from
-random starts) and its clock-pin slew at the typical corner; its DRC and the
-other layout groups passed on an earlier build (commit `19c3a4b`), and its
-LVS needs a signed-off lane.
+top's whole run on the same build passes 26 checks, DRC and LVS included
+(setup slack +0.055 ns and hold +0.104 ns by the lanes' Liberty views, power
+159 mW on the workload), and fails its clock-pin slew; gatesim, levels and
+record are open.
 
 Open:
 
