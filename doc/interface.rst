@@ -173,9 +173,11 @@ APB
 ---
 
 Each access has a setup phase and one or more access phases (wait states).
-Every access takes at least five ``apb_clk`` cycles, because its request
-crosses into the core domain and its acknowledge crosses back. An access ends
-with ``apb_pslverr`` high, and has no effect, when:
+Every access that is forwarded to the core takes at least five ``apb_clk``
+cycles, because its request crosses into the core domain and its acknowledge
+crosses back. An access refused while the core is in reset is not forwarded,
+and can end in three. An access ends with ``apb_pslverr`` high, and has no
+effect, when:
 
 - the core is in reset, or its reset ended less than four ``apb_clk`` cycles
   before the access reached the core;
