@@ -177,8 +177,8 @@ package bpa_model_pkg;
     zero = '0;
     if (!pixel.in_range)
       return zero;
-    low = line[10'(pixel.bin)];
-    high = line[10'(pixel.bin) + 10'd1];
+    low = line[pixel.bin[9:0]];
+    high = line[pixel.bin[9:0] + 10'd1];
     sample_i = interpolate(low[15:0], high[15:0], pixel.fraction);
     sample_q = interpolate(low[31:16], high[31:16], pixel.fraction);
     return rotate(sample_i, sample_q, pixel.phase);
@@ -231,34 +231,36 @@ package bpa_model_pkg;
     coeff_t coeff;
     rotated_t value;
     pixel_t pixels [LANE_PIXELS];
+    pixel_t pixel;
+    line_t line;
     int cosine;
     int sine;
     failures = 0;
 
     if (PHASOR_WIDTH == 12) begin
-      if (quarter_wave(0) != 2) failures++;
-      if (quarter_wave(1) != 5) failures++;
-      if (quarter_wave(511) != 1446) failures++;
-      if (quarter_wave(512) != 1449) failures++;
-      if (quarter_wave(1023) != 2047) failures++;
+      if (quarter_wave(0) !== 2) failures++;
+      if (quarter_wave(1) !== 5) failures++;
+      if (quarter_wave(511) !== 1446) failures++;
+      if (quarter_wave(512) !== 1449) failures++;
+      if (quarter_wave(1023) !== 2047) failures++;
       phasor(12'd0, cosine, sine);
-      if (cosine != 2047 || sine != 2) failures++;
+      if (cosine !== 2047 || sine !== 2) failures++;
       phasor(12'd1024, cosine, sine);
-      if (cosine != -2 || sine != 2047) failures++;
+      if (cosine !== -2 || sine !== 2047) failures++;
       phasor(12'd3071, cosine, sine);
-      if (cosine != -2 || sine != -2047) failures++;
+      if (cosine !== -2 || sine !== -2047) failures++;
       value = rotate(16'sd1000, 16'sd0, 32'h0);
-      if (value.i != 17'sd1000 || value.q != 17'sd1) failures++;
+      if (value.i !== 17'sd1000 || value.q !== 17'sd1) failures++;
       value = rotate(16'sd1000, 16'sd0, 32'h4000_0000);
-      if (value.i != -17'sd1 || value.q != 17'sd1000) failures++;
+      if (value.i !== -17'sd1 || value.q !== 17'sd1000) failures++;
       value = rotate(-16'sd32768, -16'sd32768, 32'h2000_0000);
-      if (value.i != 17'sd48 || value.q != -17'sd46320) failures++;
+      if (value.i !== 17'sd48 || value.q !== -17'sd46320) failures++;
     end
 
-    if (interpolate(16'sd100, -16'sd100, 8'd128) != 16'sd0) failures++;
-    if (interpolate(16'sd100, -16'sd100, 8'd1) != 16'sd99) failures++;
-    if (interpolate(-16'sd32768, 16'sd32767, 8'd255) != 16'sd32511) failures++;
-    if (interpolate(16'sd7, 16'sd7, 8'd200) != 16'sd7) failures++;
+    if (interpolate(16'sd100, -16'sd100, 8'd128) !== 16'sd0) failures++;
+    if (interpolate(16'sd100, -16'sd100, 8'd1) !== 16'sd99) failures++;
+    if (interpolate(-16'sd32768, 16'sd32767, 8'd255) !== 16'sd32511) failures++;
+    if (interpolate(16'sd7, 16'sd7, 8'd200) !== 16'sd7) failures++;
 
     record = '0;
     record.r0 = bins_q20(300.25);
@@ -269,32 +271,41 @@ package bpa_model_pkg;
     record.d2 = bins_q28(-0.5);
     record.wave_ratio = ratio_q24(1.0);
     coeff = lane_coefficients(record, 3);
-    if (coeff.range0 != bins_q20(302.5)) failures++;
-    if (coeff.range_step != bins_q20(0.625)) failures++;
-    if (coeff.phase0 != 32'h8000_0000) failures++;
-    if (coeff.phase_step != 32'hA000_0000) failures++;
-    if (coeff.phase_step2 != 32'h8000_0000) failures++;
+    if (coeff.range0 !== bins_q20(302.5)) failures++;
+    if (coeff.range_step !== bins_q20(0.625)) failures++;
+    if (coeff.phase0 !== 32'h8000_0000) failures++;
+    if (coeff.phase_step !== 32'hA000_0000) failures++;
+    if (coeff.phase_step2 !== 32'h8000_0000) failures++;
     lane_pixels(coeff, 1'b0, pixels);
-    if (pixels[0].bin != 12'sd302 || pixels[0].fraction != 8'd128) failures++;
-    if (pixels[1].bin != 12'sd303 || pixels[1].fraction != 8'd32) failures++;
-    if (pixels[2].bin != 12'sd303 || pixels[2].fraction != 8'd64) failures++;
-    if (pixels[2].phase != 32'h4000_0000) failures++;
+    if (pixels[0].bin !== 12'sd302 || pixels[0].fraction !== 8'd128) failures++;
+    if (pixels[1].bin !== 12'sd303 || pixels[1].fraction !== 8'd32) failures++;
+    if (pixels[2].bin !== 12'sd303 || pixels[2].fraction !== 8'd64) failures++;
+    if (pixels[2].phase !== 32'h4000_0000) failures++;
 
     record.wave_ratio = 32'hFFFF_FFFF;
     record.r0 = 32'hFFF0_0000;
-    if (lane_coefficients(record, 0).phase0 != 32'h0000_0100) failures++;
+    if (lane_coefficients(record, 0).phase0 !== 32'h0000_0100) failures++;
 
     record.r0 = bins_q20(1022.5);
     record.d1 = bins_q20(0.75);
     record.d2 = 0;
     lane_pixels(lane_coefficients(record, 0), 1'b0, pixels);
-    if (!pixels[0].in_range || pixels[1].in_range || pixels[1].bin != 12'sd1023) failures++;
+    if (!pixels[0].in_range || pixels[1].in_range || pixels[1].bin !== 12'sd1023) failures++;
     record.r0 = bins_q20(-0.5);
     record.d1 = bins_q20(0.5);
     lane_pixels(lane_coefficients(record, 0), 1'b0, pixels);
-    if (pixels[0].in_range || pixels[0].bin != -12'sd1 || !pixels[1].in_range) failures++;
+    if (pixels[0].in_range || pixels[0].bin !== -12'sd1 || !pixels[1].in_range) failures++;
     lane_pixels(lane_coefficients(record, 0), 1'b1, pixels);
     if (pixels[1].in_range) failures++;
+
+    foreach (line[k])
+      line[k] = {16'(-k), 16'(k)};
+    pixel.in_range = 1'b1;
+    pixel.bin = 12'sd700;
+    pixel.fraction = 8'd64;
+    pixel.phase = 32'h0;
+    value = pixel_value(line, pixel);
+    if (PHASOR_WIDTH == 12 && (value.i !== 17'sd700 || value.q !== -17'sd700)) failures++;
     return failures;
   endfunction
 

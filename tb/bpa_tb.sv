@@ -1,4 +1,7 @@
 module bpa_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import bpa_model_pkg::*;
 
   // register map
@@ -115,6 +118,7 @@ module bpa_tb;
   bpa_tb_apb_monitor apb_monitor (
     .apb_clk(apb_clk),
     .apb_rst_n(apb_rst_n),
+    .core_rst_n(core_rst_n),
     .enable(checks_on),
     .psel(apb_psel),
     .penable(apb_penable),
@@ -163,8 +167,9 @@ module bpa_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
-    core_rst_n = test_name == "resets";
-    apb_rst_n = test_name == "resets";
+    // the resets start high, so that their assertion in each test is an edge that every simulator sees
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
     for (int i = 0; i < test_name.len(); i++)
       test_state = test_state ^ (64'(test_name[i]) << (8 * (i % 8)));
     test_state = test_state ^ (64'(seed) << 20);
@@ -520,128 +525,92 @@ module bpa_tb;
     return address[11:2] <= 10'h012;
   endfunction
 
-  // apb master
+  // apb master: one engine process runs every access, so that its checks exist once
+  localparam int MODE_RAW = 0;
+  localparam int MODE_CHECKED = 1;
+  localparam int MODE_REGISTER = 2;
+
   real last_setup_ns;
   bit last_error;
   bit last_completed;
   bit last_reset_hit;
   bit apb_busy = 1'b0;
+  int apb_issued = 0;
+  int apb_done = 0;
+  bit request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  int request_expectation;
+  int request_mode;
+  logic [31:0] reply_data;
 
-  task automatic apb_raw(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                         output logic [31:0] rdata, output bit error, output bit completed);
-    int waited;
-    completed = 1'b0;
-    error = 1'b0;
-    rdata = 'x;
-    while (apb_busy)
-      @(negedge apb_clk);
+  task automatic apb_call(input int mode, input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                          output logic [31:0] rdata, input int expectation);
+    wait (!apb_busy);
     apb_busy = 1'b1;
-    @(negedge apb_clk);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = wdata;
-    last_setup_ns = now_ns();
-    @(negedge apb_clk);
-    apb_penable = 1'b1;
-    waited = 0;
-    forever begin
-      if (!apb_rst_n)
-        break;
-      if (apb_pready === 1'b1) begin
-        rdata = apb_prdata;
-        error = apb_pslverr;
-        completed = 1'b1;
-        break;
-      end
-      waited++;
-      if (waited > 200) begin
-        fail($sformatf("APB %s of %h got no apb_pready", write ? "write" : "read", address));
-        break;
-      end
-      @(negedge apb_clk);
-    end
-    if (completed) begin
-      @(negedge apb_clk);
-    end
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = 12'(next_random(test_state));
-    apb_pwdata = next_random(test_state);
+    request_mode = mode;
+    request_write = write;
+    request_address = address;
+    request_data = wdata;
+    request_expectation = expectation;
+    apb_issued++;
+    wait (apb_done == apb_issued);
+    rdata = reply_data;
     apb_busy = 1'b0;
-  endtask
-
-  // one access with its pslverr checked; returns whether it took effect
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, input int expectation);
-    bit error;
-    bit completed;
-    int outcome;
-    real setup_ns;
-    apb_raw(write, address, wdata, rdata, error, completed);
-    setup_ns = last_setup_ns;
-    last_error = error;
-    last_completed = completed;
-    last_reset_hit = core_reset_assert_ns >= setup_ns;
-    if (!completed)
-      return;
-    outcome = reset_expectation(setup_ns, now_ns());
-    if (!mapped(address))
-      outcome = EXPECT_ERROR;
-    else if (outcome == EXPECT_OK)
-      outcome = expectation;
-    else if (outcome == EXPECT_EITHER && expectation == EXPECT_ERROR)
-      outcome = EXPECT_EITHER;
-    if (outcome == EXPECT_ERROR && !error)
-      fail($sformatf("APB %s of %h from %0.1f to %0.1f ns ended without apb_pslverr (core reset %0.1f to %0.1f ns)",
-                     write ? "write" : "read", address, setup_ns, now_ns(), core_reset_assert_ns, core_reset_release_ns));
-    if (outcome == EXPECT_OK && error)
-      fail($sformatf("APB %s of %h from %0.1f to %0.1f ns ended with apb_pslverr (core reset %0.1f to %0.1f ns)",
-                     write ? "write" : "read", address, setup_ns, now_ns(), core_reset_assert_ns, core_reset_release_ns));
   endtask
 
   function automatic bit took_effect();
     return last_completed && !last_error && !last_reset_hit;
   endfunction
 
-  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input int expectation = EXPECT_OK);
-    logic [31:0] unused;
+  function automatic void check_outcome();
+    int outcome;
+    outcome = reset_expectation(last_setup_ns, now_ns());
+    if (!mapped(request_address))
+      outcome = EXPECT_ERROR;
+    else if (outcome == EXPECT_OK)
+      outcome = request_expectation;
+    else if (outcome == EXPECT_EITHER && request_expectation == EXPECT_ERROR)
+      outcome = EXPECT_EITHER;
+    if (outcome == EXPECT_ERROR && !last_error)
+      fail($sformatf("APB %s of %h from %0.1f to %0.1f ns ended without apb_pslverr (core reset %0.1f to %0.1f ns)",
+                     request_write ? "write" : "read", request_address, last_setup_ns, now_ns(),
+                     core_reset_assert_ns, core_reset_release_ns));
+    if (outcome == EXPECT_OK && last_error)
+      fail($sformatf("APB %s of %h from %0.1f to %0.1f ns ended with apb_pslverr (core reset %0.1f to %0.1f ns)",
+                     request_write ? "write" : "read", request_address, last_setup_ns, now_ns(),
+                     core_reset_assert_ns, core_reset_release_ns));
+  endfunction
+
+  function automatic void apply_write();
     int index;
-    apb_access(1'b1, address, data, unused, expectation);
-    if (!took_effect())
-      return;
-    case (address & 12'hFFC)
+    case (request_address & 12'hFFC)
       REG_CTRL: begin
-        if (data[0] && !shadow_ctrl[0] && run_on_ns == NEVER)
+        if (request_data[0] && !shadow_ctrl[0] && run_on_ns == NEVER)
           run_on_ns = last_setup_ns;
-        shadow_ctrl = {31'b0, data[0]};
+        shadow_ctrl = {31'b0, request_data[0]};
       end
-      REG_IRQ_ENABLE: shadow_irq_enable = {29'b0, data[2:0]};
-      REG_TILE_PULSES: shadow_tile_pulses = {16'b0, data[15:0]};
-      REG_WAVE_RATIO: shadow_wave = data;
+      REG_IRQ_ENABLE: shadow_irq_enable = {29'b0, request_data[2:0]};
+      REG_TILE_PULSES: shadow_tile_pulses = {16'b0, request_data[15:0]};
+      REG_WAVE_RATIO: shadow_wave = request_data;
       12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034: begin
-        index = int'((address & 12'hFFC) - REG_GEO_R0) / 4;
-        shadow_geo[index] = data;
+        index = int'((request_address & 12'hFFC) - REG_GEO_R0) / 4;
+        shadow_geo[index] = request_data;
         geo_known[index] = 1'b1;
         geo_written[index] = 1'b1;
       end
       default: ;
     endcase
-  endtask
+  endfunction
 
   // reads are compared with every field that the bench can know
-  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, input int expectation = EXPECT_OK);
+  function automatic void check_read(logic [31:0] data);
     logic [31:0] expected;
     logic [31:0] mask;
     int index;
-    apb_access(1'b0, address, 32'h0, data, expectation);
-    if (!took_effect())
-      return;
     mask = 0;
     expected = 0;
-    case (address & 12'hFFC)
+    case (request_address & 12'hFFC)
       REG_ID: begin mask = '1; expected = ID_VALUE; end
       REG_CTRL: begin mask = 32'h1; expected = shadow_ctrl; end
       REG_IRQ_ENABLE: begin mask = 32'h7; expected = shadow_irq_enable; end
@@ -649,7 +618,7 @@ module bpa_tb;
       REG_WAVE_RATIO: begin mask = '1; expected = shadow_wave; end
       REG_PUSH: begin mask = '1; expected = 0; end
       12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034: begin
-        index = int'((address & 12'hFFC) - REG_GEO_R0) / 4;
+        index = int'((request_address & 12'hFFC) - REG_GEO_R0) / 4;
         if (geo_known[index]) begin
           mask = '1;
           expected = shadow_geo[index];
@@ -658,7 +627,82 @@ module bpa_tb;
       default: ;
     endcase
     if ((data & mask) !== (expected & mask))
-      fail($sformatf("read of %h gave %h, expected %h under mask %h", address, data, expected, mask));
+      fail($sformatf("read of %h gave %h, expected %h under mask %h", request_address, data, expected, mask));
+  endfunction
+
+  initial begin
+    int waited;
+    forever begin
+      wait (apb_issued != apb_done);
+      last_completed = 1'b0;
+      last_error = 1'b0;
+      reply_data = 'x;
+      @(negedge apb_clk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = request_write;
+      apb_paddr = request_address;
+      apb_pwdata = request_data;
+      last_setup_ns = now_ns();
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      waited = 0;
+      forever begin
+        if (!apb_rst_n)
+          break;
+        if (apb_pready === 1'b1) begin
+          reply_data = apb_prdata;
+          last_error = apb_pslverr;
+          last_completed = 1'b1;
+          break;
+        end
+        waited++;
+        if (waited > 200) begin
+          fail($sformatf("APB %s of %h got no apb_pready", request_write ? "write" : "read", request_address));
+          break;
+        end
+        @(negedge apb_clk);
+      end
+      last_reset_hit = core_reset_assert_ns >= last_setup_ns;
+      if (last_completed && request_mode != MODE_RAW)
+        check_outcome();
+      if (took_effect() && request_mode == MODE_REGISTER) begin
+        if (request_write)
+          apply_write();
+        else
+          check_read(reply_data);
+      end
+      if (last_completed)
+        @(negedge apb_clk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = 12'(next_random(test_state));
+      apb_pwdata = next_random(test_state);
+      apb_done++;
+    end
+  end
+
+  task automatic apb_raw(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                         output logic [31:0] rdata, output bit error, output bit completed);
+    apb_call(MODE_RAW, write, address, wdata, rdata, EXPECT_EITHER);
+    error = last_error;
+    completed = last_completed;
+  endtask
+
+  // one access with its pslverr checked, and no register shadow
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, input int expectation);
+    apb_call(MODE_CHECKED, write, address, wdata, rdata, expectation);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input int expectation = EXPECT_OK);
+    logic [31:0] unused;
+    apb_call(MODE_REGISTER, 1'b1, address, data, unused, expectation);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, input int expectation = EXPECT_OK);
+    apb_call(MODE_REGISTER, 1'b0, address, 32'h0, data, expectation);
   endtask
 
   task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
@@ -705,14 +749,13 @@ module bpa_tb;
   endfunction
 
   task automatic stage(input record_t record, input int skip = -1);
+    logic [31:0] words [6];
+    words = '{record.r0, record.d1, record.d2, record.e1, record.e2, record.f1};
     if (record.wave_ratio != shadow_wave)
       reg_write(REG_WAVE_RATIO, record.wave_ratio);
-    if (skip != 0) reg_write(12'h020, record.r0);
-    if (skip != 1) reg_write(12'h024, record.d1);
-    if (skip != 2) reg_write(12'h028, record.d2);
-    if (skip != 3) reg_write(12'h02C, record.e1);
-    if (skip != 4) reg_write(12'h030, record.e2);
-    if (skip != 5) reg_write(12'h034, record.f1);
+    for (int i = 0; i < 6; i++)
+      if (i != skip)
+        reg_write(REG_GEO_R0 + 12'(4 * i), words[i]);
   endtask
 
   // a push is refused when a word is missing or the caller knows the queue is full
@@ -832,18 +875,22 @@ module bpa_tb;
 
   // resets
   task automatic core_reset(input real length_ns = CORE_RESET_NS);
+    // off the clock edges, so that every sample sees the reset settled
+    #0.9ns;
     core_rst_n = 1'b0;
     #(length_ns * 1ns);
     core_rst_n = 1'b1;
   endtask
 
   task automatic apb_reset(input real length_ns = APB_RESET_NS);
+    #0.9ns;
     apb_rst_n = 1'b0;
     #(length_ns * 1ns);
     apb_rst_n = 1'b1;
   endtask
 
   task automatic both_resets(input real length_ns = CORE_RESET_NS);
+    #0.9ns;
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     #(length_ns * 1ns);
@@ -853,28 +900,26 @@ module bpa_tb;
 
   task automatic check_reset_values();
     logic [31:0] status;
-    read_expect(REG_ID, ID_VALUE, '1, "ID");
-    read_expect(REG_CTRL, 0, 32'h1, "CTRL after reset");
+    logic [11:0] addresses [11] = '{REG_ID, REG_CTRL, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_TILE_PULSES, REG_WAVE_RATIO,
+                                    REG_PULSE_COUNT, REG_TILE_COUNT, REG_LINE_DROPS, REG_LAST_PULSE_CYCLES,
+                                    REG_MAX_PULSE_CYCLES};
+    logic [31:0] values [11] = '{ID_VALUE, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0};
+    logic [31:0] masks [11] = '{'1, 32'h1, 32'h7, 32'h7, 32'hFFFF, '1, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF};
+    for (int i = 0; i < 11; i++)
+      read_expect(addresses[i], values[i], masks[i], "value after reset");
     read_status(status);
     if (took_effect() && (status & 32'h1F7) != 0)
       fail($sformatf("STATUS %h after reset", status));
-    read_expect(REG_IRQ_STATUS, 0, 32'h7, "IRQ_STATUS after reset");
-    read_expect(REG_IRQ_ENABLE, 0, 32'h7, "IRQ_ENABLE after reset");
-    read_expect(REG_TILE_PULSES, 1, 32'hFFFF, "TILE_PULSES after reset");
-    read_expect(REG_WAVE_RATIO, 0, '1, "WAVE_RATIO after reset");
-    read_expect(REG_PULSE_COUNT, 0, 32'hFFFF, "PULSE_COUNT after reset");
-    read_expect(REG_TILE_COUNT, 0, 32'hFFFF, "TILE_COUNT after reset");
-    read_expect(REG_LINE_DROPS, 0, 32'hFFFF, "LINE_DROPS after reset");
-    read_expect(REG_LAST_PULSE_CYCLES, 0, 32'hFFFF, "LAST_PULSE_CYCLES after reset");
-    read_expect(REG_MAX_PULSE_CYCLES, 0, 32'hFFFF, "MAX_PULSE_CYCLES after reset");
   endtask
 
   task automatic start_up();
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     model_core_reset();
-    checks_on = 1'b1;
+
+    // from the simulator's start state, a reset that sees no edge inside acts only at the clocks' edges
     #(CORE_RESET_NS * 1ns + 7.3ns);
+    checks_on = 1'b1;
     apb_rst_n = 1'b1;
     #3.3ns;
     core_rst_n = 1'b1;
@@ -968,7 +1013,10 @@ module bpa_tb;
     bit error;
     bit completed;
 
-    // random start: no reset yet, traffic on every port
+    // both resets from before the first clock edge, with traffic on every port: the state before a
+    // reset has acted is the simulator's start state, which no check judges
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
     rl_gap_percent = 30;
     img_ready_percent = 50;
     for (int i = 0; i < 700; i++) begin
@@ -1050,7 +1098,7 @@ module bpa_tb;
         reg_read(REG_ID, data, EXPECT_OK);
       end
     join
-    reg_read(REG_IRQ_ENABLE, data);
+    apb_access(1'b0, REG_IRQ_ENABLE, 32'h0, data, EXPECT_OK);
     if (data[2:0] != 3'h1 && data[2:0] != 3'h2)
       fail($sformatf("IRQ_ENABLE %h after an APB reset in its write", data[2:0]));
     shadow_irq_enable = {29'b0, data[2:0]};
@@ -1103,7 +1151,7 @@ module bpa_tb;
     start_up();
     record = geometry(100.0, 1.0, 0.0, 1.0, 0.0, 0.0, 0);
     for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < 20; offset++) begin
+      for (int offset = 0; offset < 80; offset++) begin
         if (kind == 1)
           stage(record);
         if (kind == 2)
@@ -1122,18 +1170,17 @@ module bpa_tb;
           end
           begin
             @(negedge apb_clk);
-            repeat (offset) @(negedge core_clk);
-            #(random_real(0.5, 11.5) * 1ns);
+            #(3.1ns * offset + random_real(0.0, 3.0) * 1ns);
             core_reset();
           end
         join
         wait_apb_window();
-        read_expect(REG_CTRL, 0, 32'h1, $sformatf("CTRL after a core reset at cycle %0d of a write", offset));
+        read_expect(REG_CTRL, 0, 32'h1, $sformatf("CTRL after a core reset %0d steps into a write", offset));
         read_status(status);
         if (took_effect() && status[8:4] != 0)
-          fail($sformatf("STATUS %h after a core reset at cycle %0d of a push", status, offset));
-        read_expect(REG_IRQ_STATUS, 0, 32'h7, $sformatf("IRQ_STATUS after a core reset at cycle %0d", offset));
-        read_expect(REG_TILE_PULSES, 1, 32'hFFFF, $sformatf("TILE_PULSES after a core reset at cycle %0d", offset));
+          fail($sformatf("STATUS %h after a core reset %0d steps into a push", status, offset));
+        read_expect(REG_IRQ_STATUS, 0, 32'h7, $sformatf("IRQ_STATUS after a core reset %0d steps into an access", offset));
+        read_expect(REG_TILE_PULSES, 1, 32'hFFFF, $sformatf("TILE_PULSES after a core reset %0d steps into an access", offset));
         data = random32();
         reg_write(REG_WAVE_RATIO, data);
         reg_read(REG_WAVE_RATIO, data);

@@ -1,6 +1,7 @@
 module bpa_tb_apb_monitor (
   input logic apb_clk,
   input logic apb_rst_n,
+  input logic core_rst_n,
   input logic enable,
   input logic psel,
   input logic penable,
@@ -11,7 +12,13 @@ module bpa_tb_apb_monitor (
   output int errors
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   int cycles = 0;
+  // samples since core_rst_n was last seen low; the core's reset flag releases four apb_clk cycles
+  // after core_rst_n, so an access refused in that time can end early
+  int since_core_reset = 1000;
   logic ready_before = 1'b0;
 
   initial errors = 0;
@@ -30,6 +37,10 @@ module bpa_tb_apb_monitor (
       cycles++;
     else
       cycles = 0;
+    if (core_rst_n !== 1'b1)
+      since_core_reset = 0;
+    else if (since_core_reset < 1000)
+      since_core_reset++;
 
     if (enable) begin
       if (!apb_rst_n) begin
@@ -48,8 +59,10 @@ module bpa_tb_apb_monitor (
           report("apb_pready high in two cycles running");
         if (pready === 1'b1 && $isunknown(pslverr))
           report("apb_pslverr unknown with apb_pready");
-        if (pready === 1'b1 && cycles < 5 && !pslverr)
-          report($sformatf("access ended after %0d cycles, fewer than five", cycles));
+        // only an access that the core's reset refused may end in fewer than five cycles
+        if (pready === 1'b1 && cycles < 5 && !(pslverr === 1'b1 && since_core_reset <= cycles + 6))
+          report($sformatf("access ended after %0d cycles, fewer than five, %0s", cycles,
+                           pslverr === 1'b1 ? "with apb_pslverr but no core reset near it" : "without apb_pslverr"));
       end
     end
 

@@ -97,3 +97,19 @@ xprop-fails:
 	    tail -20 $(XPROP_BUILD)/bad.log; exit 1; }
 	@grep -m3 'xprop:' $(XPROP_BUILD)/bad.log
 	@echo "xprop check fails the flop without reset, as it must"
+
+# the testbench outside sign-off, in four states: make bench TEST=lines SEED=1
+BENCH_BUILD = build/bench
+TEST = workload
+SEED = 0
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpa_top.json"))["bench"]["files"]))')
+
+.PHONY: bench
+bench:
+	@mkdir -p $(BENCH_BUILD)
+	printf '%s\n' $(XPROP_DEFINES) $(CELL_MODELS) $(XPROP_RTL) tb/sram_model.sv $(BENCH_FILES) \
+	    > $(BENCH_BUILD)/files.f
+	$(call SIM_RUN,$(BENCH_BUILD)/files.f,bpa_tb) +test=$(TEST) +seed=$(SEED) > $(BENCH_BUILD)/$(TEST).$(SEED).log 2>&1 \
+	    || { grep -E 'rror|FAIL' $(BENCH_BUILD)/$(TEST).$(SEED).log | head -20; exit 1; }
+	@grep -E 'pixels checked|BENCH' $(BENCH_BUILD)/$(TEST).$(SEED).log
+	@grep -q 'BENCH PASS' $(BENCH_BUILD)/$(TEST).$(SEED).log
