@@ -195,8 +195,11 @@ taken as 1. The tile ends after the pulse at which the count of finished
 pulses reaches the captured value. The drain then reads every pixel from the
 accumulator SRAMs through port 0, pairs I and Q into a 64-bit pixel, and sends
 the pixels in output order q = 4p + j. Reads are paced by credits against a
-pixel FIFO of six entries, at least as deep as the loop from ``img_ready`` to
-a captured pixel, so no read is issued without space for its pixel. A new
+pixel FIFO of seven entries (the output register and six stored), so no read
+is issued without space for its pixel. A credit comes back in the cycle after
+its pixel leaves, so ``img_ready`` reaches no read logic, and the seven
+entries cover the seven cycles from a read's issue to its credit's return,
+which keeps one pixel a cycle while ``img_ready`` stays high. A new
 tile's first pulse waits until the drain has sent its last pixel.
 
 ``LAST_PULSE_CYCLES`` counts from the cycle of ``ctl_start`` to the cycle of

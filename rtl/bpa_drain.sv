@@ -15,8 +15,9 @@ module bpa_drain (
     input  logic             img_ready
 );
 
-    // pixels that a credit covers: the output register and five stored
-    localparam int DEPTH = 6;
+    // pixels that a credit covers: the output register and six stored, one for each cycle from a
+    // read's issue to its credit's return, so that a steady img_ready keeps one pixel a cycle
+    localparam int DEPTH = 7;
     localparam int STORED = DEPTH - 1;
     // read stages at which the I word and then the Q word sit in the capture flops
     localparam int I_STAGE = 3;
@@ -51,7 +52,8 @@ module bpa_drain (
     logic             done_q;
 
     assign pop = valid_q && img_ready;
-    assign issue = active_q && (credit_q != 3'd0 || pop);
+    // a credit returns one cycle after its pop, so that img_ready reaches no read logic
+    assign issue = active_q && credit_q != 3'd0;
 
     // read issue in output order, pixel p of lanes 0 to 3 then pixel p + 1
     always_ff @(posedge clock or negedge reset_n) begin

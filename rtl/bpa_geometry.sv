@@ -68,10 +68,12 @@ module bpa_geometry (
     logic [31:0]      geo_data_q;
 
     // staged words, one gate a word
+    // every gate also opens in reset, so that a simulator which applies an asynchronous reset only on
+    // its edge still clears the gated registers from any start state
     for (genvar w = 0; w < 7; w++) begin : g_staging
         bpa_clock_gate u_gate (
             .clock       (clock),
-            .enable      (word_write[w]),
+            .enable      (word_write[w] || !reset_n),
             .test_enable (scan_en),
             .gated_clock (staging_clock[w])
         );
@@ -121,7 +123,7 @@ module bpa_geometry (
 
         bpa_clock_gate u_gate (
             .clock       (clock),
-            .enable      (entry_load[e]),
+            .enable      (entry_load[e] || !reset_n),
             .test_enable (scan_en),
             .gated_clock (entry_clock[e])
         );

@@ -20,6 +20,8 @@ module bpa_lane_stepper #(
     localparam int COEFFICIENTS = 6;
 
     // shadow coefficients
+    // the gates also open in reset, so that a simulator which applies an asynchronous reset only on its
+    // edge still clears the gated registers from any start state
     for (genvar i = 0; i < COEFFICIENTS; i++) begin : g_shadow
         logic        write;
         logic        gated_clock;
@@ -29,7 +31,7 @@ module bpa_lane_stepper #(
 
         bpa_clock_gate u_gate (
             .clock       (clock),
-            .enable      (write),
+            .enable      (write || !reset_n),
             .test_enable (scan_en),
             .gated_clock (gated_clock)
         );
@@ -50,7 +52,7 @@ module bpa_lane_stepper #(
 
     bpa_clock_gate u_working_gate (
         .clock       (clock),
-        .enable      (start),
+        .enable      (start || !reset_n),
         .test_enable (scan_en),
         .gated_clock (working_clock)
     );
