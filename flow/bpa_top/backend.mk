@@ -7,9 +7,9 @@ export CLOCK_NAME = core_clk
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
 export CTS_MAX_SKEW = 0.25
-# sign-off holds clock pins to 150 ps at the typical corner; 0.3 ns at the slow corner gave 175 ps there,
-# so the typical slew is about 0.58 of the slow bound, and 0.25 ns leaves 5 ps in hand
-export CTS_MAX_SLEW = 0.25
+# sign-off holds clock pins to 150 ps at the typical corner; a bound of 0.25 ns at the slow corner gave
+# 158 ps there on leaf nets, and 0.22 ns held every pin
+export CTS_MAX_SLEW = 0.22
 export CTS_LANE_BUFFER = sky130_fd_sc_hd__clkbuf_8
 
 # the top's tree and global route repair each mode with its own constraints
