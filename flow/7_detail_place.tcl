@@ -1,11 +1,10 @@
 source flow/open.tcl
 
 # ports and electrical repair
-# every port gets a buffer of its own, so the top sees one pin load and one driver; scan_en, which is
-# under case analysis, gets its tree from the fanout repair
+# every port gets a buffer of its own, so the top sees one pin load and one driver
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -max_wire_length $::env(DETAIL_MAX_WIRE)
+with_test_pins_free {repair_design -max_wire_length $::env(DETAIL_MAX_WIRE)}
 
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 detailed_placement
@@ -21,7 +20,7 @@ report_tns -min >> $reports/7_detail_place.slack.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $reports/7_detail_place.setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/7_detail_place.hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_detail_place.electrical.txt
+with_test_pins_free {report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_detail_place.electrical.txt}
 report_design_area > $reports/7_detail_place.area.txt
 
 source flow/save.tcl

@@ -21,7 +21,7 @@ estimate_parasitics -placement
 # setup repair
 # pins and logic cones stay as synthesized, which keeps the routed netlist easy to prove equal to the RTL;
 # the lane has slack to spare
-repair_design
+with_test_pins_free {repair_design}
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_pin_swap
 
 # hold repair in every mode

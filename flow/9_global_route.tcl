@@ -16,7 +16,7 @@ global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
 # repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+with_test_pins_free {repair_design}
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap
 foreach sdc $::env(SDC_MODES) {
     read_sdc $sdc

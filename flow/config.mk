@@ -39,3 +39,5 @@ export GROUND_NET = VSS
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
+# ports that the functional constraints hold at 0, and the layout's electrical repair lifts
+export TEST_PORTS = scan_en test_mode

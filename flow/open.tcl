@@ -26,6 +26,16 @@ if {[file extension $stage_input] eq ".v"} {
 }
 
 read_sdc $::env(SDC_FILE)
+
+# test pins
+# the functional constraints hold the test pins by case analysis, which leaves their nets out of the
+# electrical repair and checks, so those run with the hold lifted
+proc with_test_pins_free {script} {
+    set ports [get_ports -quiet $::env(TEST_PORTS)]
+    unset_case_analysis $ports
+    uplevel 1 $script
+    set_case_analysis 0 $ports
+}
 source $::env(RC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 

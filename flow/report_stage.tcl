@@ -100,7 +100,7 @@ proc report_stage {stage args} {
         -fields {slew cap fanout} -digits 3 > $reports/$stage.setup.txt
     report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
         -digits 3 > $reports/$stage.hold.txt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.txt
+    with_test_pins_free {report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.txt}
     report_design_area > $reports/$stage.area.txt
     if {$propagated} {
         close [open $reports/$stage.clock.txt w]
