@@ -221,9 +221,9 @@ check-place-fails: tests/cases/place_bad.def tests/cases/place_bad.sdc
 # signoff of the sources, the early sign-off of placed or synthesized levels
 SIGNOFF = signoff run signoff/$(LEVEL).toml
 SIGNOFF_CORES ?= 8
-# the source checks of CI; mutants run at the lane, whose bench is the top's and passes
-SOURCE_CHECKS_bpa_lane = lock,design,bench,mutants
-SOURCE_CHECKS_bpa_top = lock,design,bench
+# the source checks of CI
+SOURCE_CHECKS_bpa_lane = lock,design,bench,coverage,mutants
+SOURCE_CHECKS_bpa_top = lock,design,bench,coverage,mutants
 signoff-sources:
 	$(SIGNOFF) --only $(SOURCE_CHECKS_$(LEVEL))
 
@@ -247,7 +247,7 @@ clean:
 # each step runs in its own make and is counted; a step that cannot run fails
 CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-place lane-check-place-fails \
     lane-equivalence lane-early-placed top-early-synth lane-check-floorplan lane-check-floorplan-fails \
-    xprop xprop-fails
+    xprop xprop-fails bench-all
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -113,3 +113,16 @@ bench:
 	    || { grep -E 'rror|FAIL' $(BENCH_BUILD)/$(TEST).$(SEED).log | head -20; exit 1; }
 	@grep -E 'pixels checked|BENCH' $(BENCH_BUILD)/$(TEST).$(SEED).log
 	@grep -q 'BENCH PASS' $(BENCH_BUILD)/$(TEST).$(SEED).log
+
+# every run of the bench in four states
+BENCH_RUNS := $(shell python3 -c 'import json, re; print(" ".join(re.sub(r"\+test=(\S+)(?: \+seed=(\d+))?", lambda m: m.group(1) + ":" + (m.group(2) or "0"), a) for a in json.load(open("designs/bpa_top.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-all
+bench-all:
+	@test -n "$(BENCH_RUNS)" || { echo "bench: no runs in designs/bpa_top.json"; exit 1; }
+	@mkdir -p $(BENCH_BUILD)
+	@for run in $(BENCH_RUNS); do \
+	    $(MAKE) --no-print-directory bench TEST=$${run%%:*} SEED=$${run##*:} > $(BENCH_BUILD)/bench-all.log 2>&1 \
+	        || { cat $(BENCH_BUILD)/bench-all.log; exit 1; }; \
+	    grep 'pixels checked' $(BENCH_BUILD)/bench-all.log; \
+	done
