@@ -300,7 +300,11 @@ by its write and cleared by an accepted push.
 
 ``apb_irq`` is the OR of the enabled ``IRQ_STATUS`` flags, passed through two
 ``apb_clk`` flops and a third that drives the port, so it follows a change of
-the flags by two to four ``apb_clk`` cycles.
+the flags by two to four ``apb_clk`` cycles. After ``apb_rst_n`` rises,
+``apb_irq`` stays low through the next four rising edges of ``apb_clk``,
+because the APB reset holds those three flops clear until its release has
+passed the two-flop reset synchronizer. With an enabled flag set, it rises at
+the fifth.
 
 Contention and ordering
 -----------------------
@@ -404,7 +408,8 @@ which a request is on ``gq_*``.
      - The lane's two scan chains.
    * - ``geo_valid``
      - in
-     - Writes ``geo_data`` into shadow coefficient ``geo_addr``.
+     - Writes ``geo_data`` into shadow coefficient ``geo_addr``. While it is
+       low, ``geo_addr`` and ``geo_data`` are ignored.
    * - ``geo_addr[2:0]``
      - in
      - 0 range, 1 first difference, 2 second difference, 3 phase, 4 phase
@@ -414,7 +419,8 @@ which a request is on ``gq_*``.
      - Coefficient value.
    * - ``ctl_start``
      - in
-     - One-cycle pulse: copy the shadow coefficients and start a pulse.
+     - One-cycle pulse: copy the shadow coefficients and start a pulse. Given
+       only while ``ctl_busy`` is low.
    * - ``ctl_first``
      - in
      - With ``ctl_start``: the tile's first pulse (write, do not add).
@@ -423,15 +429,17 @@ which a request is on ``gq_*``.
      - With ``ctl_start``: every pixel of this pulse is out of range.
    * - ``ctl_busy``
      - out
-     - High from the cycle after ``ctl_start`` until the cycle after the
-       pulse's last accumulator write.
+     - High from the cycle after ``ctl_start`` through the cycle of
+       ``ctl_done``, and low at every other time.
    * - ``ctl_done``
      - out
      - One-cycle pulse in the cycle after the pulse's last accumulator write.
    * - ``gq_valid``
      - out
      - A gather request is on ``gq_*``. Held, with ``gq_bin``, ``gq_lo`` and
-       ``gq_hi`` unchanged, until the cycle after ``gq_grant``.
+       ``gq_hi`` unchanged, until the cycle after ``gq_grant``. While
+       ``ctl_busy`` is high the lane sends, in pixel order, exactly the
+       requests that the gather rules of the plan give its pixels.
    * - ``gq_bin[9:0]``
      - out
      - k, the lower bin of the pair, 0 to 1022.
@@ -453,8 +461,8 @@ which a request is on ``gq_*``.
        asked for carries no defined value.
    * - ``acc_csb0``, ``acc_web0``, ``acc_addr0[8:0]``, ``acc_din0[31:0]``
      - out
-     - Port 0 of the lane's accumulator SRAM: writes during a pulse, reads
-       during a drain.
+     - Port 0 of the lane's accumulator SRAM: one write of each of the 512
+       words in every pulse, and reads during a drain.
    * - ``acc_csb1``, ``acc_addr1[8:0]``
      - out
      - Port 1 of the accumulator SRAM: reads during a pulse.
@@ -464,8 +472,9 @@ which a request is on ``gq_*``.
        read's rising edge.
    * - ``dr_read``
      - in
-     - One-cycle pulse: read pixel ``dr_pixel`` on port 0, its I word in the
-       next cycle and its Q word in the cycle after.
+     - One-cycle pulse, given only while ``ctl_busy`` is low: read pixel
+       ``dr_pixel`` on port 0, its I word in the next cycle and its Q word in
+       the cycle after.
    * - ``dr_pixel[7:0]``
      - in
      - Pixel to read.

@@ -38,6 +38,7 @@ module bpa_tb;
 
   localparam int MAX_LINES = 48;
   localparam int MIN_PULSE_CYCLES = 512;
+  localparam int UNCONTENDED_PULSE_CYCLES = 525;
   localparam int PULSE_LIMIT = 700;
   localparam real CORE_RESET_NS = 160.0;
   localparam real APB_RESET_NS = 80.0;
@@ -1052,6 +1053,15 @@ module bpa_tb;
     for (int p = 0; p < 3; p++)
       push(random_geometry(wave));
     wait_tiles(1);
+
+    // apb reset alone with the tile's interrupt pending
+    check_irq(3'b001, 3'b001);
+    @(negedge apb_clk);
+    apb_reset();
+    repeat (5) @(posedge apb_clk);
+    #1ns;
+    if (apb_irq !== 1'b1)
+      fail("apb_irq low after the fifth apb_clk edge out of the APB reset, with TILE_DONE pending");
     push(random_geometry(wave));
 
     // core reset alone in the second tile, mid-line, with a write in flight
@@ -1291,9 +1301,10 @@ module bpa_tb;
     wait_tiles(7);
   endtask
 
-  // bins 1022 and 1023, negative bins and the wrap of the range
+  // bins 1022 and 1023, negative bins, the wrap of the range, and pulses with no contention
   task automatic test_edges();
     logic [31:0] wave;
+    record_t uncontended [6];
     start_up();
     configure(2, 0);
     wave = random_wave();
@@ -1306,6 +1317,25 @@ module bpa_tb;
     push(geometry(-2000.0, 1.5, 0.0, 0.0, 0.0, 0.0, wave));
     push(geometry(1022.0, 0.0, 0.0, 0.5, 0.0, 0.0, wave));
     wait_tiles(3);
+
+    // uncontended pulses, one a tile: one lane alone in range, then two lanes that start on bin 300 and
+    // never want one bank at two addresses, lane 0 climbing a bin a pixel and lane 1 holding its bin (one
+    // request) or falling a bin a pixel (bin k only, on a bank that lane 0 is not reading)
+    uncontended[0] = geometry(200.37, 0.75, 0.0, -500.0, 0.0, 0.0, wave);
+    uncontended[1] = geometry(-400.37, 0.75, 0.0, 800.0, -100.0, 0.0, wave);
+    uncontended[2] = geometry(-300.37, 0.75, 0.0, 0.0, 500.0, 0.0, wave);
+    uncontended[3] = geometry(-400.37, 0.75, 0.0, -100.0, 300.0, 0.0, wave);
+    uncontended[4] = geometry(300.5, 1.0, 0.0, 0.0, -400.0, -1.0, wave);
+    uncontended[5] = geometry(300.5, 1.0, 0.0, 0.0, -400.0, -2.0, wave);
+    reg_write(REG_TILE_PULSES, 1);
+    send_random_lines(6);
+    plan_tiles('{1, 1, 1, 1, 1, 1});
+    foreach (uncontended[i]) begin
+      push(uncontended[i]);
+      wait_tiles(4 + i);
+      read_expect(REG_LAST_PULSE_CYCLES, UNCONTENDED_PULSE_CYCLES, 32'hFFFF,
+                  $sformatf("LAST_PULSE_CYCLES of uncontended pulse %0d", i));
+    end
   endtask
 
   // settings written while in use, and refused pushes

@@ -20,6 +20,7 @@ module bpa_tb_apb_monitor (
   // after core_rst_n, so an access refused in that time can end early
   int since_core_reset = 1000;
   logic ready_before = 1'b0;
+  int edges_since_apb_reset = 1000;
 
   initial errors = 0;
 
@@ -27,6 +28,12 @@ module bpa_tb_apb_monitor (
     errors++;
     $error("%0.3f ns: apb: %s", $realtime / 1ns, message);
   endfunction
+
+  always @(posedge apb_clk or negedge apb_rst_n)
+    if (!apb_rst_n)
+      edges_since_apb_reset = 0;
+    else if (edges_since_apb_reset < 1000)
+      edges_since_apb_reset++;
 
   // sampled a quarter period before the rising edge, where inputs and outputs are both settled
   always @(negedge apb_clk) begin
@@ -55,6 +62,8 @@ module bpa_tb_apb_monitor (
           report($sformatf("apb_prdata %h without apb_pready", prdata));
         if (pready === 1'b1 && !(psel && penable))
           report("apb_pready outside an access phase");
+        if (irq !== 1'b0 && edges_since_apb_reset <= 4)
+          report($sformatf("apb_irq high after %0d apb_clk edges out of the APB reset", edges_since_apb_reset));
         if (pready === 1'b1 && ready_before === 1'b1)
           report("apb_pready high in two cycles running");
         if (pready === 1'b1 && $isunknown(pslverr))
