@@ -45,7 +45,7 @@ set_mode $first_mode
 estimate_parasitics -placement
 
 # repair in every mode at both corners
-with_test_pins_free {repair_design}
+with_test_pins_free {repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)}
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 

@@ -33,7 +33,7 @@ global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
 # repair on global routes, in every mode at both corners
 estimate_parasitics -global_routing
 global_route -start_incremental
-with_test_pins_free {repair_design}
+with_test_pins_free {repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)}
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement

@@ -17,6 +17,9 @@ CTS_TCL = flow/bpa_top/8_cts.tcl
 GLOBAL_ROUTE_TCL = flow/bpa_top/9_global_route.tcl
 
 # repair after the tree
+# sign-off's extraction put three pins of the scan enable's tree at 0.517 ns where the flow's read under
+# 0.5 ns, so the electrical repair aims a fifth under the limit
+export REPAIR_SLEW_MARGIN = 20
 export CTS_SETUP_MARGIN = 0.1
 export CTS_HOLD_MARGIN = 0.1
 
