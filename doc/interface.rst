@@ -409,7 +409,9 @@ which a request is on ``gq_*``.
    * - ``geo_valid``
      - in
      - Writes ``geo_data`` into shadow coefficient ``geo_addr``. While it is
-       low, ``geo_addr`` and ``geo_data`` are ignored.
+       low, ``geo_addr`` and ``geo_data`` are ignored. A write in the cycle of
+       ``ctl_start`` is for the next pulse, since the pulse that starts copies
+       the values written before that cycle.
    * - ``geo_addr[2:0]``
      - in
      - 0 range, 1 first difference, 2 second difference, 3 phase, 4 phase
@@ -458,7 +460,8 @@ which a request is on ``gq_*``.
    * - ``gd_lo[31:0]``, ``gd_hi[31:0]``
      - in
      - Bins k and k + 1, in the range line's bin format. A bin that was not
-       asked for carries no defined value.
+       asked for, and either bin while ``gd_valid`` is low, carries no defined
+       value.
    * - ``acc_csb0``, ``acc_web0``, ``acc_addr0[8:0]``, ``acc_din0[31:0]``
      - out
      - Port 0 of the lane's accumulator SRAM: one write of each of the 512
@@ -472,9 +475,9 @@ which a request is on ``gq_*``.
        read's rising edge.
    * - ``dr_read``
      - in
-     - One-cycle pulse, given only while ``ctl_busy`` is low: read pixel
-       ``dr_pixel`` on port 0, its I word in the next cycle and its Q word in
-       the cycle after.
+     - One-cycle pulse, given only while ``ctl_busy`` is low and at most
+       every second cycle: read pixel ``dr_pixel`` on port 0, its I word in
+       the next cycle and its Q word in the cycle after.
    * - ``dr_pixel[7:0]``
      - in
      - Pixel to read.

@@ -102,3 +102,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# the lane's own bench, for the port contracts that the top's bench cannot see
+[[extra_bench]]
+top = "bpa_lane_tb"
+files = ["model/bpa_model_pkg.sv", "tb/bpa_lane_tb.sv"]
+plusargs = ["+test=pulses +seed=1", "+test=pulses +seed=2", "+test=resets +seed=1", "+test=resets +seed=2"]

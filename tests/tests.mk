@@ -114,8 +114,24 @@ bench:
 	@grep -E 'pixels checked|BENCH' $(BENCH_BUILD)/$(TEST).$(SEED).log
 	@grep -q 'BENCH PASS' $(BENCH_BUILD)/$(TEST).$(SEED).log
 
-# every run of the bench in four states
+# the lane's own bench outside sign-off, in four states: make lane-bench LANE_TEST=resets SEED=1
+LANE_TEST = pulses
+LANE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpa_lane.json"))["files"]))')
+LANE_BENCH_FILES := $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/bpa_lane.toml", "rb"))["extra_bench"][0]["files"]))')
+LANE_BENCH_LOG = $(BENCH_BUILD)/lane.$(LANE_TEST).$(SEED).log
+
+.PHONY: lane-bench
+lane-bench:
+	@mkdir -p $(BENCH_BUILD)
+	printf '%s\n' $(XPROP_DEFINES) $(CELL_MODELS) $(LANE_RTL) $(LANE_BENCH_FILES) > $(BENCH_BUILD)/lane_files.f
+	$(call SIM_RUN,$(BENCH_BUILD)/lane_files.f,bpa_lane_tb) +test=$(LANE_TEST) +seed=$(SEED) > $(LANE_BENCH_LOG) 2>&1 \
+	    || { grep -E 'rror|FAIL' $(LANE_BENCH_LOG) | head -20; exit 1; }
+	@grep -E 'pulses started|BENCH' $(LANE_BENCH_LOG)
+	@grep -q 'BENCH PASS' $(LANE_BENCH_LOG)
+
+# every run of both benches in four states
 BENCH_RUNS := $(shell python3 -c 'import json, re; print(" ".join(re.sub(r"\+test=(\S+)(?: \+seed=(\d+))?", lambda m: m.group(1) + ":" + (m.group(2) or "0"), a) for a in json.load(open("designs/bpa_top.json"))["bench"]["plusargs"]))')
+LANE_BENCH_RUNS := $(shell python3 -c 'import tomllib, re; print(" ".join(re.sub(r"\+test=(\S+)(?: \+seed=(\d+))?", lambda m: m.group(1) + ":" + (m.group(2) or "0"), a) for a in tomllib.load(open("signoff/bpa_lane.toml", "rb"))["extra_bench"][0]["plusargs"]))')
 
 .PHONY: bench-all
 bench-all:
@@ -125,4 +141,10 @@ bench-all:
 	    $(MAKE) --no-print-directory bench TEST=$${run%%:*} SEED=$${run##*:} > $(BENCH_BUILD)/bench-all.log 2>&1 \
 	        || { cat $(BENCH_BUILD)/bench-all.log; exit 1; }; \
 	    grep 'pixels checked' $(BENCH_BUILD)/bench-all.log; \
+	done
+	@test -n "$(LANE_BENCH_RUNS)" || { echo "bench: no lane runs in signoff/bpa_lane.toml"; exit 1; }
+	@for run in $(LANE_BENCH_RUNS); do \
+	    $(MAKE) --no-print-directory lane-bench LANE_TEST=$${run%%:*} SEED=$${run##*:} > $(BENCH_BUILD)/bench-all.log 2>&1 \
+	        || { cat $(BENCH_BUILD)/bench-all.log; exit 1; }; \
+	    grep 'pulses started' $(BENCH_BUILD)/bench-all.log; \
 	done
