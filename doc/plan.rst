@@ -272,8 +272,10 @@ The uncontended latency from request to interpolated sample is therefore
 seven cycles, which the statement of work allows. The return buffer holds a
 pixel from its request to cycle 4, so four entries cover the two or three
 pixels that can be in flight at one pixel every two cycles. An uncontended
-pulse takes 525 cycles from ``ctl_start`` to the last accumulator write. A pixel that needs no request waits in the same
-buffer behind earlier pixels, so samples stay in pixel order.
+pulse whose first pixel is in range takes 525 cycles from ``ctl_start`` to
+the last accumulator write. A pulse whose first pixel needs no request, a void
+pulse among them, takes 521 to 525. A pixel that needs no request waits in the
+same buffer behind earlier pixels, so samples stay in pixel order.
 
 Arbitration
 ~~~~~~~~~~~
@@ -510,3 +512,10 @@ The statement of work estimates 16,000 cells a lane and 13,000 at the top
 (77,000 placed in all). The phasor width moves the lane's size most; it is
 planned at 12 and accepted from 10 to 14 after the first synthesis. The
 figures of that synthesis and the width chosen are in runs/.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8006ae8, after the first full pass. Every later
+change to rtl/ needs a reason from a report, a review finding or a failing
+test, given in its commit message.
