@@ -93,6 +93,46 @@ file named in the last column.
      - 0 router
      - 225,499
      - top_first_pass.rst
+   * - lane-4
+     - 8006ae8
+     - routed, GDS
+     - +0.517
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 102,831
+     - first_pass_closure.rst
+   * - top-5
+     - a753eb2
+     - routed, GDS
+     - +0.517
+     - 0
+     - +0.109
+     - 0
+     - 0 router
+     - 236,303
+     - first_pass_closure.rst
+   * - top-6
+     - 92705e4
+     - routed, GDS
+     - +0.517
+     - 0
+     - +0.111
+     - 0
+     - 0 router
+     - 237,156
+     - first_pass_closure.rst
+   * - top-7
+     - 80a2560
+     - routed, GDS
+     - +0.498
+     - 0
+     - +0.120
+     - 0
+     - 0 router
+     - 232,591
+     - first_pass_closure.rst
 
 The top's WNS and TNS from top-2 on are flat figures across both levels,
 which include the lanes' own trees. The arbitration cycle model's results are in model_cycles.rst.
