@@ -20,3 +20,12 @@ SIM_RUN = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -f $(
 
 # netlists run with the cells' timing paths and checks off
 SIM_NETLIST_ARGS = -nospecify
+
+# the design tools, installed with the machine
+DESIGN_TOOLS = $(SYNTHESIZER) $(PLACER) $(SIMULATOR) $(EQUIVALENCE) openroad signoff
+
+.PHONY: tools-present
+tools-present:
+	@for command in $(DESIGN_TOOLS); do \
+	    command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
+	done
