@@ -11,6 +11,7 @@ PNR_RUN = $(PLACER) -no_init -no_splash -threads $(THREADS) -exit
 
 # equivalence of the last netlist of the placement flow against the RTL
 EQUIV_RUN = tools/eqcheck/run
+EQUIV_INPUTS = $(wildcard tools/eqcheck/*)
 
 # clock tree limits, which the tree builder takes as its own options
 PNR_CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -clone_clock_gates
