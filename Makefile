@@ -151,7 +151,7 @@ timing: $(BUILD)/$(STAGE).odb
 EQUIV_WALL_S ?= 900
 export EQUIV_WALL_S
 export SYNTH_STAGES = $(BUILD)/1_synth.stages
-$(BUILD)/equivalence.sum: $(BUILD)/6_scan_stitch.v $(RTL_FILES) $(wildcard tools/eqcheck/*) FORCE
+$(BUILD)/equivalence.sum: $(BUILD)/6_scan_stitch.v $(RTL_FILES) $(EQUIV_INPUTS) FORCE
 	$(call stamp,$(KIT_VARIABLES) EQUIV_CLOCKS SCAN_ENABLE_PORT SCAN_OUT_PORT EQUIV_WALL_S)
 
 $(BUILD)/equivalence.pass: $(BUILD)/equivalence.sum
