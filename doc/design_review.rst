@@ -84,7 +84,8 @@ is listed as S1 to S3.
      - About five pixels are in flight when ``img_ready`` falls, against a
        skid buffer of two.
      - Minor
-     - A six-entry pixel FIFO with credit pacing.
+     - A seven-entry pixel FIFO with credit pacing; a credit returns in the
+       cycle after its pixel leaves.
      - ``drain`` (random and long-low ``img_ready``), RTL assertion
    * - R9
      - k = 1023 needs bin 1024, which wraps into bin 0 or the other half.
