@@ -22,7 +22,10 @@ SIGNOFF PASS at commit `d15a6e0` on the build of commit `92705e4` (the lane is
 unchanged since), and that of the top in SIGNOFF PASS on the build of commit
 `80a2560` (run top-7 in
 [runs/first_pass_closure.rst](runs/first_pass_closure.rst)). The RTL is
-frozen at commit `8006ae8`. The figures below come from those runs and from
+frozen at commit `8006ae8`. `make signoff` on a clean clone of commit
+`dd2e033` rebuilt both levels from their sources and repeated both verdicts
+with the same figures, and both levels also pass the command's `--release`
+bars on that build. The figures below come from those runs and from
 the project's own checks on the top-7 build; `signoff/pending` is empty.
 
 | Target | Limit | Measured | Source |
@@ -66,7 +69,6 @@ Open and limits:
   survives; it is equivalent by reasoning, which no tool checked;
 - the top's clock insertion grew by 0.5 ns between top-5 and top-6, where only
   the test pins' repair changed, and the cause was not looked into;
-- the sign-off command's `--release` bars have not been run.
 
 ## Building
 
