@@ -2,8 +2,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# Planned size of one lane is 16,000 cells; this ceiling is twice that.
-cells = 32000
+# One lane synthesizes to about 9,100 cells at the frozen RTL with a 14-bit phasor; this ceiling is twice that.
+cells = 18200
 
 [limits]
 # The lane's share of the 3% static drop per rail; the top takes 2.0%.
@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.375]
+
+# Outline at the specification's starting utilization of 50%, from the frozen RTL's cells, with 1% for rounding
+# the core to whole sites and rows
+[[goal]]
+figure = "die_area_um2"
+max = 211000

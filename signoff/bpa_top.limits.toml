@@ -2,8 +2,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# Planned size of the top level's own logic is 13,000 cells; this ceiling is twice that.
-cells = 26000
+# The top level's own logic synthesizes to about 10,500 cells at the frozen RTL; this ceiling is twice that.
+cells = 21000
 
 [limits]
 # The 3% static drop per rail is shared between the levels: 2.0% here, 1.0% in the lane.
@@ -77,3 +77,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pulse_cycles"
 max = 700
+
+# Outline at the specification's starting utilization of 44%, from the frozen RTL's cells, the eight SRAMs and
+# the four lane footprints, with 1% for rounding the core to whole sites and rows
+[[goal]]
+figure = "die_area_um2"
+max = 7720000
