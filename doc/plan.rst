@@ -508,10 +508,31 @@ location after the first global placement. Clock gates pass the clock while
 Size
 ----
 
-The statement of work estimates 16,000 cells a lane and 13,000 at the top
-(77,000 placed in all). The phasor width moves the lane's size most; it is
-planned at 12 and accepted from 10 to 14 after the first synthesis. The
-figures of that synthesis and the width chosen are in runs/.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate (cells)
+     - Measured (cells)
+   * - Lane, synthesized
+     - 16,000
+     - 9,125
+   * - Top's own logic, synthesized
+     - 13,000
+     - 10,549
+   * - Placed, both levels
+     - about 77,000
+     - 61,869 (21,749 at the top, 10,030 a lane)
+
+The lane is measured at a ``PHASOR_WIDTH`` of 14, the top of its accepted
+range, and the planned size is now this measured one. It is smaller than the estimate
+because a pixel occupies a lane for two cycles, and the sine table and the
+rotator's two multipliers serve the cosine in the first cycle and the sine in
+the second. One table lookup and two multipliers therefore do the work that
+two lookups and four multipliers would do at one pixel a cycle. The measured
+figures come from the synthesis of the frozen RTL and the routed layouts of
+runs lane-4 and top-7 (runs/first_pass_closure.rst). Nothing was added to
+reach the estimate.
 
 RTL freeze
 ----------
