@@ -148,3 +148,68 @@ bench-all:
 	        || { cat $(BENCH_BUILD)/bench-all.log; exit 1; }; \
 	    grep 'pulses started' $(BENCH_BUILD)/bench-all.log; \
 	done
+
+# the lane's own bench on its routed netlist
+# every run that sign-off lists, from an unknown start on the kit's cell models, with scan_en held low by the
+# bench; flops get a clock-to-output delay of 0.1 ns, because the clock tree runs without delay, and the bench
+# expects the outputs idle 0.5 ns after the core reset asserts
+LANE_GATES_BUILD = build/lane_gates
+LANE_GATES_NETLIST = build/bpa_lane/views/bpa_lane.v
+LANE_GATES_DEFINES = +define+FUNCTIONAL +define+UNIT_DELAY=\#0.1
+LANE_GATES_MONITOR = tests/lane_gates/lane_output_monitor.sv
+
+.PHONY: lane-bench-gates lane-bench-gates-fails
+lane-bench-gates:
+	@test -f $(LANE_GATES_NETLIST) || { echo "lane gates: no netlist $(LANE_GATES_NETLIST)"; exit 1; }
+	@test -n "$(LANE_BENCH_RUNS)" || { echo "lane gates: no lane runs in signoff/bpa_lane.toml"; exit 1; }
+	@mkdir -p $(LANE_GATES_BUILD)
+	@printf '%s\n' $(LANE_GATES_DEFINES) $(CELL_MODELS) $(LANE_GATES_NETLIST) $(LANE_BENCH_FILES) \
+	    $(LANE_GATES_MONITOR) > $(LANE_GATES_BUILD)/files.f
+	@echo "lane gates: $(LANE_GATES_NETLIST)"
+	@failed=0; for run in $(LANE_BENCH_RUNS); do \
+	    name=$${run%%:*}; seed=$${run##*:}; log=$(LANE_GATES_BUILD)/$$name.$$seed.log; \
+	    $(call SIM_RUN,$(LANE_GATES_BUILD)/files.f,bpa_lane_tb) $(SIM_NETLIST_ARGS) +test=$$name +seed=$$seed \
+	        > $$log 2>&1; status=$$?; \
+	    monitors=$$(grep -c '^unknown outputs:' $$log); \
+	    clean=$$(grep -cE '^unknown outputs: .*, 0 of [1-9][0-9]* cycles' $$log); \
+	    if [ $$status -eq 0 ] && grep -q 'BENCH PASS' $$log && [ $$monitors -gt 0 ] && [ $$clean -eq $$monitors ]; then \
+	        echo "PASS $$name seed $$seed"; \
+	    else \
+	        echo "FAIL $$name seed $$seed, exit $$status"; failed=$$((failed + 1)); \
+	        grep -m10 -E 'ERROR|rror:' $$log | sed 's/^/    /'; \
+	    fi; \
+	    grep -E 'pulses started|^unknown outputs:' $$log | sed 's/^/    /'; \
+	done; test $$failed -eq 0
+
+# the bench must fail a netlist whose write data has a bit stuck at zero, the monitor of unknown outputs one
+# whose flop of that bit has lost its reset, and the target must fail where the netlist is missing
+LANE_GATES_BAD_CASES = stuck no_reset
+lane_gates_report_stuck = written as
+lane_gates_report_no_reset = unknown output at
+
+# $(1) case
+define lane_gates_bad_case
+	@mkdir -p $(LANE_GATES_BUILD)/$(1)
+	@sed -f tests/cases/lane_gates_$(1).sed $(LANE_GATES_NETLIST) > $(LANE_GATES_BUILD)/$(1)/bpa_lane.v
+	@if cmp -s $(LANE_GATES_NETLIST) $(LANE_GATES_BUILD)/$(1)/bpa_lane.v; then \
+	    echo "lane gates: the $(1) edit changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory lane-bench-gates LANE_GATES_NETLIST=$(LANE_GATES_BUILD)/$(1)/bpa_lane.v \
+	    LANE_GATES_BUILD=$(LANE_GATES_BUILD)/$(1) > $(LANE_GATES_BUILD)/$(1).log 2>&1; then \
+	    echo "lane gates: the bench passed the $(1) netlist"; exit 1; fi
+	@for log in $(LANE_GATES_BUILD)/$(1)/*.*.log; do \
+	    grep -q '$(lane_gates_report_$(1))' $$log || { echo "lane gates: $$log does not report the $(1) fault"; \
+	        cat $(LANE_GATES_BUILD)/$(1).log; exit 1; }; \
+	done
+	@echo "== $(1)"; grep -E '^(PASS|FAIL)' $(LANE_GATES_BUILD)/$(1).log
+	@grep -h -m1 '$(lane_gates_report_$(1))' $(LANE_GATES_BUILD)/$(1)/*.*.log
+
+endef
+
+lane-bench-gates-fails:
+	@test -f $(LANE_GATES_NETLIST) || { echo "lane gates: no netlist $(LANE_GATES_NETLIST)"; exit 1; }
+	$(foreach case,$(LANE_GATES_BAD_CASES),$(call lane_gates_bad_case,$(case)))
+	@if $(MAKE) --no-print-directory lane-bench-gates LANE_GATES_NETLIST=$(LANE_GATES_BUILD)/missing/bpa_lane.v \
+	    LANE_GATES_BUILD=$(LANE_GATES_BUILD)/missing > $(LANE_GATES_BUILD)/missing.log 2>&1; then \
+	    echo "lane gates: the bench passed without a netlist"; exit 1; fi
+	@echo "== missing"; grep 'no netlist' $(LANE_GATES_BUILD)/missing.log
+	@echo "the lane bench on gates fails the broken netlists, as it must"
