@@ -271,7 +271,7 @@ include tests/tests.mk
 # sign-off of every level, then the project's own checks
 # each level is built from its sources first, the lane before the top; a failing step stops nothing after
 # it, so every miss of one run is known, and the target fails if any step failed
-SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-timing lane-scan-shift \
+SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-timing lane-bench-gates lane-scan-shift \
     top-scan-shift xprop lane-check-floorplan top-check-floorplan
 .PHONY: signoff signoff-run
 signoff-run:
