@@ -291,3 +291,11 @@ model-cycles:
 	@mkdir -p build/model
 	python3 model/arbitration.py --rst > build/model/model_cycles.table
 	{ cat runs/model_cycles.head; cat build/model/model_cycles.table; } > runs/model_cycles.rst
+
+# transitions at the SRAMs' address and mask pins, from the last flat timing of the top
+SRAM_PIN_RUN ?= top-7
+.PHONY: sram-pin-table
+sram-pin-table:
+	python3 scripts/sram_pin_table.py build/bpa_top/reports/flat_timing.func.sram_pins.txt $(SRAM_PIN_RUN) \
+	    > build/sram_pin_slew.rst
+	cp build/sram_pin_slew.rst runs/sram_pin_slew.rst

@@ -41,6 +41,7 @@ FLAT_MAX_INSERTION ?= 6.0
 FLAT_MAX_SKEW ?= 0.7
 FLAT_MAX_HOLD_SHARE ?= 8
 export FLAT_MAX_INSERTION FLAT_MAX_SKEW FLAT_MAX_HOLD_SHARE
+export FLAT_SRAM_PINS = *u_macro/addr0* *u_macro/addr1* *u_macro/wmask0*
 export FLAT_TOP_NETLIST = $(BUILD)/11_finish.v
 export FLAT_TOP_SPEF_SLOW = $(BUILD)/11_finish.slow.spef
 export FLAT_TOP_SPEF_FAST = $(BUILD)/11_finish.fast.spef

@@ -144,6 +144,28 @@ foreach corner {slow fast} {
         [format "%.3f ns over %d sinks, limit %.2f" $skew [llength $arrivals] $::env(FLAT_MAX_SKEW)]
 }
 
+# transition at the SRAM address and mask pins
+# the macro's own 0.04 ns limit is replaced by the SDC's, so the figure at each pin is kept for the record
+set sram_report [open $reports/flat_timing.$mode.sram_pins.txt w]
+set sram_slews {}
+foreach pattern $::env(FLAT_SRAM_PINS) {
+    foreach pin [get_pins -hierarchical $pattern] {
+        set slew [get_property $pin slew_max]
+        lappend sram_slews $slew
+        puts $sram_report [format "%s %.4f" [get_full_name $pin] $slew]
+    }
+}
+close $sram_report
+if {[llength $sram_slews]} {
+    lassign [spread $sram_slews] low high mean
+    puts $summary [format "slow sram_pin_slew_min_ns %.4f" $low]
+    puts $summary [format "slow sram_pin_slew_max_ns %.4f" $high]
+    puts $summary [format "slow sram_pin_slew_mean_ns %.4f" $mean]
+    puts $summary [format "sram_pins %d" [llength $sram_slews]]
+} else {
+    verdict "sram pins $mode" 0 "no pin matches $::env(FLAT_SRAM_PINS)"
+}
+
 # hold cells of both levels
 set cell_area 0.0
 set hold_area 0.0
