@@ -64,11 +64,12 @@ output_ns = [0.0, 20.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
-# Address and mask pins of the SRAMs: the macro's 0.04 ns limit is below what any sky130_fd_sc_hd cell gives at
-# the slow corner. Each pin has its own buf_16 within a few microns, and is held to the SDC's transition limit.
+# Address pins of the SRAMs: the macro's 0.04 ns limit is below what any sky130_fd_sc_hd cell gives at the slow
+# corner. Each pin has its own buf_16 within a few microns, and is held to the SDC's transition limit. The mask pins
+# are tied high and meet the macro's own limit.
 [[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the macro's 0.04 ns transition limit is out of reach of every cell of the kit at the slow corner; a buf_16 beside each pin gives about 0.055 ns"
+name = ["*u_macro/addr0*", "*u_macro/addr1*"]
+reason = "the macro's 0.04 ns transition limit is out of reach of every cell of the kit at the slow corner; the buf_16 beside each of the 144 address pins gives 0.062 to 0.068 ns there on the routed top"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
