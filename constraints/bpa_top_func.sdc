@@ -29,8 +29,8 @@ set_load 0.010 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 set_load 0.010 [get_ports scan_out*]
 
 # slew limit
-# the SRAM address and mask pins are held to this design limit, because their own 0.04 ns is out of reach of any
-# cell at the slow corner; each has a buf_16 beside it, which gives about 0.055 ns there
+# the SRAM address pins are held to this design limit, because their own 0.04 ns is out of reach of any cell at
+# the slow corner; each has a buf_16 beside it, which gives 0.062 to 0.068 ns there (the mask pins are tied)
 set_max_transition 0.5 [current_design]
 
 source /opt/signoff/sdc.tcl
