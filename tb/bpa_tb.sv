@@ -40,6 +40,7 @@ module bpa_tb;
   localparam int MIN_PULSE_CYCLES = 512;
   localparam int UNCONTENDED_PULSE_CYCLES = 525;
   localparam int PULSE_LIMIT = 700;
+  localparam real GEOMETRY_ALLOWANCE_NS = 400.0e3;
   localparam real CORE_RESET_NS = 160.0;
   localparam real APB_RESET_NS = 80.0;
   localparam real NEVER = 1.0e18;
@@ -57,6 +58,7 @@ module bpa_tb;
 
   int errors = 0;
   int apb_errors;
+  real watchdog_deadline_ns = 0.0;
   bit checks_on = 1'b0;
   longint core_cycle = 0;
 
@@ -1570,9 +1572,59 @@ module bpa_tb;
     wait_tiles(3);
   endtask
 
+  // pulse length of one geometry from each starting priority pointer
+  task automatic measure_geometry(input string name, input real r0, input real d1, input real d2, input real e1,
+                                  input real e2, input real f1);
+    logic [31:0] wave;
+    logic [31:0] cycles;
+    int lane;
+    watchdog_deadline_ns = larger(watchdog_deadline_ns, now_ns() + GEOMETRY_ALLOWANCE_NS);
+    wave = ratio_q24(66.7);
+
+    // a core reset between geometries empties the bench's line store, which cannot hold the whole list's
+    // lines, and the loader then drops the first line
+    if (formed_count > 0) begin
+      core_reset();
+      wait_apb_window();
+      send_random_lines(1);
+    end
+    configure(2, 0);
+    send_random_lines(2 * LANES);
+    plan_tiles('{2, 2, 2, 2});
+
+    // each tile starts with a pulse in which only the lane before the pointer is in range, so that every grant
+    // leaves the pointer on the lane after it; the other lanes start 1,024 bins apart and never reach range
+    for (int pointer = 0; pointer < LANES; pointer++) begin
+      lane = (pointer + LANES - 1) % LANES;
+      push(geometry(100.0 - 1024.0 * lane, 0.5, 0.0, 1024.0, 0.0, 0.0, wave));
+      push(geometry(r0, d1, d2, e1, e2, f1, wave));
+      wait_tiles(pointer + 1);
+      reg_read(REG_LAST_PULSE_CYCLES, cycles);
+      $display("GEOMETRY name=%s pointer=%0d cycles=%0d", name, pointer, cycles[15:0]);
+    end
+  endtask
+
+  // geometries measured, some outside the supported range, so no length is judged
+  task automatic test_geometries();
+    start_up();
+    measure_geometry("conflict_d150_e150", 100.0, 1.5, 0.0, 1.5, 0.0, 0.0);
+    measure_geometry("conflict_d150_e125", 100.0, 1.5, 0.0, 1.25, 0.0, 0.0);
+    measure_geometry("conflict_d125_e150", 100.0, 1.25, 0.0, 1.5, 0.0, 0.0);
+    measure_geometry("conflict_d125_e125", 100.0, 1.25, 0.0, 1.25, 0.0, 0.0);
+    measure_geometry("offsets_d150_a", 100.0, 1.5, 0.0, 39.60428319291924, 0.6812222656562841, 0.0);
+    measure_geometry("offsets_d150_b", 100.0, 1.5, 0.0, -7.453488761931354, -0.016751034472597404, 0.0);
+    measure_geometry("offsets_d125_a", 100.0, 1.25, 0.0, 43.32106330239898, 1.1937557623097041, 0.0);
+    measure_geometry("offsets_d125_b", 100.0, 1.25, 0.0, -40.77268888443544, 0.8184225114080101, 0.0);
+    measure_geometry("offsets_d125_c", 100.0, 1.25, 0.0, 24.482777079608567, 0.03549498431156195, 0.0);
+    measure_geometry("offsets_d125_d", 100.0, 1.25, 0.0, 40.93586348470261, -0.5275680023774036, 0.0);
+  endtask
+
   // watchdog
   initial begin
     #2ms;
+    // a test may move the deadline on while it makes progress
+    while (now_ns() < watchdog_deadline_ns)
+      #((watchdog_deadline_ns - now_ns()) * 1ns);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");
     $finish;
@@ -1596,6 +1648,7 @@ module bpa_tb;
       "drain": test_drain();
       "apb_errors": test_apb_errors();
       "random": test_random();
+      "geometries": test_geometries();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
