@@ -247,7 +247,7 @@ clean:
 # each step runs in its own make and is counted; a step that cannot run fails
 CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-place lane-check-place-fails \
     lane-equivalence lane-early-placed top-early-synth lane-check-floorplan lane-check-floorplan-fails \
-    xprop xprop-fails bench-all
+    xprop xprop-fails bench-all mutant-equivalence
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -267,6 +267,7 @@ include flow/backend.mk
 
 # simulation checks
 include tests/tests.mk
+include tests/equiv/equiv.mk
 
 # sign-off of every level, then the project's own checks
 # each level is built from its sources first, the lane before the top; a failing step stops nothing after
