@@ -247,7 +247,7 @@ clean:
 # each step runs in its own make and is counted; a step that cannot run fails
 CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-place lane-check-place-fails \
     lane-equivalence lane-early-placed top-early-synth lane-check-floorplan lane-check-floorplan-fails \
-    xprop xprop-fails bench-all mutant-equivalence
+    xprop xprop-fails bench-all mutant-equivalence model-check model-check-fails
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -286,12 +286,28 @@ signoff:
 	    grep -E '^SIGNOFF ' build/logs/signoff.$$step.log || true; \
 	done; test $$failed -eq 0
 
-# cycle model of the arbitration, and the table that the specification cites
-.PHONY: model-cycles
-model-cycles:
-	@mkdir -p build/model
-	python3 model/arbitration.py --rst > build/model/model_cycles.table
-	{ cat runs/model_cycles.head; cat build/model/model_cycles.table; } > runs/model_cycles.rst
+# cycle model of the arbitration against the RTL's directed geometry runs, and the table that the
+# specification cites
+MODEL_BUILD = build/model
+MODEL_RTL_LOG = $(BENCH_BUILD)/geometries.1.log
+.PHONY: model-check model-check-fails model-cycles
+model-check:
+	@mkdir -p $(MODEL_BUILD)
+	$(MAKE) --no-print-directory bench TEST=geometries SEED=1
+	python3 model/arbitration.py --rtl $(MODEL_RTL_LOG) --rst > $(MODEL_BUILD)/model_cycles.table
+
+# the comparison must fail on a run whose length differs from the model's in one pulse
+model-check-fails:
+	@mkdir -p $(MODEL_BUILD)
+	@test -f $(MODEL_RTL_LOG) || { echo "model: no geometries run in $(MODEL_RTL_LOG)"; exit 1; }
+	sed -f tests/cases/geometries_one_pulse_longer.sed $(MODEL_RTL_LOG) > $(MODEL_BUILD)/geometries_bad.log
+	@if cmp -s $(MODEL_RTL_LOG) $(MODEL_BUILD)/geometries_bad.log; then echo "model: the edit changed nothing"; exit 1; fi
+	@if python3 model/arbitration.py --rtl $(MODEL_BUILD)/geometries_bad.log > $(MODEL_BUILD)/bad.txt 2>&1; then \
+	    echo "model: the comparison passed a wrong pulse length"; exit 1; fi
+	@grep 'differ between the model and the RTL' $(MODEL_BUILD)/bad.txt
+
+model-cycles: model-check
+	{ cat runs/model_cycles.head; cat $(MODEL_BUILD)/model_cycles.table; } > runs/model_cycles.rst
 
 # transitions at the SRAMs' address and mask pins, from the last flat timing of the top
 SRAM_PIN_RUN ?= top-7
