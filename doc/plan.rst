@@ -159,7 +159,7 @@ With sample (I, Q) and phasor (c, s):
     I' = round((I c - Q s) / 2^(W-1)),  Q' = round((I s + Q c) / 2^(W-1))
 
 where round(x / 2^m) is (x + 2^(m-1)) >> m, an arithmetic shift. Each
-product is exact. The rotated components satisfy |I'|, |Q'| <= 46,342.
+product is exact. The rotated components satisfy ``|I'|, |Q'| <= 46,342``.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -274,8 +274,14 @@ pixel from its request to cycle 4, so four entries cover the two or three
 pixels that can be in flight at one pixel every two cycles. An uncontended
 pulse whose first pixel is in range takes 525 cycles from ``ctl_start`` to
 the last accumulator write. A pulse whose first pixel needs no request, a void
-pulse among them, takes 521 to 525. A pixel that needs no request waits in the
-same buffer behind earlier pixels, so samples stay in pixel order.
+pulse among them, takes 521 to 525.
+
+The stepper offers the next pixel in every cycle. The lane takes it into the
+return buffer when the buffer has a free entry and, if the pixel needs a
+request, when no request is waiting or the waiting one sees its grant in that
+cycle. A pixel that needs no request therefore enters behind a waiting one
+and waits in the buffer behind earlier pixels, so samples stay in pixel order.
+A pixel leaves the buffer at most every second cycle, once its data are in.
 
 Arbitration
 ~~~~~~~~~~~
@@ -302,18 +308,21 @@ after reset.
 Supported geometries
 ~~~~~~~~~~~~~~~~~~~~
 
-The cycle model of this arbitration (``model/arbitration.py``, run by
-``make model-cycles``) simulates each lane's request sequence with the
-pipeline above: a lane offers a pixel every second cycle at most, and holds a
-refused request. It gives the pulse length from the lanes' start to the last
-accumulator write. The 700-cycle limit is supported for geometries in which
-each lane's range moves by at most 1.25 bins a pixel (|d(n)| <= 1.25),
-whatever the offsets between lanes: over 450 such geometries the model's
-longest pulse is 655 cycles. At 1.5 bins a pixel most offsets stay under 700,
-but some do not (784 cycles at E1 = 39.6 bins, E2 = 0.68 bins), so steps above
-1.25 bins a pixel are outside the supported range. The model's table is in
-runs/model_cycles.rst, and the workload run of the testbench measures the
-specification's cases on the RTL.
+The cycle model of this arbitration (``model/arbitration.py``) steps each
+lane's pixels through the gather rules, the return buffer and the arbiter
+above. It gives the pulse length from ``ctl_start`` to the last accumulator
+write from each starting pointer, since the pointer that a pulse inherits
+from the last one decides how its lanes meet. The testbench's ``geometries``
+run measures directed geometries on the RTL from all four starting pointers,
+and ``make model-check`` requires the two to agree pulse by pulse.
+
+The 700-cycle limit is supported for geometries in which each lane's range
+moves by at most 1.25 bins a pixel, whatever the offsets between lanes. Over
+450 such geometries the model's longest pulse is 655 cycles, as is the RTL's
+over the directed ones. At 1.5 bins a pixel most offsets stay under 700, but
+some do not (784 cycles on both from pointer 1, at E1 = 39.6 bins and
+E2 = 0.68 bins), so steps above 1.25 bins a pixel are outside the supported
+range. The tables are in runs/model_cycles.rst.
 
 Resets
 ------
@@ -373,8 +382,11 @@ The sustained workload run (``+test=workload``) has three tiles:
    E1 = 0.25 and D1 = 1.0 bins (0.25 a strip pixel), D2 and E2 small;
 2. four rows, lanes four bins apart at one bin a pixel: E1 = 4.0, D1 = 1.0
    (every lane on the same banks);
-3. the step limit: D1 = 1.5 with lane offsets E1 of 0.0, 1.5 and 37.0 in
-   turn and F1 = 0.
+3. the step limit: D1 = 1.25 and R0 = 100.0, with lane offsets (E1, E2) of
+   (-40.77, 0.818), (24.48, 0.0355), (1.25, 0) and (43.32, 1.194) bins in
+   turn. The third is the conflicting set, and the second and fourth take
+   their longest, 655 cycles, from the pointers that the pulses before them
+   leave.
 
 Each tile has four pulses with random line data and ``WAVE_RATIO`` = 66.7
 cycles a bin. The run prints ``FIGURE pulse_cycles N``, the largest
