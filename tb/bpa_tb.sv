@@ -967,7 +967,6 @@ module bpa_tb;
     int worst;
     int cycles;
     logic [31:0] wave;
-    real offsets [4] = '{0.0, 1.5, 37.0, 1.5};
     start_up();
     wave = ratio_q24(66.7);
     configure(4, 1);
@@ -976,8 +975,15 @@ module bpa_tb;
     for (int p = 0; p < 4; p++) begin
       records[0][p] = strip(300.0 + 0.37 * p, 0.25, 1.0e-5, wave);
       records[1][p] = geometry(100.0 + 0.61 * p, 1.0, 0.0, 4.0, 0.0, 0.0, wave);
-      records[2][p] = geometry(100.0 + 0.25 * p, 1.5, 0.0, offsets[p], 0.0, 0.0, wave);
     end
+
+    // the third tile holds geometries at the supported step of 1.25 bins a pixel, among them the conflicting set
+    // (lanes 1.25 bins apart) and offsets that take the longest from the pointer that the preceding pulses leave
+    records[2][0] = geometry(100.0, 1.25, 0.0, -40.77268888443544, 0.8184225114080101, 0.0, wave);
+    records[2][1] = geometry(100.0, 1.25, 0.0, 24.482777079608567, 0.03549498431156195, 0.0, wave);
+    records[2][2] = geometry(100.0, 1.25, 0.0, 1.25, 0.0, 0.0, wave);
+    records[2][3] = geometry(100.0, 1.25, 0.0, 43.32106330239898, 1.1937557623097041, 0.0, wave);
+
     send_random_lines(12);
     plan_tiles('{4, 4, 4});
 
