@@ -6,7 +6,9 @@ by working concrete cases through it. Each finding below has its failing
 case, its severity, the fix now in the specification, and the testbench run
 or flow script that covers it. Testbench runs are named by their
 ``+test=`` argument. A second round of cases, found later by reading the plan,
-is listed as S1 to S3.
+is listed as S1 to S3. S4 was found after the first full pass, by running the
+cycle model's worst geometries on the RTL, and V1 by the sign-off's mutant
+check.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +28,8 @@ is listed as S1 to S3.
        requests only the new one. The supported geometries are stated,
        backed by the cycle model, which puts the supported step at
        1.25 bins a pixel (at 1.5 some lane offsets exceed 700 cycles).
-     - ``workload`` (``FIGURE pulse_cycles``), ``make model-cycles``
+     - ``workload`` (``FIGURE pulse_cycles``), ``geometries``,
+       ``make model-check``
    * - R2
      - The grant is registered and seen by the lane a cycle later, so a
        held-until-granted request is granted twice and the second grant is
@@ -135,3 +138,29 @@ is listed as S1 to S3.
        minimum length covers the drop of the request.
      - ``resets`` (core reset at its minimum length in each cycle of an APB
        access), crossing check at sign-off
+   * - S4
+     - The cycle model spaced pixels that need no request two cycles apart
+       behind a waiting request, and the workload's pulse at 1.5 bins a pixel
+       with lanes 1.5 bins apart started at a pointer where it takes 526
+       cycles. From pointer 1 it takes 655, and a random geometry at that
+       step takes 784.
+     - Serious
+     - The model follows the lane's return buffer and is compared pulse by
+       pulse with directed runs from every starting pointer. The supported
+       step is 1.25 bins a pixel, and the workload holds the step-limit
+       geometries from their worst pointers.
+     - ``geometries``, ``workload``, ``make model-check``
+   * - V1
+     - A control mutant of the sequencer, whose pulse-length counter also
+       counts outside a pulse, survives the bench. At the sequencer's own
+       ports it differs when every lane reports done in the cycle of
+       ``ctl_start``, which then records the stale count.
+     - Minor
+     - None in the RTL. The lanes' port contract rules that case out
+       (``ctl_done`` falls inside ``ctl_busy``, which is low in the cycle of
+       ``ctl_start``). Under that contract and the sequencer's own input
+       assertions, an abc pdr proof shows the mutant equal to the RTL from
+       reset.
+     - ``make mutant-equivalence`` (SymbiYosys, tests/equiv/sequencer.sby),
+       which also fails without the contract; the lane's bench checks the
+       contract on RTL and on the routed lane netlist
