@@ -6,7 +6,10 @@ export SDC_MODES = constraints/bpa_top_func.sdc constraints/bpa_top_shift.sdc
 export CLOCK_NAME = core_clk
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
-export CTS_MAX_SKEW = 0.25
+# the tree builder keeps about 0.45 ns of this bound back for legalization and routing. At 0.25 ns it padded
+# every branch toward the slowest, and its insertion then followed small changes of placement, from 4.56 to
+# 5.07 ns over three layouts, where 0.4 ns gave 3.98 to 3.99 ns on the same layouts
+export CTS_MAX_SKEW = 0.4
 # sign-off holds clock pins to 150 ps at the typical corner; a bound of 0.25 ns at the slow corner gave
 # 158 ps there on leaf nets, and 0.22 ns held every pin
 export CTS_MAX_SLEW = 0.22
