@@ -310,7 +310,7 @@ model-cycles: model-check
 	{ cat runs/model_cycles.head; cat $(MODEL_BUILD)/model_cycles.table; } > runs/model_cycles.rst
 
 # transitions at the SRAMs' address and mask pins, from the last flat timing of the top
-SRAM_PIN_RUN ?= top-7
+SRAM_PIN_RUN ?= top-8
 .PHONY: sram-pin-table
 sram-pin-table:
 	python3 scripts/sram_pin_table.py build/bpa_top/reports/flat_timing.func.sram_pins.txt $(SRAM_PIN_RUN) \
