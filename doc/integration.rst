@@ -39,10 +39,11 @@ counted from the mean clock arrival at the block's registers:
    * - ``apb_p*``, ``apb_irq``
      - 16 ns on ``apb_clk``
 
-The block's clock insertion at the slow corner is about 4.6 ns from
-``core_clk`` to its registers, so the chip's tree should drive ``core_clk``
-that much earlier than the neighbouring blocks' registers that exchange the
-range line, drain and pass-through data with it.
+The block's clock insertion at the slow corner is 3.52 to 3.99 ns from
+``core_clk`` to its registers and macro clock pins, 3.86 ns on average, and
+1.30 to 1.47 ns at the fast corner (flat timing of run top-8). The chip's tree
+should drive ``core_clk`` that much earlier than the neighbouring blocks'
+registers that exchange the range line, drain and pass-through data with it.
 
 Test
 ----
