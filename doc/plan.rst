@@ -534,7 +534,7 @@ Size
      - 10,549
    * - Placed, both levels
      - about 77,000
-     - 61,869 (21,749 at the top, 10,030 a lane)
+     - 61,520 (21,400 at the top, 10,030 a lane)
 
 The lane is measured at a ``PHASOR_WIDTH`` of 14, the top of its accepted
 range, and the planned size is now this measured one. It is smaller than the estimate
@@ -543,7 +543,7 @@ rotator's two multipliers serve the cosine in the first cycle and the sine in
 the second. One table lookup and two multipliers therefore do the work that
 two lookups and four multipliers would do at one pixel a cycle. The measured
 figures come from the synthesis of the frozen RTL and the routed layouts of
-runs lane-4 and top-7 (runs/first_pass_closure.rst). Nothing was added to
+runs lane-4 and top-8 (runs/second_pass_closure.rst). Nothing was added to
 reach the estimate.
 
 RTL freeze

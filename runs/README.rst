@@ -133,6 +133,19 @@ file named in the last column.
      - 0 router
      - 232,591
      - first_pass_closure.rst
+   * - top-8
+     - 7502d8b
+     - routed, GDS
+     - +0.517
+     - 0
+     - +0.135
+     - 0
+     - 0 router
+     - 229,720
+     - second_pass_closure.rst
 
 The top's WNS and TNS from top-2 on are flat figures across both levels,
-which include the lanes' own trees. The arbitration cycle model's results are in model_cycles.rst.
+which include the lanes' own trees. The arbitration cycle model's results, beside the RTL's, are in
+model_cycles.rst, and the SRAM pin transitions of top-8 in sram_pin_slew.rst.
+Top-5, top-6 and top-7 were rebuilt from their commits to find the cause of
+top-6's longer clock tree (second_pass_closure.rst).

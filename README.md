@@ -18,57 +18,66 @@ are listed in [tools/README.rst](tools/README.rst).
 ## Status
 
 Both levels are **signed off**: the whole `signoff run` of the lane ends in
-SIGNOFF PASS at commit `d15a6e0` on the build of commit `92705e4` (the lane is
-unchanged since), and that of the top in SIGNOFF PASS on the build of commit
-`80a2560` (run top-7 in
-[runs/first_pass_closure.rst](runs/first_pass_closure.rst)). The RTL is
-frozen at commit `8006ae8`. `make signoff` on a clean clone of commit
-`dd2e033` rebuilt both levels from their sources and repeated both verdicts
-with the same figures, and both levels also pass the command's `--release`
-bars on that build. The figures below come from those runs and from
-the project's own checks on the top-7 build; `signoff/pending` is empty.
+SIGNOFF PASS at commit `372f28a` on the build of run lane-4 (the lane's layout
+is unchanged since commit `92705e4`), and that of the top in SIGNOFF PASS at
+commit `44cdfdc` on the build of commit `7502d8b` (run top-8 in
+[runs/second_pass_closure.rst](runs/second_pass_closure.rst)). Both meet the
+outline goals of the locked limits. The RTL is frozen at commit `8006ae8`.
+The figures below come from those runs and from the project's own checks on
+the top-8 build; `signoff/pending` is empty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner | 12.5 ns | +0.498 ns flat; +0.626 ns top, +0.760 ns lane | flat timing; sign-off slack |
-| Hold, fast corner | 0 | +0.120 ns flat; +0.085 ns top, +0.094 ns lane | flat timing; sign-off slack |
-| Scan shift at 20 MHz | 50 ns | +13.6 ns setup, +0.124 ns hold | flat timing, shift |
-| Pulse length on the workload | at most 700 cycles | 528 cycles | testbench `+test=workload` |
-| Clock insertion, slow corner | at most 6.0 ns | 5.065 ns | flat timing |
-| Lane insertion, slow corner | 1.5 ns budget | 1.450 ns mean | sign-off clocks, lane |
-| Core-domain skew, both levels | at most 0.7 ns | 0.422 ns slow, 0.143 ns fast | flat timing |
-| Hold buffers | under 8% of cell area | 0.27% | flat timing |
-| Clock-pin slew, typical corner | at most 150 ps | 130.7 ps top, 135.2 ps lane | sign-off clocks |
+| Core clock, setup, slow corner | 12.5 ns | +0.517 ns flat; +0.810 ns top, +0.760 ns lane | flat timing; sign-off slack |
+| Hold, fast corner | 0 | +0.135 ns flat; +0.131 ns top, +0.094 ns lane | flat timing; sign-off slack |
+| Scan shift at 20 MHz | 50 ns | +14.7 ns setup, +0.137 ns hold | flat timing, shift |
+| Pulse length on the workload | at most 700 cycles | 655 cycles | testbench `+test=workload` |
+| Clock insertion, slow corner | at most 6.0 ns | 3.991 ns | flat timing |
+| Lane insertion, slow corner | 1.5 ns budget | 1.42 ns mean (1.39 to 1.50) | flat timing |
+| Core-domain skew, both levels | at most 0.7 ns | 0.470 ns slow, 0.162 ns fast | flat timing |
+| Hold buffers | under 8% of cell area | 0.21% | flat timing |
+| Clock-pin slew, typical corner | at most 150 ps | 130.8 ps top, 135.2 ps lane | sign-off clocks |
 | Outline | about 1.6:1 | 1.593 (3,488.2 x 2,189.6 um) | sign-off figures |
-| Utilization | 44% top, 50% lane at the start | 45.5% top, 53.7% lane routed | sign-off figures |
+| Die area (goal) | 7,720,000 um2 top, 211,000 um2 lane | 7,637,719 um2, 208,775 um2 | sign-off goals |
+| Utilization | 44% top, 50% lane at the start | 45.4% top, 53.7% lane routed | sign-off figures |
 | Channels between lanes | at most 30 um | 29.9 um | top floorplan |
 | Layers | lane met1-met4, top met1-met5 | as required | sign-off routing |
-| Static IR drop | 2.0% top, 1.0% lane | 0.52% top, 0.011% lane | sign-off ir |
+| Static IR drop | 2.0% top, 1.0% lane | 0.51% top, 0.011% lane | sign-off ir |
 | Coverage | 90% of lines and branches | top 100% and 99.7%, lane 100% and 100% | sign-off coverage |
 | Mutants caught | 85% | top 30 of 30, lane 30 of 30 | sign-off mutants |
-| Lane cells | 16,000 estimated | 9,125 (synthesis), phasor width 14 | sign-off figures |
-| Top cells | 13,000 estimated | 10,549 (synthesis) | sign-off figures |
-| Placed cells in all | about 77,000 | 61,869 (21,749 top, 10,030 a lane) | sign-off figures |
+| Lane cells | at most 18,200 (planned 9,125; estimate 16,000) | 9,125 (synthesis), phasor width 14 | sign-off figures |
+| Top cells | at most 21,000 (planned 10,549; estimate 13,000) | 10,549 (synthesis) | sign-off figures |
+| Placed cells in all | about 77,000 estimated | 61,520 (21,400 top, 10,030 a lane) | sign-off figures |
 
-Power on the workload is 157.2 mW at the top, of which the SRAMs take
-127.5 mW, and 11.0 mW a lane. DRC and LVS are clean at both levels, gate-level
-runs pass from three random starts and from all ones, the scan shift passes
-through all eleven chains of the routed netlists, and the four-state reset
-check leaves no control output unknown.
+Power on the workload is 155.0 mW at the top, of which the SRAMs take 126.5 mW,
+and 10.7 mW a lane. DRC and LVS are clean at both levels, gate-level runs
+pass from three random starts and from all ones, the lane's own bench passes
+on the routed lane netlist, the scan shift passes through all eleven chains
+of the routed netlists, and the four-state reset check leaves no control
+output unknown. The cycle model of the arbitration agrees with the RTL on all
+40 directed runs ([runs/model_cycles.rst](runs/model_cycles.rst)), and the
+supported step is 1.25 bins a pixel.
 
 Open and limits:
 
 - the SRAM has only a typical Liberty, so every figure at its pins is an
-  estimate (its arcs carry a 10% derate);
-- the cycle model and the RTL disagree on conflicting geometries at a step of
-  1.5 bins a pixel, so the supported step is stated as 1.25;
-- the lane's own bench, which kills the lane's last two mutants, is an extra
-  bench of the sign-off: it counts for coverage and mutants but not at a
-  release, and the gate-level runs do not run it;
-- one control mutant of the top (the pulse counter counting outside a pulse)
-  survives; it is equivalent by reasoning, which no tool checked;
-- the top's clock insertion grew by 0.5 ns between top-5 and top-6, where only
-  the test pins' repair changed, and the cause was not looked into;
+  estimate (its arcs carry a 10% derate), and its address pins are held to
+  the SDC's slew limit in place of their own 0.04 ns (0.062 to 0.068 ns
+  measured, [runs/sram_pin_slew.rst](runs/sram_pin_slew.rst));
+- steps above 1.25 bins a pixel are not supported: at 1.5 one geometry takes
+  784 cycles on the model and the RTL;
+- the top's control mutant whose pulse counter counts outside a pulse is
+  proved equivalent (`make mutant-equivalence`) only under the lanes' port
+  contract, which the lane's bench checks by simulation, and sign-off's mutant
+  check still lists it as a survivor;
+- the lane's own bench is an extra bench of the sign-off: it counts for
+  coverage and mutants but not at a release, and sign-off's gate-level runs
+  don't run it (the project's `make lane-bench-gates` does);
+- sign-off's RTL comparison settles 120 compare points at each level by
+  20,000 random cycles rather than by proof;
+- the top's tree bound of 0.4 ns rests on measurements of the tree builder,
+  whose own skew reserve is not visible; flat skew is 0.23 ns inside its
+  limit.
 
 ## Building
 
@@ -84,6 +93,9 @@ tools/README.rst. `build/` holds every result and is not committed.
 | `make LEVEL=bpa_top scan-shift` | shifts patterns through every scan chain of the netlist |
 | `make xprop` | the four-state reset check of the RTL |
 | `make bench-all` | every run of both testbenches in four states |
+| `make model-check` | the cycle model against the RTL's directed geometry runs |
+| `make mutant-equivalence` | the proof of the top's surviving control mutant |
+| `make lane-bench-gates` | the lane's own bench on the routed lane netlist |
 | `make signoff` | every level from a clean checkout, then `signoff run` at each level |
 | `make ci` | what CI runs (the test command) |
 
