@@ -17,7 +17,7 @@ set corner $::env(VIEW_CORNER)
 # driving cells would be counted into every arc of the model, and case analysis would drop the scan
 # arcs that the top times in shift mode, so both are left out of a copy of the functional constraints
 set source [open $::env(SDC_FILE)]
-set model_sdc [open $stage_output.sdc w]
+set model_sdc [open $stage_output.model.sdc w]
 foreach line [split [read $source] \n] {
     if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
         puts $model_sdc $line
@@ -26,7 +26,7 @@ foreach line [split [read $source] \n] {
 close $source
 close $model_sdc
 set ::clock_tree_built 1
-read_sdc $stage_output.sdc
+read_sdc $stage_output.model.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics

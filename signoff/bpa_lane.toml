@@ -3,7 +3,7 @@ design = "designs/bpa_lane.json"
 
 [files]
 synth = "build/bpa_lane/1_synth.v"
-def = "build/bpa_lane/11_finish.def"
+def = "build/bpa_lane/12_eco.def"
 gds = "build/bpa_lane/views/bpa_lane.gds"
 
 [[mode]]

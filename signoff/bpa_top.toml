@@ -3,7 +3,7 @@ design = "designs/bpa_top.json"
 
 [files]
 synth = "build/bpa_top/1_synth.v"
-def = "build/bpa_top/11_finish.def"
+def = "build/bpa_top/12_eco.def"
 gds = "build/bpa_top/views/bpa_top.gds"
 
 [[mode]]

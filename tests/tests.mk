@@ -11,7 +11,7 @@ CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v 
 # and a flop late on its tree could otherwise take its predecessor's new value at the same edge
 SCAN_BUILD = build/scan/$(LEVEL)
 SCAN_LANE_NETLIST = $(firstword $(wildcard build/bpa_lane/views/bpa_lane.v build/bpa_lane/7_detail_place.v))
-SCAN_TOP_CANDIDATES = $(wildcard build/bpa_top/11_finish.v build/bpa_top/7_detail_place.v)
+SCAN_TOP_CANDIDATES = $(wildcard build/bpa_top/12_eco.v build/bpa_top/7_detail_place.v)
 SCAN_TOP_NETLIST = $(if $(SCAN_TOP_CANDIDATES),$(firstword $(shell ls -t $(SCAN_TOP_CANDIDATES))))
 SCAN_LANE_REPORT = build/bpa_lane/reports/6_scan_stitch.chains.txt
 SCAN_TOP_REPORT = build/bpa_top/reports/6_scan_stitch.chains.txt
