@@ -45,24 +45,59 @@ FLAT_MAX_SKEW ?= 0.7
 FLAT_MAX_HOLD_SHARE ?= 8
 export FLAT_MAX_INSERTION FLAT_MAX_SKEW FLAT_MAX_HOLD_SHARE
 export FLAT_SRAM_PINS = *u_macro/addr0* *u_macro/addr1* *u_macro/wmask0*
-export FLAT_TOP_NETLIST = $(BUILD)/11_finish.v
-export FLAT_TOP_SPEF_SLOW = $(BUILD)/11_finish.slow.spef
-export FLAT_TOP_SPEF_FAST = $(BUILD)/11_finish.fast.spef
+export FLAT_TOP_NETLIST = $(BUILD)/$(FINAL_STAGE).v
+export FLAT_TOP_SPEF_SLOW = $(BUILD)/$(FINAL_STAGE).slow.spef
+export FLAT_TOP_SPEF_FAST = $(BUILD)/$(FINAL_STAGE).fast.spef
 export FLAT_LANE_NETLIST = $(LANE_VIEWS)/bpa_lane.v
 export FLAT_LANE_SPEF_SLOW = $(LANE_VIEWS)/bpa_lane_ss_100C_1v60.spef
 export FLAT_LANE_SPEF_FAST = $(LANE_VIEWS)/bpa_lane_ff_n40C_1v95.spef
+# the lane's port budgets are read from its functional constraints
+export FLAT_LANE_SDC = constraints/bpa_lane_func.sdc
+FLAT_RUN ?= top-8
+FLAT_MODES = $(foreach sdc,$(SDC_MODES),$(lastword $(subst _, ,$(basename $(notdir $(sdc))))))
+FLAT_CLOCK_REPORT = doc/clock_report.rst
 
 .PHONY: flat-timing
-$(BUILD)/11_finish.v: $(BUILD)/11_finish.odb flow/bpa_top/netlist.tcl
-	STAGE_INPUT=$< STAGE_OUTPUT=$(BUILD)/11_finish $(CORNER_LIBS) $(PNR_RUN) flow/bpa_top/netlist.tcl \
+$(BUILD)/$(FINAL_STAGE).v: $(BUILD)/$(FINAL_STAGE).odb flow/bpa_top/netlist.tcl
+	STAGE_INPUT=$< STAGE_OUTPUT=$(BUILD)/$(FINAL_STAGE) $(CORNER_LIBS) $(PNR_RUN) flow/bpa_top/netlist.tcl \
 	    > $(BUILD)/logs/netlist.log 2>&1 || { tail -20 $(BUILD)/logs/netlist.log; exit 1; }
 
-flat-timing: $(BUILD)/11_finish.v $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) $(FLAT_LANE_NETLIST) \
-    $(FLAT_LANE_SPEF_SLOW) $(FLAT_LANE_SPEF_FAST) flow/bpa_top/flat_timing.tcl
+flat-timing: $(BUILD)/$(FINAL_STAGE).v $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) $(FLAT_LANE_NETLIST) \
+    $(FLAT_LANE_SPEF_SLOW) $(FLAT_LANE_SPEF_FAST) $(FLAT_LANE_SDC) flow/bpa_top/flat_timing.tcl \
+    scripts/clock_report.py scripts/lane_budgets.py
 	@mkdir -p $(REPORT_DIR)
 	@status=0; for sdc in $(SDC_MODES); do \
 	    mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
 	    FLAT_SDC=$$sdc FLAT_MODE=$$mode $(PNR_RUN) flow/bpa_top/flat_timing.tcl \
 	        > $(REPORT_DIR)/flat_timing.$$mode.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|[0-9]+ failed)|ERROR|Error' $(REPORT_DIR)/flat_timing.$$mode.log; \
-	done; exit $$status
+	done; \
+	python3 scripts/clock_report.py --run $(FLAT_RUN) --output $(FLAT_CLOCK_REPORT) \
+	    $(foreach mode,$(FLAT_MODES),--figures $(mode) $(REPORT_DIR)/flat_timing.$(mode).clock_figures.txt) \
+	    || status=1; \
+	python3 scripts/lane_budgets.py --output $(REPORT_DIR)/lane_budgets.rst \
+	    $(REPORT_DIR)/flat_timing.func.lane_budgets.txt || status=1; \
+	exit $$status
+
+# the clock report must refuse figures with a value cut off and a lane's sinks missing, and the budget table
+# a group that lost its margin
+.PHONY: clock-report-fails
+clock-report-fails: tests/cases/clock_figures_bad.txt tests/cases/lane_budgets_bad.txt
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/clock_report_bad.rst $(REPORT_DIR)/lane_budgets_bad.rst
+	@if python3 scripts/clock_report.py --run damaged --output $(REPORT_DIR)/clock_report_bad.rst \
+	    --figures func $< > $(REPORT_DIR)/clock_report_bad.txt 2>&1; then \
+	    echo "clock report written from damaged figures"; exit 1; fi
+	@if python3 scripts/lane_budgets.py --output $(REPORT_DIR)/lane_budgets_bad.rst $(word 2,$^) \
+	    > $(REPORT_DIR)/lane_budgets_bad.txt 2>&1; then \
+	    echo "budget table written from damaged figures"; exit 1; fi
+	@test ! -e $(REPORT_DIR)/clock_report_bad.rst || { echo "clock report left a file behind"; exit 1; }
+	@test ! -e $(REPORT_DIR)/lane_budgets_bad.rst || { echo "budget table left a file behind"; exit 1; }
+	@grep -q 'unparsed line' $(REPORT_DIR)/clock_report_bad.txt \
+	    || { echo "clock report missed the cut value"; cat $(REPORT_DIR)/clock_report_bad.txt; exit 1; }
+	@grep -q 'missing figure.* u_lane2 ' $(REPORT_DIR)/clock_report_bad.txt \
+	    || { echo "clock report missed the lost sinks"; cat $(REPORT_DIR)/clock_report_bad.txt; exit 1; }
+	@grep -q 'missing figure.* margin' $(REPORT_DIR)/lane_budgets_bad.txt \
+	    || { echo "budget table missed the lost margin"; cat $(REPORT_DIR)/lane_budgets_bad.txt; exit 1; }
+	@cat $(REPORT_DIR)/clock_report_bad.txt $(REPORT_DIR)/lane_budgets_bad.txt
+	@echo "both generators refuse the damaged figures, as they must"
