@@ -23,21 +23,28 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # reset and test
-set_input_delay {*}$outside -max 3.0 [get_ports {core_rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {core_rst_n scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 7.0 [get_ports {scan_out[*]}]
+# the released reset reaches the lanes through the top's reset buffer tree
+set_input_delay {*}$outside -max 7.5 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$outside -max 3.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+# in functional use the chains run to the top's test pins, whose own budget is half the period
+set_input_delay {*}$outside -max 8.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 8.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # geometry load, pulse control and drain pacing
-set_input_delay {*}$outside -max 3.0 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
+# the geometry unit and the pulse sequencer sit in the top's south band, up to 2 mm of repeated wire away
+set_input_delay {*}$outside -max 6.5 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
-set_output_delay {*}$outside -max 7.0 [get_ports {ctl_busy ctl_done}]
+set_output_delay {*}$outside -max 8.5 [get_ports {ctl_busy ctl_done}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ctl_busy ctl_done}]
 
 # gather request and grant
 set_input_delay {*}$outside -max 3.0 [get_ports gq_grant]
 set_input_delay {*}$outside -min 0.0 [get_ports gq_grant]
-set_output_delay {*}$outside -max 9.5 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
+set_output_delay {*}$outside -max 10.5 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
 set_output_delay {*}$outside -min 0.0 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
 
 # gather return
@@ -49,6 +56,7 @@ set_output_delay {*}$outside -max 9.0 [get_ports {acc_csb0 acc_web0 acc_addr0[*]
 set_output_delay {*}$outside -min 0.0 [get_ports {acc_csb0 acc_web0 acc_addr0[*] acc_din0[*] acc_csb1 acc_addr1[*]}]
 
 # read data leaves the macro after the falling edge, so its earliest arrival is the fall at 6.25 ns plus
-# the fastest access, and its latest leaves the wire to the capture flops at the south edge
+# the fastest access, less the lead of the SRAMs' clock over the lane's registers, and its latest leaves
+# the wire to the capture flops at the south edge
 set_input_delay {*}$outside -max 8.0 [get_ports {acc_dout1[*]}]
-set_input_delay {*}$outside -min 6.6 [get_ports {acc_dout1[*]}]
+set_input_delay {*}$outside -min 5.5 [get_ports {acc_dout1[*]}]

@@ -23,8 +23,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # reset and test
-set_input_delay {*}$outside -max 3.0 [get_ports {core_rst_n scan_en}]
-set_input_delay {*}$outside -min 0.0 [get_ports {core_rst_n scan_en}]
+set_input_delay {*}$outside -max 7.5 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$outside -max 3.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 
 # scan chains
 # the chains pass through the top to its own test pins with no flop between, so each side of the lane
@@ -35,15 +37,15 @@ set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # geometry load, pulse control and drain pacing
-set_input_delay {*}$outside -max 3.0 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
+set_input_delay {*}$outside -max 6.5 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
-set_output_delay {*}$outside -max 7.0 [get_ports {ctl_busy ctl_done}]
+set_output_delay {*}$outside -max 8.5 [get_ports {ctl_busy ctl_done}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ctl_busy ctl_done}]
 
 # gather request and grant
 set_input_delay {*}$outside -max 3.0 [get_ports gq_grant]
 set_input_delay {*}$outside -min 0.0 [get_ports gq_grant]
-set_output_delay {*}$outside -max 9.5 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
+set_output_delay {*}$outside -max 10.5 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
 set_output_delay {*}$outside -min 0.0 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
 
 # gather return
@@ -57,4 +59,4 @@ set_output_delay {*}$outside -min 0.0 [get_ports {acc_csb0 acc_web0 acc_addr0[*]
 # read data leaves the macro after the falling edge, here at 25 ns, with the access and wire times of the
 # functional budget
 set_input_delay {*}$outside -max 26.75 [get_ports {acc_dout1[*]}]
-set_input_delay {*}$outside -min 25.35 [get_ports {acc_dout1[*]}]
+set_input_delay {*}$outside -min 24.25 [get_ports {acc_dout1[*]}]

@@ -469,10 +469,11 @@ Lane timing budget
 ------------------
 
 The lane's ports are budgeted against its own clock pin's mean arrival at
-its flops, as fractions of the 12.5 ns period, in the lane's functional
-constraints. Inputs give the time after the clock edge at which the top
-delivers the signal; outputs give the time that the top needs after the
-lane's port.
+its flops, in the lane's functional constraints. Inputs give the time after
+the clock edge at which the top delivers the signal, and outputs give the time
+that the top needs after the lane's port. The budgets follow what the
+assembled design delivers in flat timing, with at least 0.2 ns to spare, and
+the integration notes give each group's measured margin.
 
 .. list-table::
    :header-rows: 1
@@ -484,17 +485,18 @@ lane's port.
      - Reason
    * - ``gq_*``
      - 3.0
-     - 9.5
-     - The arbiter needs most of cycle 0 at the top; the lane drives its
+     - 10.5
+     - The arbiter needs most of cycle 0 at the top, and the lane drives its
        request flops straight to the port.
    * - ``gd_*``
      - 7.0
      -
      - The crossbar's mux and the wire from the bank capture flops to the lane.
    * - ``geo_*``, ``ctl_*``, ``dr_*``
-     - 3.0
-     - 7.0
-     - Flop to flop across the boundary with a wire of up to 2 mm.
+     - 6.5
+     - 8.5
+     - The geometry unit and the pulse sequencer sit in the top's south band,
+       up to 2 mm of repeated wire from the farthest lane.
    * - ``acc_*`` to the SRAM
      -
      - 9.0
@@ -504,9 +506,22 @@ lane's port.
      -
      - Half-cycle path: the falling edge at 6.25 ns, the macro's access time
        and the wire to capture flops at the lane's south edge.
+   * - ``core_rst_n``
+     - 7.5
+     -
+     - The released reset leaves the top's synchronizer through the reset
+       buffer tree.
+   * - ``scan_in``, ``scan_out``
+     - 8.0
+     - 8.0
+     - In functional use the chains run to the top's test pins, whose own
+       budget is half the period.
 
 Minimum input delays are 0.0 ns except ``acc_dout1``, whose earliest arrival
-is the falling edge plus the macro's fastest access, 6.6 ns.
+is 5.5 ns: the falling edge plus the macro's fastest access, less the lead of
+the SRAMs' clock over the lane's registers. In scan shift the chains take
+10 ns on each side of the lane, and the read data comes 18.75 ns later than
+in functional use.
 
 Scan
 ----

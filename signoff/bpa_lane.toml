@@ -21,11 +21,11 @@ sdc = ["constraints/bpa_lane_shift.sdc"]
 name = "core_clk"
 driver = "sky130_fd_sc_hd__clkbuf_8"
 
-# The released core reset leaves a flop of the top's reset synchronizer and crosses the boundary like
-# the control ports.
+# The released core reset leaves a flop of the top's reset synchronizer and reaches the lanes through the
+# top's reset buffer tree.
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 7.5]
 driver = "sky130_fd_sc_hd__buf_4"
 
 # Test controls are held by case analysis in both modes; their delay is that of a flop-to-flop crossing.
@@ -44,12 +44,12 @@ output_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-# In functional mode scan_out is an ordinary flop output, and scan_in feeds only the held scan muxes.
+# In functional mode the chains run to the top's test pins, whose own budget is half the period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 7.0]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
@@ -57,7 +57,7 @@ load_ff = 20
 [[timing.port]]
 name = "gq_*"
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 9.5]
+output_ns = [0.0, 10.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
@@ -67,27 +67,28 @@ name = "gd_*"
 input_ns = [0.0, 7.0]
 driver = "sky130_fd_sc_hd__buf_4"
 
-# Flop to flop across the boundary, with up to 2 mm of wire.
+# The geometry unit and the pulse sequencer sit in the top's south band, up to 2 mm of repeated wire away.
 [[timing.port]]
 name = ["geo_*", "ctl_*", "dr_*"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 7.0]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 8.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 # Half-cycle read data: the falling edge, the macro's access time and the wire to the capture flops at
-# the south edge; the earliest is the falling edge plus the fastest access.
+# the south edge. The earliest is the falling edge plus the fastest access, less the lead of the SRAMs'
+# clock over the lane's registers.
 [[timing.port]]
 name = "acc_dout1*"
 modes = ["func"]
-input_ns = [6.6, 8.0]
+input_ns = [5.5, 8.0]
 driver = "sky130_fd_sc_hd__buf_4"
 
 # In shift the falling edge is at 25 ns, with the same access and wire times.
 [[timing.port]]
 name = "acc_dout1*"
 modes = ["shift"]
-input_ns = [25.35, 26.75]
+input_ns = [24.25, 26.75]
 driver = "sky130_fd_sc_hd__buf_4"
 
 # The wire to the macro, its pin driver and the macro's setup time.
