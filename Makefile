@@ -60,7 +60,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON = flow/open.tcl flow/save.tcl $(SDC_FILE)
+# a hardened block's timing views steer every layout stage of the level that holds it
+FLOW_COMMON = flow/open.tcl flow/save.tcl $(SDC_FILE) $(ADDITIONAL_LIBS_SLOW) $(ADDITIONAL_LIBS_FAST)
 
 # one layout stage: $(1) stage, $(2) input database or netlist, $(3) the level's own script for it, if any
 define layout_stage
@@ -247,7 +248,8 @@ clean:
 # each step runs in its own make and is counted; a step that cannot run fails
 CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-place lane-check-place-fails \
     lane-equivalence lane-early-placed top-early-synth lane-check-floorplan lane-check-floorplan-fails \
-    xprop xprop-fails bench-all mutant-equivalence model-check model-check-fails
+    xprop xprop-fails bench-all mutant-equivalence model-check model-check-fails top-clock-report-fails \
+    lane-handoff-sdc lane-handoff-sdc-fails
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -273,10 +275,12 @@ include tests/equiv/equiv.mk
 # each level is built from its sources first, the lane before the top; a failing step stops nothing after
 # it, so every miss of one run is known, and the target fails if any step failed
 SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-timing lane-bench-gates lane-scan-shift \
-    top-scan-shift xprop lane-check-floorplan top-check-floorplan
+    top-scan-shift xprop lane-check-floorplan top-check-floorplan lane-eco-exercise
 .PHONY: signoff signoff-run
+# the release bars hold, so that an open item fails
+SIGNOFF_RELEASE ?= --release
 signoff-run:
-	$(SIGNOFF) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE)
 
 signoff:
 	@mkdir -p build/logs

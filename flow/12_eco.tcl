@@ -103,7 +103,7 @@ if {![llength $to_fix]} {
     }
     close $changes
     drt::check_drc -output_file $reports/12_eco.drc.rpt
-    report_stage 12_eco to_fix none router_violations [drc_count $reports/12_eco.drc.rpt] \
+    report_stage 12_eco router_violations [drc_count $reports/12_eco.drc.rpt] \
         antenna_violations [check_antennas -report_file $reports/12_eco.antenna.txt]
     exit
 }
@@ -252,7 +252,7 @@ source flow/save.tcl
 extract_corners $stage_output
 set after [read_timing $stage_output.odb $stage_output]
 set router_violations [drc_count $reports/12_eco.drc.rpt]
-report_stage 12_eco to_fix $to_fix router_violations $router_violations \
+report_stage 12_eco router_violations $router_violations \
     antenna_violations $antenna_violations
 
 # change report
