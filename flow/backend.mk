@@ -153,9 +153,9 @@ $(VIEWS)/handoff_$(1).sum: $(FINAL_DB) flow/handoff_sdc.tcl $(filter %_$(1).sdc,
 	$$(call stamp,$(KIT_VARIABLES) $(BACKEND_KIT_VARIABLES) CLOCK_NAME)
 
 $(call handoff_sdc,$(1),slow) $(call handoff_sdc,$(1),fast) &: $(VIEWS)/handoff_$(1).sum
-	@mkdir -p $(BUILD)/logs
+	@mkdir -p $(BUILD)/logs $(REPORT_DIR)
 	STAGE_INPUT=$(FINAL_DB) HANDOFF_MODE=$(1) HANDOFF_MODE_SDC=$(filter %_$(1).sdc,$(SDC_MODES)) \
-	    HANDOFF_OUTPUT=$(VIEWS)/$(DESIGN_NAME)_$(1) HANDOFF_OUTPUT_SLOW=$(call handoff_sdc,$(1),slow) \
+	    HANDOFF_OUTPUT_SLOW=$(call handoff_sdc,$(1),slow) \
 	    HANDOFF_OUTPUT_FAST=$(call handoff_sdc,$(1),fast) \
 	    HANDOFF_SPEF_SLOW=$(VIEWS)/$(call view_name,slow).spef HANDOFF_SPEF_FAST=$(VIEWS)/$(call view_name,fast).spef \
 	    $(CORNER_LIBS) $(PNR_RUN) flow/handoff_sdc.tcl > $(BUILD)/logs/handoff_$(1).log 2>&1 \
@@ -168,7 +168,7 @@ define readback_rules
 $(call readback_report,$(1),$(2)): $(call handoff_sdc,$(1),$(2)) flow/sdc_readback.tcl $(VIEWS)/$(DESIGN_NAME).v \
     $(VIEWS)/$(call view_name,$(2)).spef
 	@mkdir -p $(REPORT_DIR)
-	READBACK_SDC=$(call handoff_sdc,$(1),$(2)) READBACK_REFERENCE=$(call handoff_sdc,$(1),$(2)).reference \
+	READBACK_SDC=$(call handoff_sdc,$(1),$(2)) READBACK_REFERENCE=$(REPORT_DIR)/handoff.$(1).$(2).reference \
 	    READBACK_LIBS='$(strip $(view_lib_$(2)) $(view_blocks_$(2)) $(ADDITIONAL_LIBS))' \
 	    READBACK_NETLIST=$(VIEWS)/$(DESIGN_NAME).v READBACK_SPEF=$(VIEWS)/$(call view_name,$(2)).spef \
 	    READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_TOLERANCE=$(HANDOFF_TOLERANCE) \
@@ -194,7 +194,7 @@ handoff-sdc-fails: $(call handoff_sdc,func,slow) $(call readback_report,func,slo
 	    sed -f tests/cases/handoff_sdc_$$case.sed $(call handoff_sdc,func,slow) > $(HANDOFF_BAD_BUILD)/$$case.sdc; \
 	    if cmp -s $(call handoff_sdc,func,slow) $(HANDOFF_BAD_BUILD)/$$case.sdc; then \
 	        echo "handoff: the $$case edit changed nothing"; exit 1; fi; \
-	    if READBACK_SDC=$(HANDOFF_BAD_BUILD)/$$case.sdc READBACK_REFERENCE=$(call handoff_sdc,func,slow).reference \
+	    if READBACK_SDC=$(HANDOFF_BAD_BUILD)/$$case.sdc READBACK_REFERENCE=$(REPORT_DIR)/handoff.func.slow.reference \
 	        READBACK_LIBS='$(strip $(view_lib_slow) $(view_blocks_slow) $(ADDITIONAL_LIBS))' \
 	        READBACK_NETLIST=$(VIEWS)/$(DESIGN_NAME).v READBACK_SPEF=$(VIEWS)/$(call view_name,slow).spef \
 	        READBACK_MODE=func READBACK_CORNER=slow READBACK_TOLERANCE=$(HANDOFF_TOLERANCE) READBACK_FINAL= \

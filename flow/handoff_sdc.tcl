@@ -77,18 +77,17 @@ proc port_slack {group ports check corner} {
     expr {[llength $slacks] ? [format %.4f [tcl::mathfunc::min {*}$slacks]] : "none"}
 }
 
-write_sdc -digits 6 $::env(HANDOFF_OUTPUT).raw
-set raw [open $::env(HANDOFF_OUTPUT).raw]
+write_sdc -digits 6 $::env(REPORT_DIR)/handoff.$mode.raw.sdc
+set raw [open $::env(REPORT_DIR)/handoff.$mode.raw.sdc]
 set lines [split [string trimright [read $raw] \n] \n]
 close $raw
-file delete $::env(HANDOFF_OUTPUT).raw
 
 foreach corner $corners {
     set output $::env(HANDOFF_OUTPUT_[string toupper $corner])
     set scene [scene_of $corner]
 
     # the figures that the read-back must give again
-    set reference [open $output.reference w]
+    set reference [open $::env(REPORT_DIR)/handoff.$mode.$corner.reference w]
     puts $reference [format "setup_wns_ns %.4f" [expr {[sta::worst_slack_scene $scene max] * 1e9}]]
     puts $reference [format "hold_wns_ns %.4f" [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
     foreach {group ports} [port_groups] {

@@ -64,7 +64,7 @@ foreach {group ports} [list inputs [all_inputs -no_clocks] outputs [all_outputs]
     set through [expr {$group eq "inputs" ? "-from" : "-to"}]
     foreach check {max min} {
         # one path a group, and the worst of the groups counts
-        set paths $::env(READBACK_SDC).$group.$check.txt
+        set paths $::env(REPORT_DIR)/readback.$::env(READBACK_MODE).$::env(READBACK_CORNER).$group.$check.txt
         report_checks -path_delay $check $through $ports -digits 6 > $paths
         set stream [open $paths]
         set slacks [lmap {match slack} [regexp -all -inline {([-0-9.]+)\s+slack \((?:MET|VIOLATED)\)} [read $stream]] {
