@@ -1,4 +1,5 @@
-THREADS ?= 4
+# the layout repeats exactly only at a fixed thread count, and the recorded runs used eight
+THREADS ?= 8
 .DEFAULT_GOAL := all
 LEVEL ?= bpa_lane
 BUILD = build/$(LEVEL)
