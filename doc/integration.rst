@@ -1,61 +1,445 @@
 Integration notes
 =================
 
-``bpa_top`` is delivered as a hard block on met1 to met5 with its supplies
-(``VDD``, ``VSS``) on met4 and met5 straps and feed pins at the met5 straps'
-west and east ends. The chip grid must join those pins; the IR-drop budget of
-the block assumes it is fed at its edges.
+``bpa_top`` is delivered as a hard block of 3,488.2 by 2,189.6 um, routed on
+met1 to met5, with four copies of the hardened lane ``bpa_lane`` and eight
+SRAM macros inside. The figures below come from release 1.0 (commit 7057af7),
+whose record is ``runs/release_1.0.rst``, unless another run is named.
 
 Views
 -----
 
-``make LEVEL=bpa_top views`` writes, under ``build/bpa_top/views``, the GDS
-(with the lanes' and the SRAMs' layouts merged), the abstract LEF, a Liberty
-view and SPEF for each of the slow, typical and fast corners, each view
-written in a session with only its own corner loaded, and the final netlist.
-The lane's own views are under ``build/bpa_lane/views``. The constraints
-of each mode are ``constraints/bpa_top_func.sdc`` and
-``constraints/bpa_top_shift.sdc``.
+``make LEVEL=bpa_top views`` builds the top, and the lane before it, from RTL
+to the views below. Each timing view and its SPEF is written in a session
+with only its own corner loaded.
 
-Pins and timing
----------------
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
 
-The range line enters on the north edge, the image drain, APB, clocks, resets
-and test pins are on the south edge, and the pass-through bus runs from the
-west edge to the east edge. Port budgets are those of the specification,
-counted from the mean clock arrival at the block's registers:
+   * - File under ``build/bpa_top/views``
+     - Contents
+   * - ``bpa_top.gds``
+     - Layout, with the lanes' and the SRAMs' layouts merged
+   * - ``bpa_top.lef``
+     - Abstract, with antenna areas on every signal pin
+   * - ``bpa_top.v``
+     - Final netlist, without taps and fillers
+   * - ``bpa_top_ss_100C_1v60.lib``, ``bpa_top_tt_025C_1v80.lib``,
+       ``bpa_top_ff_n40C_1v95.lib``
+     - Timing views at the slow, typical and fast corners
+   * - ``bpa_top_ss_100C_1v60.spef``, ``bpa_top_tt_025C_1v80.spef``,
+       ``bpa_top_ff_n40C_1v95.spef``
+     - Parasitics at the same corners, with maximum, nominal and minimum RC
+   * - ``bpa_top_func_ss_100C_1v60.sdc``, ``bpa_top_func_ff_n40C_1v95.sdc``
+     - Functional constraints at the slow and fast corners
+   * - ``bpa_top_shift_ss_100C_1v60.sdc``, ``bpa_top_shift_ff_n40C_1v95.sdc``
+     - Scan shift constraints at the slow and fast corners
+
+The lane's own views have the same names under ``build/bpa_lane/views``. The
+project's constraints in ``constraints/`` place each port delay at the block's
+mean clock arrival through the sign-off command's helper. The hand-off SDCs
+hold every clock, port delay, exception, driver and load as plain commands.
+Each port delay is counted from the clock's ideal edge and holds the corner's
+clock arrival at the block's reference register, less the clock path that
+the port's worst path shares with that register. Each file is read back by
+the timing analyzer in a fresh session on the netlist, SPEF and Liberty
+alone, and gives the routed database's worst setup and hold, and those of the
+paths from the inputs and to the outputs, within 5 ps (3.0 ps at most in
+release 1.0).
+
+Supplies
+--------
+
+The supplies are ``VDD`` and ``VSS``, on met4 and met5 straps. Their pins are
+the ends of the met5 straps on the west and east edges, 80 shapes for each
+net, and the chip grid must join the pins at both edges. The SRAMs'
+``vccd1`` and ``vssd1`` join ``VDD`` and ``VSS`` inside the block, and the
+lanes' met4 supply pins join the top's met5 straps.
+
+The chip's budget of 3% static drop per rail is shared between the levels,
+because their drops add. Sign-off's static analysis, fed at the block's pins
+with the workload's power, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - Measured drop
+     - Power on the workload
+   * - ``bpa_top``
+     - 2.0%
+     - 0.51% (``VSS``), 0.46% (``VDD``)
+     - 154.5 mW
+   * - ``bpa_lane``
+     - 1.0%
+     - 0.012% (``VDD``), 0.011% (``VSS``)
+     - 10.55 mW a lane
+
+The chip grid's own drop up to the block's pins comes on top of these, and
+must stay within what the 3% leaves.
+
+Clocks
+------
+
+``core_clk`` runs at 80 MHz in functional use and ``apb_clk`` at 25 MHz,
+asynchronous to it. Both run at 20 MHz in scan shift. The block's own trees
+take, from each clock pin to its registers and macro clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Insertion, late arrival (ns)
+     - Mean arrival at the registers (ns)
+   * - ``core_clk``, slow
+     - 3.151 to 3.644
+     - 3.266
+   * - ``core_clk``, fast
+     - 1.181 to 1.354
+     - 1.234
+   * - ``apb_clk``, slow
+     - 0.918 to 0.935
+     - 0.881
+   * - ``apb_clk``, fast
+     - 0.349 to 0.356
+     - 0.340
+
+The mean arrival is sign-off's, the mean over the top's own registers of the midpoint
+of early and late arrival. The port budgets below count from it, so the
+chip's tree must drive ``core_clk`` and ``apb_clk`` that much earlier than
+the registers of the neighbouring blocks that exchange data with this one.
+The arrival at every lane clock pin and macro clock pin, each lane's sinks
+and the hold buffers of each level are in ``doc/clock_report.rst``.
+
+Port budgets
+------------
+
+Inputs give the time after the block's mean clock arrival at which the chip
+delivers the signal, and outputs the time that the chip needs after the
+block's port. Minimum delays are 0.0 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Clock
      - Input and output budget
    * - ``rl_*``
+     - ``core_clk``
      - 5.0 ns
    * - ``img_*``
+     - ``core_clk``
      - 6.8 ns
    * - ``pt_*``
+     - ``core_clk``
      - 5.6 ns
    * - ``apb_p*``, ``apb_irq``
-     - 16 ns on ``apb_clk``
+     - ``apb_clk``
+     - 16 ns
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``, functional use
+     - ``core_clk``
+     - 6.25 ns
+   * - ``scan_in[10]``, ``scan_out[10]``, functional use
+     - ``apb_clk``
+     - 20 ns
+   * - Every port in scan shift
+     - the port's own clock
+     - 20 ns
 
-The block's clock insertion at the slow corner is 3.52 to 3.99 ns from
-``core_clk`` to its registers and macro clock pins, 3.86 ns on average, and
-1.30 to 1.47 ns at the fast corner (flat timing of run top-8). The chip's tree
-should drive ``core_clk`` that much earlier than the neighbouring blocks'
-registers that exchange the range line, drain and pass-through data with it.
+The inputs are taken as driven by a sky130_fd_sc_hd__buf_2. ``core_rst_n``
+and ``apb_rst_n`` are bounded to one core period from the pin to the clears
+that they reach, and ``scan_en`` and ``test_mode`` are held by case analysis.
+
+Lane budgets
+------------
+
+Each lane is timed at its own level against the budgets of its functional
+constraints, counted from the lane's own mean clock arrival at its flops.
+Flat timing of the assembled design, with both levels' netlists and extracted
+parasitics, measures what the top delivers at every pin of the four lane
+copies. On the max side, at the slow corner, an input delivers its latest
+arrival less the lane's mean arrival, and an output delivers the time that
+the top takes after the lane's pin. On the min side, at the fast corner, the
+signs are turned so that a smaller figure is again the kinder one. The margin
+is the budget less the delivered figure, so it is positive where the
+assembled design is kinder than the lane's constraints assume. Each row gives
+the worst pin over the four lanes. The table is written by
+``make LEVEL=bpa_top flat-timing`` (scripts/lane_budgets.py) from the
+release run.
+
+.. list-table:: Lane port budgets in the assembled design (ns)
+   :header-rows: 1
+   :widths: 24 8 10 8 9 8 9 12 12
+
+   * - Ports
+     - Dir
+     - Side
+     - Budget
+     - Delivered
+     - Margin
+     - Worst lane
+     - Worst pin
+     - Left out
+   * - ``core_rst_n``
+     - in
+     - max, slow
+     - 7.500
+     - 5.581
+     - 1.919
+     - ``u_lane0``
+     - ``core_rst_n``
+     - none
+   * - ``core_rst_n``
+     - in
+     - min, fast
+     - 0.000
+     - -0.782
+     - 0.782
+     - ``u_lane2``
+     - ``core_rst_n``
+     - none
+   * - ``scan_en``
+     - in
+     - max, slow
+     - 3.000
+     - untimed
+     - untimed
+     - none
+     - none
+     - ``scan_en`` untimed in every lane
+   * - ``scan_en``
+     - in
+     - min, fast
+     - 0.000
+     - untimed
+     - untimed
+     - none
+     - none
+     - ``scan_en`` untimed in every lane
+   * - ``scan_in[*]``
+     - in
+     - max, slow
+     - 8.000
+     - 7.647
+     - 0.353
+     - ``u_lane1``
+     - ``scan_in[0]``
+     - none
+   * - ``scan_in[*]``
+     - in
+     - min, fast
+     - 0.000
+     - -0.110
+     - 0.110
+     - ``u_lane3``
+     - ``scan_in[0]``
+     - none
+   * - ``scan_out[*]``
+     - out
+     - max, slow
+     - 8.000
+     - 7.618
+     - 0.382
+     - ``u_lane1``
+     - ``scan_out[1]``
+     - none
+   * - ``scan_out[*]``
+     - out
+     - min, fast
+     - 0.000
+     - -0.291
+     - 0.291
+     - ``u_lane0``
+     - ``scan_out[0]``
+     - none
+   * - ``geo_*``, ``ctl_start``, ``ctl_first``, ``ctl_void``, ``dr_*``
+     - in
+     - max, slow
+     - 6.500
+     - 5.610
+     - 0.890
+     - ``u_lane3``
+     - ``geo_data[6]``
+     - none
+   * - ``geo_*``, ``ctl_start``, ``ctl_first``, ``ctl_void``, ``dr_*``
+     - in
+     - min, fast
+     - 0.000
+     - -0.032
+     - 0.032
+     - ``u_lane1``
+     - ``geo_valid``
+     - none
+   * - ``ctl_busy``, ``ctl_done``
+     - out
+     - max, slow
+     - 8.500
+     - 6.866
+     - 1.634
+     - ``u_lane3``
+     - ``ctl_done``
+     - ``ctl_busy`` unconstrained in every lane
+   * - ``ctl_busy``, ``ctl_done``
+     - out
+     - min, fast
+     - 0.000
+     - -0.387
+     - 0.387
+     - ``u_lane1``
+     - ``ctl_done``
+     - ``ctl_busy`` unconstrained in every lane
+   * - ``gq_grant``
+     - in
+     - max, slow
+     - 3.000
+     - 1.104
+     - 1.896
+     - ``u_lane3``
+     - ``gq_grant``
+     - none
+   * - ``gq_grant``
+     - in
+     - min, fast
+     - 0.000
+     - -0.067
+     - 0.067
+     - ``u_lane1``
+     - ``gq_grant``
+     - none
+   * - ``gq_valid``, ``gq_bin[*]``, ``gq_lo``, ``gq_hi``
+     - out
+     - max, slow
+     - 10.500
+     - 9.085
+     - 1.415
+     - ``u_lane0``
+     - ``gq_bin[3]``
+     - none
+   * - ``gq_valid``, ``gq_bin[*]``, ``gq_lo``, ``gq_hi``
+     - out
+     - min, fast
+     - 0.000
+     - -0.152
+     - 0.152
+     - ``u_lane1``
+     - ``gq_bin[0]``
+     - none
+   * - ``gd_*``
+     - in
+     - max, slow
+     - 7.000
+     - 5.850
+     - 1.150
+     - ``u_lane3``
+     - ``gd_lo[23]``
+     - none
+   * - ``gd_*``
+     - in
+     - min, fast
+     - 0.000
+     - -0.064
+     - 0.064
+     - ``u_lane1``
+     - ``gd_valid``
+     - none
+   * - ``acc_csb0``, ``acc_web0``, ``acc_addr0[*]``, ``acc_din0[*]``, ``acc_csb1``, ``acc_addr1[*]``
+     - out
+     - max, slow
+     - 9.000
+     - 1.970
+     - 7.030
+     - ``u_lane0``
+     - ``acc_din0[8]``
+     - none
+   * - ``acc_csb0``, ``acc_web0``, ``acc_addr0[*]``, ``acc_din0[*]``, ``acc_csb1``, ``acc_addr1[*]``
+     - out
+     - min, fast
+     - 0.000
+     - -0.230
+     - 0.230
+     - ``u_lane1``
+     - ``acc_csb1``
+     - none
+   * - ``acc_dout1[*]``
+     - in
+     - max, slow
+     - 8.000
+     - 6.507
+     - 1.493
+     - ``u_lane1``
+     - ``acc_dout1[15]``
+     - none
+   * - ``acc_dout1[*]``
+     - in
+     - min, fast
+     - -5.500
+     - -6.412
+     - 0.912
+     - ``u_lane2``
+     - ``acc_dout1[23]``
+     - none
+
+At the other corner the margin is smaller for these groups:
+
+- ``acc_dout1[*]``, max side, fast corner: delivered 6.648 ns, margin 1.352 ns (``u_lane1/acc_dout1[15]``)
+- ``acc_dout1[*]``, min side, slow corner: delivered -6.048 ns, margin 0.548 ns (``u_lane2/acc_dout1[23]``)
+
+``scan_en`` is held by case analysis in both modes and has no timed path.
+``ctl_busy`` has no load at the top, which reads it only in an assertion of
+the testbench, so it is unconstrained there.
 
 Test
 ----
 
 Scan has eleven chains (see the interface). ``scan_en`` and ``test_mode`` are
 high through shift, at 20 MHz. ``test_mode`` bypasses both reset
-synchronizers, so the resets must be held inactive by the tester while
-shifting.
+synchronizers, so the tester must hold the resets inactive while shifting.
+The chains pass straight through the top to the lanes and back, with no flop
+between, and each lane side takes 10 ns of the 50 ns shift period.
+
+Resets
+------
+
+Both resets assert asynchronously and are released through two-flop
+synchronizers. ``core_rst_n`` must be low for at least 160 ns (four
+``apb_clk`` periods), and ``apb_rst_n`` for at least 80 ns (two ``apb_clk``
+periods). With both low together the longer minimum applies.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Parasitics
+     - Used for
+   * - Slow
+     - ss, 1.60 V, 100 C
+     - maximum RC
+     - setup, hold, insertion, skew
+   * - Fast
+     - ff, 1.95 V, -40 C
+     - minimum RC
+     - setup, hold, skew
+   * - Typical
+     - tt, 1.80 V, 25 C
+     - nominal RC
+     - power, IR drop, clock-pin slew
+
+Every corner carries 5% on-chip variation and the specification's clock
+uncertainty (0.375 ns setup, 0.05 ns hold).
 
 Estimates
 ---------
 
-The SRAM macro has only a typical Liberty view, so every timing figure at its
-pins carries a 10% derate and is an estimate, as is the block's power, which
-takes 6 mW for each SRAM.
+The SRAM macro has only a typical timing view, which stands in at the slow
+and fast corners with a 10% derate on its arcs. Every timing figure at its
+pins, the arrivals at its clock pins, and the SRAMs' share of the power
+(125.8 mW of 154.5 mW) are estimates. Its address pins are held to the
+SDC's 0.5 ns transition limit in place of the macro's own 0.04 ns, which no
+cell of the kit reaches at the slow corner. The routed top gives them 0.062
+to 0.068 ns there (runs/sram_pin_slew.rst).

@@ -472,8 +472,8 @@ The lane's ports are budgeted against its own clock pin's mean arrival at
 its flops, in the lane's functional constraints. Inputs give the time after
 the clock edge at which the top delivers the signal, and outputs give the time
 that the top needs after the lane's port. The budgets follow what the
-assembled design delivers in flat timing, with at least 0.2 ns to spare, and
-the integration notes give each group's measured margin.
+assembled design delivers in flat timing, with at least 0.3 ns to spare on
+the late side, and the integration notes give each group's measured margins.
 
 .. list-table::
    :header-rows: 1
@@ -543,13 +543,13 @@ Size
      - Measured (cells)
    * - Lane, synthesized
      - 16,000
-     - 9,125
+     - 9,146
    * - Top's own logic, synthesized
      - 13,000
      - 10,549
    * - Placed, both levels
      - about 77,000
-     - 61,520 (21,400 at the top, 10,030 a lane)
+     - 61,450 (21,946 at the top, 9,876 a lane)
 
 The lane is measured at a ``PHASOR_WIDTH`` of 14, the top of its accepted
 range, and the planned size is now this measured one. It is smaller than the estimate
@@ -558,7 +558,9 @@ rotator's two multipliers serve the cosine in the first cycle and the sine in
 the second. One table lookup and two multipliers therefore do the work that
 two lookups and four multipliers would do at one pixel a cycle. The measured
 figures come from the synthesis of the frozen RTL and the routed layouts of
-runs lane-4 and top-8 (runs/second_pass_closure.rst). Nothing was added to
+release 1.0 (runs/release_1.0.rst). The lane's synthesis grew from 9,125 to
+9,146 cells when its port budgets were set to what the assembled design
+delivers. Nothing was added to
 reach the estimate.
 
 RTL freeze

@@ -11,92 +11,143 @@ the hardened lane `bpa_lane`.
 ![bpa_top, routed](doc/bpa_top.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
-[doc/design_review.rst](doc/design_review.rst). The tools that each step uses
-are listed in [tools/README.rst](tools/README.rst).
+in [doc/interface.rst](doc/interface.rst), the review of the plan is in
+[doc/design_review.rst](doc/design_review.rst), and what chip integration
+needs is in [doc/integration.rst](doc/integration.rst). The tools that each
+step uses are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-Both levels are **signed off**: the whole `signoff run` of the lane ends in
-SIGNOFF PASS at commit `372f28a` on the build of run lane-4 (the lane's layout
-is unchanged since commit `92705e4`), and that of the top in SIGNOFF PASS at
-commit `44cdfdc` on the build of commit `7502d8b` (run top-8 in
-[runs/second_pass_closure.rst](runs/second_pass_closure.rst)). Both meet the
-outline goals of the locked limits. The RTL is frozen at commit `8006ae8`.
-The figures below come from those runs and from the project's own checks on
-the top-8 build; `signoff/pending` is empty.
+Release 1.0 is commit `7057af7`. One `make signoff` from a clean clone of
+that commit, with `build/` empty, built both levels and ended with
+`signoff run --release` in **SIGNOFF PASS** at both (the lane with 29 checks
+passed, the top with 31), and with every other step of the target passing
+(run release-1.0, [runs/release_1.0.rst](runs/release_1.0.rst)). The figures
+below come from that run. `signoff/pending` is empty, and the RTL is frozen
+at commit `8006ae8`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner | 12.5 ns | +0.517 ns flat; +0.810 ns top, +0.760 ns lane | flat timing; sign-off slack |
-| Hold, fast corner | 0 | +0.135 ns flat; +0.131 ns top, +0.094 ns lane | flat timing; sign-off slack |
-| Scan shift at 20 MHz | 50 ns | +14.7 ns setup, +0.137 ns hold | flat timing, shift |
+| Core clock, setup, slow corner | 12.5 ns | +0.175 ns flat; +1.109 ns top, +0.415 ns lane | flat timing; sign-off slack |
+| Hold, fast corner | 0 | +0.132 ns flat; +0.130 ns top, +0.086 ns lane | flat timing; sign-off slack |
+| Scan shift at 20 MHz | 50 ns | +14.0 ns setup, +0.142 ns hold | flat timing, shift |
 | Pulse length on the workload | at most 700 cycles | 655 cycles | testbench `+test=workload` |
-| Clock insertion, slow corner | at most 6.0 ns | 3.991 ns | flat timing |
-| Lane insertion, slow corner | 1.5 ns budget | 1.42 ns mean (1.39 to 1.50) | flat timing |
-| Core-domain skew, both levels | at most 0.7 ns | 0.470 ns slow, 0.162 ns fast | flat timing |
-| Hold buffers | under 8% of cell area | 0.21% | flat timing |
-| Clock-pin slew, typical corner | at most 150 ps | 130.8 ps top, 135.2 ps lane | sign-off clocks |
+| Clock insertion, slow corner | at most 6.0 ns | 3.644 ns | flat timing |
+| Lane insertion, slow corner | 1.5 ns budget | 1.38 ns mean (1.34 to 1.46) | flat timing |
+| Core-domain skew, both levels | at most 0.7 ns | 0.492 ns slow, 0.173 ns fast | flat timing |
+| Hold buffers | under 8% of cell area | 0.14% | flat timing |
+| Clock-pin slew, typical corner | at most 150 ps | 132.2 ps top, 134.8 ps lane | sign-off clocks |
 | Outline | about 1.6:1 | 1.593 (3,488.2 x 2,189.6 um) | sign-off figures |
 | Die area (goal) | 7,720,000 um2 top, 211,000 um2 lane | 7,637,719 um2, 208,775 um2 | sign-off goals |
-| Utilization | 44% top, 50% lane at the start | 45.4% top, 53.7% lane routed | sign-off figures |
+| Utilization | 44% top, 50% lane at the start | 45.5% top, 53.3% lane routed | sign-off figures |
 | Channels between lanes | at most 30 um | 29.9 um | top floorplan |
 | Layers | lane met1-met4, top met1-met5 | as required | sign-off routing |
-| Static IR drop | 2.0% top, 1.0% lane | 0.51% top, 0.011% lane | sign-off ir |
+| Static IR drop | 2.0% top, 1.0% lane | 0.51% top, 0.012% lane | sign-off ir |
 | Coverage | 90% of lines and branches | top 100% and 99.7%, lane 100% and 100% | sign-off coverage |
 | Mutants caught | 85% | top 30 of 30, lane 30 of 30 | sign-off mutants |
-| Lane cells | at most 18,200 (planned 9,125; estimate 16,000) | 9,125 (synthesis), phasor width 14 | sign-off figures |
+| Lane cells | at most 18,200 (planned 9,125; estimate 16,000) | 9,146 (synthesis), phasor width 14 | sign-off figures |
 | Top cells | at most 21,000 (planned 10,549; estimate 13,000) | 10,549 (synthesis) | sign-off figures |
-| Placed cells in all | about 77,000 estimated | 61,520 (21,400 top, 10,030 a lane) | sign-off figures |
+| Placed cells in all | about 77,000 estimated | 61,450 (21,946 top, 9,876 a lane) | sign-off figures |
 
-Power on the workload is 155.0 mW at the top, of which the SRAMs take 126.5 mW,
-and 10.7 mW a lane. DRC and LVS are clean at both levels, gate-level runs
-pass from three random starts and from all ones, the lane's own bench passes
-on the routed lane netlist, the scan shift passes through all eleven chains
-of the routed netlists, and the four-state reset check leaves no control
-output unknown. The cycle model of the arbitration agrees with the RTL on all
-40 directed runs ([runs/model_cycles.rst](runs/model_cycles.rst)), and the
-supported step is 1.25 bins a pixel.
+Power on the workload is 154.5 mW at the top, of which the SRAMs take
+125.8 mW, and 10.55 mW a lane. DRC and LVS are clean at both levels,
+gate-level runs pass from three random starts and from all ones, the lane's
+own bench passes on the routed lane netlist, the scan shift passes through
+all eleven chains of the routed netlists, and the four-state reset check
+leaves no control output unknown. The lane's port budgets hold in the
+assembled design with at least 0.03 ns to spare on every group
+([doc/integration.rst](doc/integration.rst)), and the clock report is
+[doc/clock_report.rst](doc/clock_report.rst).
+
+## Hand-off views
+
+`make LEVEL=bpa_top views` writes the top's views, and the lane's before
+them, each timing view and SPEF in a session with only its own corner
+loaded. The SDCs hold plain numbers and commands, with no helper, and each is
+read back on the views alone (`make LEVEL=bpa_top handoff-sdc`).
+
+| View | Top | Lane |
+|---|---|---|
+| GDS | `build/bpa_top/views/bpa_top.gds` | `build/bpa_lane/views/bpa_lane.gds` |
+| Abstract LEF | `build/bpa_top/views/bpa_top.lef` | `build/bpa_lane/views/bpa_lane.lef` |
+| Netlist | `build/bpa_top/views/bpa_top.v` | `build/bpa_lane/views/bpa_lane.v` |
+| Liberty, slow, typical, fast | `build/bpa_top/views/bpa_top_{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib` | `build/bpa_lane/views/bpa_lane_{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib` |
+| SPEF, slow, typical, fast | `build/bpa_top/views/bpa_top_{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.spef` | `build/bpa_lane/views/bpa_lane_{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.spef` |
+| SDC, functional, slow and fast | `build/bpa_top/views/bpa_top_func_{ss_100C_1v60,ff_n40C_1v95}.sdc` | `build/bpa_lane/views/bpa_lane_func_{ss_100C_1v60,ff_n40C_1v95}.sdc` |
+| SDC, scan shift, slow and fast | `build/bpa_top/views/bpa_top_shift_{ss_100C_1v60,ff_n40C_1v95}.sdc` | `build/bpa_lane/views/bpa_lane_shift_{ss_100C_1v60,ff_n40C_1v95}.sdc` |
+
+## Closed and open
+
+Closed at release 1.0:
+
+- both levels signed off with the release bars from a clean clone;
+- hand-off views of both levels, with an SDC for each mode at the slow and
+  fast corners that reads back within 5 ps of the routed database's worst
+  setup and hold;
+- the clock report, generated by `make LEVEL=bpa_top flat-timing`;
+- the lane's budgets measured against the assembled design: five groups that
+  the top did not deliver were rebudgeted at the lane, which was then closed
+  again with the top;
+- the post-route ECO stage (`flow/12_eco.tcl`), which in the release build
+  mended two slew violations at the top and left the lane unchanged.
 
 Open and limits:
 
 - the SRAM has only a typical Liberty, so every figure at its pins is an
   estimate (its arcs carry a 10% derate), and its address pins are held to
   the SDC's slew limit in place of their own 0.04 ns (0.062 to 0.068 ns
-  measured, [runs/sram_pin_slew.rst](runs/sram_pin_slew.rst));
+  measured);
 - steps above 1.25 bins a pixel are not supported: at 1.5 one geometry takes
   784 cycles on the model and the RTL;
 - the top's control mutant whose pulse counter counts outside a pulse is
   proved equivalent (`make mutant-equivalence`) only under the lanes' port
   contract, which the lane's bench checks by simulation, and sign-off's mutant
   check still lists it as a survivor;
-- the lane's own bench is an extra bench of the sign-off: it counts for
-  coverage and mutants but not at a release, and sign-off's gate-level runs
-  don't run it (the project's `make lane-bench-gates` does);
+- the lane's own bench is an extra bench of the sign-off, so it doesn't count
+  at a release (the lane's bench alone catches 96.7% of its mutants there),
+  and sign-off's gate-level runs don't run it (`make lane-bench-gates` does);
 - sign-off's RTL comparison settles 120 compare points at each level by
   20,000 random cycles rather than by proof;
 - the top's tree bound of 0.4 ns rests on measurements of the tree builder,
-  whose own skew reserve is not visible; flat skew is 0.23 ns inside its
-  limit.
+  whose own skew reserve is not visible; flat skew is 0.21 ns inside its
+  limit;
+- the hand-off SDCs are given for the slow and fast corners, where sign-off
+  times the block; the typical corner has Liberty and SPEF only;
+- a hand-off SDC's port delay holds the clock path that the port's worst path
+  shares with the reference register, so another path through the same port
+  can read a few ps more pessimistic than with the project's constraints;
+- the ECO stage times each mode alone, but repairs hold in one mode after the
+  other, so exceptions of the functional constraints stay loaded while the
+  scan shift's hold is repaired;
+- the lane budgets are compared in the functional mode only, and
+  `ctl_busy` is unconstrained at the top, which reads it only in a testbench
+  assertion.
 
 ## Building
 
 The project needs the sign-off command `signoff` (installed at
 /opt/signoff), the PDK at `$PDK_ROOT` and the tools listed in
-tools/README.rst. `build/` holds every result and is not committed.
+tools/README.rst. `build/` holds every result and is not committed. The
+layout repeats exactly only at a fixed thread count, which is eight unless
+`THREADS` is given.
 
 | Command | Does |
 |---|---|
 | `make LEVEL=bpa_lane views` | the lane from RTL to GDS and its hand-off views |
 | `make LEVEL=bpa_top views` | the top to GDS and its views (builds the lane first) |
-| `make LEVEL=bpa_top flat-timing` | flat timing and the clock report across both levels |
+| `make LEVEL=bpa_top eco` | the layout to the ECO stage, the database that views and sign-off read |
+| `make LEVEL=bpa_top handoff-sdc` | the hand-off SDCs and their read-back on the views |
+| `make LEVEL=bpa_top handoff-sdc-fails` | the read-back on two damaged SDCs, which must fail |
+| `make LEVEL=bpa_lane eco-exercise` | the ECO on a copy of the lane with a 0.2 ns hold margin |
+| `make LEVEL=bpa_top flat-timing` | flat timing, the clock report and the lane budgets across both levels |
+| `make LEVEL=bpa_top clock-report-fails` | the report generators on damaged figures, which must fail |
 | `make LEVEL=bpa_top scan-shift` | shifts patterns through every scan chain of the netlist |
 | `make xprop` | the four-state reset check of the RTL |
 | `make bench-all` | every run of both testbenches in four states |
 | `make model-check` | the cycle model against the RTL's directed geometry runs |
 | `make mutant-equivalence` | the proof of the top's surviving control mutant |
 | `make lane-bench-gates` | the lane's own bench on the routed lane netlist |
-| `make signoff` | every level from a clean checkout, then `signoff run` at each level |
+| `make signoff` | every level from a clean checkout, `signoff run --release` at each level, and the project's own checks |
 | `make ci` | what CI runs (the test command) |
 
 The test command is `bash .ci/run`, which runs `make ci`.
