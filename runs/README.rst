@@ -143,9 +143,42 @@ file named in the last column.
      - 0 router
      - 229,720
      - second_pass_closure.rst
+   * - lane-5
+     - 7057af7
+     - routed, ECO, GDS
+     - +0.175
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 101,954
+     - release_1.0.rst
+   * - top-9
+     - 7057af7
+     - routed, ECO, GDS
+     - +0.175
+     - 0
+     - +0.132
+     - 0
+     - 0 router
+     - 234,870
+     - release_1.0.rst
+   * - eco-1
+     - 7057af7
+     - ECO on lane-5, 0.2 ns hold margin
+     - +0.135
+     - 0
+     - +0.222
+     - 0
+     - 0
+     - 103,239
+     - release_1.0.rst
 
 The top's WNS and TNS from top-2 on are flat figures across both levels,
 which include the lanes' own trees. The arbitration cycle model's results, beside the RTL's, are in
 model_cycles.rst, and the SRAM pin transitions of top-8 in sram_pin_slew.rst.
 Top-5, top-6 and top-7 were rebuilt from their commits to find the cause of
-top-6's longer clock tree (second_pass_closure.rst).
+top-6's longer clock tree (second_pass_closure.rst). Lane-5 and top-9 are the
+build of release 1.0, made by ``make signoff`` from a clean clone, and eco-1
+is the ECO stage run on a copy of lane-5 with a hold margin that the layout
+lacks.
