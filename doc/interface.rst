@@ -192,7 +192,9 @@ Registers
 
 Registers live in the core domain. Offsets are byte addresses. Reads of
 write-only fields return zero. A write to a read-only register has no effect
-and no error.
+and no error. Release 1.1 adds ``PULSE_LIMIT`` and bit 3 of ``IRQ_STATUS``
+and ``IRQ_ENABLE``, and changes ``ID``. Release 1.0 has none of them: there
+bits 31:3 of both words read zero, and 0x04C is outside the register map.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +207,7 @@ and no error.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4250_0100.
+     - 0x4250_0101 from release 1.1 (0x4250_0100 in release 1.0).
    * - 0x004
      - ``CTRL``
      - RW
@@ -225,12 +227,14 @@ and no error.
      - RW1C
      - Bit 0 ``TILE_DONE`` (the last pixel of a tile was taken),
        bit 1 ``LINE_ERROR`` (a malformed line), bit 2 ``PUSH_ERROR`` (a push
-       was refused). Writing 1 clears a bit; an event in the same cycle as
-       its clear sets it.
+       was refused), and from release 1.1 bit 3 ``PULSE_OVERRUN`` (a pulse
+       ran longer than ``PULSE_LIMIT``). Writing 1 clears a bit; an event in
+       the same cycle as its clear sets it. Reset 0.
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
-     - Bits 2:0 enable the flags of ``IRQ_STATUS`` onto ``apb_irq``. Reset 0.
+     - Bits 3:0 (bits 2:0 in release 1.0) enable the flags of
+       ``IRQ_STATUS`` onto ``apb_irq``. Reset 0.
    * - 0x014
      - ``TILE_PULSES``
      - RW
@@ -294,6 +298,12 @@ and no error.
      - RW
      - Bits 15:0, the longest pulse since reset or since the last write to
        this register, which clears it.
+   * - 0x04C
+     - ``PULSE_LIMIT``
+     - RW
+     - Release 1.1. Bits 15:0, unsigned, the longest pulse, in the cycles of
+       ``LAST_PULSE_CYCLES``, that sets no ``PULSE_OVERRUN``. Bits 31:16 read
+       0. Reset 700.
 
 The ``GEO_*`` words read back as last written. Each has a written flag, set
 by its write and cleared by an accepted push.
@@ -305,6 +315,64 @@ the flags by two to four ``apb_clk`` cycles. After ``apb_rst_n`` rises,
 because the APB reset holds those three flops clear until its release has
 passed the two-flop reset synchronizer. With an enabled flag set, it rises at
 the fifth.
+
+Pulse overrun
+-------------
+
+From release 1.1 the core flags a pulse that runs longer than
+``PULSE_LIMIT``, so that software learns when the 700-cycle bound of the
+supported geometries is broken. With the reset limit, the workload's pulses
+(655 cycles at most) set no flag, and the 784-cycle pulse of a range step of
+1.5 bins a pixel sets it once.
+
+The start cycle of a pulse is the cycle in which the lanes are started. The
+pulse is active in its start cycle and in the L cycles after it, where L is
+the figure that ``LAST_PULSE_CYCLES`` then reads. In the n-th cycle after the
+start cycle the pulse's running count is n. In its start cycle the count
+still holds the previous pulse's figure plus one, and that value is never
+compared.
+
+The overrun event occurs in the first cycle after the start cycle in which
+the running count is greater than ``PULSE_LIMIT``, and at most once in a
+pulse. ``PULSE_OVERRUN`` reads set from the next cycle on. With a limit held
+through the pulse, the event occurs exactly when L is greater than the limit,
+in the (limit + 1)-th cycle after the start cycle. A pulse of exactly the
+limit is not flagged, and neither is the pulse after it, whatever its length
+compared with its predecessor's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - ``PULSE_OVERRUN`` cleared while the pulse that set it is still active
+     - The flag stays clear for the rest of that pulse, however long it runs.
+       The next pulse that runs past the limit sets it again.
+   * - Clear and event in one cycle
+     - The flag stays set.
+   * - ``PULSE_LIMIT`` written during a pulse
+     - The new value is compared from the cycle after the core takes the
+       write. A limit below the running count then gives the event in that
+       cycle, unless the pulse has already had its event. A limit raised
+       after the event does not undo it.
+   * - ``PULSE_LIMIT`` of 0
+     - Every pulse is flagged, in the first cycle after its start cycle.
+   * - ``PULSE_LIMIT`` of 0xFFFF
+     - No pulse is flagged.
+   * - ``CTRL.RUN`` cleared during a pulse
+     - The pulse runs to its end and is compared as any other. No further
+       pulse starts, and so no further event occurs.
+   * - A core reset
+     - ``PULSE_LIMIT`` returns to 700, and bit 3 of ``IRQ_STATUS`` and of
+       ``IRQ_ENABLE`` to 0. The pulse in progress is lost, and the first
+       pulse after the reset is compared as any other.
+   * - An APB reset
+     - Has no effect on the limit, the flag or its enable. ``apb_irq``
+       behaves as after any APB reset.
+
+``PULSE_OVERRUN`` reaches ``apb_irq`` as the other flags do, when bit 3 of
+``IRQ_ENABLE`` is set.
 
 Contention and ordering
 -----------------------
