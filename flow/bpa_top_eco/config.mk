@@ -34,5 +34,7 @@ $(RELEASE_FILES) &: FORCE
 	$(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=bpa_top eco $(RELEASE_BUILD)/12_eco.v
 
 # checks on the ECO's layout, with the top's targets
-CHECK_FLOORPLAN_DEF = $(BUILD)/14_repair.def
+# the floorplan targets count cells over the core and are judged on a placement, as the top's are, so the
+# routed layout is read without its fillers and signal wires; sign-off judges the routing
+CHECK_FLOORPLAN_DEF = $(BUILD)/14_repair.placed.def
 CHECK_TARGETS = flow/bpa_top/targets.tcl
