@@ -226,6 +226,7 @@ SIGNOFF_CORES ?= 8
 # the source checks of CI
 SOURCE_CHECKS_bpa_lane = lock,design,bench,coverage,mutants
 SOURCE_CHECKS_bpa_top = lock,design,bench,coverage,mutants
+SOURCE_CHECKS_bpa_top_eco = lock,design,bench,coverage,mutants
 signoff-sources:
 	$(SIGNOFF) --only $(SOURCE_CHECKS_$(LEVEL))
 
@@ -242,6 +243,9 @@ lane-%:
 top-%:
 	$(MAKE) LEVEL=bpa_top $*
 
+top_eco-%:
+	$(MAKE) LEVEL=bpa_top_eco $*
+
 clean:
 	rm -rf $(BUILD)
 
@@ -250,7 +254,7 @@ clean:
 CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-place lane-check-place-fails \
     lane-equivalence lane-early-placed top-early-synth lane-check-floorplan lane-check-floorplan-fails \
     xprop xprop-fails bench-all mutant-equivalence model-check model-check-fails top-clock-report-fails \
-    lane-handoff-sdc lane-handoff-sdc-fails
+    lane-handoff-sdc lane-handoff-sdc-fails top_eco-signoff-sources
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -276,7 +280,10 @@ include tests/equiv/equiv.mk
 # each level is built from its sources first, the lane before the top; a failing step stops nothing after
 # it, so every miss of one run is known, and the target fails if any step failed
 SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-timing lane-bench-gates lane-scan-shift \
-    top-scan-shift xprop lane-check-floorplan top-check-floorplan lane-eco-exercise
+    top-scan-shift xprop lane-check-floorplan top-check-floorplan \
+    top_eco-views top_eco-signoff-run top_eco-flat-timing top_eco-patched-scan-shift top_eco-patched-xprop \
+    top_eco-check-floorplan top_eco-lane-views-check top_eco-lane-views-check-fails top_eco-lef-check \
+    top_eco-patch-clock-fails lane-eco-exercise
 .PHONY: signoff signoff-run
 # the release bars hold, so that an open item fails
 SIGNOFF_RELEASE ?= --release
