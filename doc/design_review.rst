@@ -8,7 +8,9 @@ or flow script that covers it. Testbench runs are named by their
 ``+test=`` argument. A second round of cases, found later by reading the plan,
 is listed as S1 to S3. S4 was found after the first full pass, by running the
 cycle model's worst geometries on the RTL, and V1 by the sign-off's mutant
-check.
+check. E1 to E5 come from the same review of the release 1.1 change (the
+pulse overrun interrupt, made as an ECO), against its specification and the
+released sequencer and registers.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,58 @@ check.
      - ``make mutant-equivalence`` (SymbiYosys, tests/equiv/sequencer.sby),
        which also fails without the contract; the lane's bench checks the
        contract on RTL and on the routed lane netlist
+   * - E1
+     - The pulse cycle count holds the last pulse's length plus one after the
+       pulse and into the next pulse's start cycle. A 700-cycle pulse at a
+       limit of 700 leaves 701, so a comparison made every cycle flags it
+       after it ended, and one qualified by the pulse state alone flags the
+       next pulse, even one of 528 cycles, in its start cycle.
+     - Serious
+     - The count is compared only in the pulse state past its start cycle.
+     - ``overrun`` (a pulse of exactly the limit, then a shorter one, neither
+       flagged; the same pulse at the limit less one, flagged once),
+       ``geometries``
+   * - E2
+     - With the event as the level "count above the limit", a 784-cycle pulse
+       at a limit of 700 holds it for 84 cycles, so the handler's clear,
+       about half a microsecond after the set, meets a live event and is
+       undone.
+     - Serious
+     - A flop set by the event and cleared at each pulse start makes the
+       event fire once a pulse.
+     - ``overrun`` (a clear during the overrun at a limit of 100, then clear
+       to the end of that pulse and set again by the next)
+   * - E3
+     - The frozen check counts removed cells, and the ECO removes released
+       gates left dead by the new cones and moves cells that it grows.
+     - Minor
+     - The [frozen] table lists the swept cells, the grown cells that moved
+       and the new registers, each group with its reason. It is generated from
+       the ECO's change reports, and make fails if the committed table differs
+       from the build's.
+     - sign-off of ``signoff/bpa_top_eco.toml``, check ``frozen``;
+       ``make LEVEL=bpa_top_eco frozen-table-check``
+   * - E4
+     - The scan-shift test reads chain lengths from the stitch stage's report
+       and simulates that stage's netlist, so it stops on the new scan flops
+       or keeps shifting release 1.0. The nearest chain end in the south band
+       can be the ``apb_clk`` chain.
+     - Serious
+     - The new registers join a ``core_clk`` chain. The ECO writes its own
+       chain report, and the scan-shift test and the floorplan checks read the
+       ECO's netlist and layout.
+     - ``make LEVEL=bpa_top_eco patched-scan-shift``,
+       ``make LEVEL=bpa_top_eco check-floorplan``
+   * - E5
+     - The geometry unit's staging flops in the south band are clocked
+       through gates that open only after a write to one ``GEO_*`` word, so a
+       limit register on that leaf captures a write only by accident. Scan
+       shift opens the gates and does not notice.
+     - Serious
+     - The new registers take the ungated leaf of the interrupt status. The
+       patch stage traces it to ``core_clk`` and fails on any cell other than
+       a buffer or an inverter.
+     - sign-off's equivalence of the ECO, ``overrun`` (the limit written and
+       read back as the first accesses after a core reset),
+       ``make LEVEL=bpa_top_eco patch-clock-fails`` (the trace refuses a
+       staging flop's gated leaf)

@@ -569,3 +569,83 @@ RTL freeze
 The RTL is frozen at commit 8006ae8, after the first full pass. Every later
 change to rtl/ needs a reason from a report, a review finding or a failing
 test, given in its commit message.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the pulse overrun interrupt of the interface document
+(``PULSE_LIMIT``, bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``) and changes
+``ID`` to 0x4250_0101. Software then learns when a pulse breaks the 700-cycle
+bound, which happens for steps above the supported 1.25 bins a pixel. The
+lane does not change, and its views stay those of release 1.0.
+
+The change is made as a functional ECO of the top on release 1.0's routed
+database, because release 1.0 is signed off and handed to chip integration.
+Only the top's register file changes, so an ECO keeps every other cell, the
+clock tree, the pins and the lane views as they were signed off, and chip
+integration swaps only the top's views. Release 1.0's RTL, bench and scripts
+stay as they are and make still rebuilds its database.
+
+Method
+~~~~~~
+
+The RTL and bench changes are the patches ``eco/rtl.patch`` and
+``eco/tb.patch``, which make applies to a copy of the sources in
+``build/bpa_top_eco/src``. The make level ``bpa_top_eco`` synthesizes that
+copy with the top's settings and then runs two stages on release 1.0's
+routed top (the database after the top's ECO stage).
+
+- The patch stage (``flow/bpa_top_eco/13_patch.tcl``) applies the cones that
+  ``flow/bpa_top_eco/cones.py`` finds. That script simulates the routed
+  netlist and the patched synthesis on the same 262,144 random patterns at
+  their ports, register outputs and macro outputs, with ``scan_en`` low. A
+  register whose next state has no equal in the routed netlist, or that is
+  new, is changed. Its fan-in cone is copied from the patched synthesis down
+  to nets that have an equal in the routed netlist, taking the equal net whose
+  driver is nearest the interrupt status register. Nets that toggle in fewer
+  than 64 patterns are copied rather than matched. The stage then removes the
+  released gates left without loads, places the new cells in the south band
+  with every other cell locked, grows cells that break a slew limit on their
+  placed wires, stitches the new registers behind the last register of the
+  core-clock chain that ends nearest them, and routes the changed nets
+  incrementally.
+- The repair stage runs the top's own ECO stage (``flow/12_eco.tcl``) on the
+  patched layout. It mends slew, capacitance, setup and hold, and fails if
+  anything is left.
+
+The new registers are scan flops on the clock leaf of ``IRQ_STATUS`` bit 0,
+which the patch stage traces back to ``core_clk`` through buffers only and
+refuses if any other cell lies on the way. Their scan enable is that
+register's, and their resets are taken from nets that equal theirs in
+functional use and in scan, so a reset ahead of the synchronizers' scan
+bypass is never used. The equivalence of the result with the patched
+synthesis is proved by sign-off.
+
+Size and goals
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - Registers added (the limit, the flag, its enable, the once-a-pulse flop)
+     - 19
+   * - Registers whose next state changes (read data bits 15:0, the error, the
+       interrupt request)
+     - 18
+   * - Gates copied from the patched synthesis
+     - 224
+   * - Released gates removed (the read multiplexer of bits 15:0, the address
+       decode and the error and interrupt cones)
+     - 237
+
+The sign-off configuration ``signoff/bpa_top_eco.toml`` bounds the change
+with goals of at most 410 cells added and 1,390 nets rerouted. They were set
+from the first version of the cone summary (327 cells, and 1,112 nets whose
+pins the patch changes), each with a quarter more for the repair. That
+summary counted nets that toggle in fewer than a sixty-fourth of the patterns
+as unmatched, and the patch stage had been run once on it before the goals
+were written, although the repair stage had not. The goals were not moved
+when the matching was refined to the 64-pattern rule above, which shrank the
+patch.
