@@ -69,8 +69,8 @@ def main():
                      "interrupt cones, left without loads once the changed registers take their copied cones\n")
         for name in swept:
             stream.write(f'    "{pattern(name)}",\n')
-        stream.write(f"    # {len(grown)} released cells grown to drive the loads that the copied cones add, "
-                     "and moved by their legalization\n")
+        stream.write(f"    # {len(grown)} released cells grown to drive the loads that the patch adds (the copied "
+                     "cones, and the new registers on the clock leaf), and moved by their legalization\n")
         for name in grown:
             stream.write(f'    "{pattern(name)}",\n')
         stream.write(f"    # {len(registers)} new registers, new sinks of the interrupt status's clock leaf\n")

@@ -208,9 +208,57 @@ while {[llength $pending]} {
 }
 utl::info FLW 47 "eco: [llength $added] cells added, [llength $swept] swept"
 
+# clock of the new registers
+# the anchor's leaf is traced to the clock port, through buffers and inverters only, so that no clock gate
+# lies on the way
+set clock_report [open $reports/13_patch.clock_trace.txt w]
+set net $anchor_clock
+while {1} {
+    set port ""
+    foreach bterm [$net getBTerms] {
+        set port [$bterm getName]
+    }
+    if {$port ne ""} {
+        puts $clock_report "root $port"
+        break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        utl::error FLW 49 "eco: the clock net [$net getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {__(clk)?(buf|inv)_} $master]} {
+        utl::error FLW 50 "eco: the new registers' clock passes $master [$driver getName]"
+    }
+    puts $clock_report "[$net getName] $master [$driver getName]"
+    set input [$driver findITerm A]
+    set net [$input getNet]
+}
+puts $clock_report "sinks [expr {[llength [$anchor_clock getITerms]] - 1}] on [$anchor_clock getName]"
+
+# the leaf's buffer carries the new registers too, so it takes the tree's largest buffer to keep its slew
+set leaf_driver ""
+foreach iterm [$anchor_clock getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
+    }
+}
+set leaf_master [[$leaf_driver getMaster] getName]
+set largest [lindex $::env(CTS_BUFFERS) 0]
+if {$leaf_master ne $largest} {
+    replace_cell [$leaf_driver getName] $largest
+    puts $clock_report "grown [$leaf_driver getName] $leaf_master $largest"
+}
+close $clock_report
+
 # placement
 # a new cell starts at the mean of the cells that it connects to, kept inside the south band, and is
-# legalized with every released cell locked
+# legalized with every released cell but the grown clock leaf buffer locked
 proc neighbours_of {inst} {
     set points {}
     foreach iterm [$inst getITerms] {
@@ -262,7 +310,7 @@ for {set round 0} {$round < 4} {incr round} {
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 set held {}
 foreach inst [$block getInsts] {
-    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst ni $added && $inst ne $leaf_driver && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -333,40 +381,6 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
-
-# clock of the new registers
-# the anchor's leaf is traced to the clock port, through buffers and inverters only, so that no clock gate
-# lies on the way
-set clock_report [open $reports/13_patch.clock_trace.txt w]
-set net $anchor_clock
-while {1} {
-    set port ""
-    foreach bterm [$net getBTerms] {
-        set port [$bterm getName]
-    }
-    if {$port ne ""} {
-        puts $clock_report "root $port"
-        break
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq ""} {
-        utl::error FLW 49 "eco: the clock net [$net getName] has no driver"
-    }
-    set master [[$driver getMaster] getName]
-    if {![regexp {__(clk)?(buf|inv)_} $master]} {
-        utl::error FLW 50 "eco: the new registers' clock passes $master [$driver getName]"
-    }
-    puts $clock_report "[$net getName] $master [$driver getName]"
-    set input [$driver findITerm A]
-    set net [$input getNet]
-}
-puts $clock_report "sinks [llength [$anchor_clock getITerms]] on [$anchor_clock getName]"
-close $clock_report
 
 # scan
 # the new registers join the core-clock chain that ends nearest them, behind its last register
