@@ -163,6 +163,7 @@ def hold_section(figures):
 def main():
     parser = argparse.ArgumentParser(description="clock report from the flat timing's clock figures")
     parser.add_argument("--run", required=True)
+    parser.add_argument("--level", default="bpa_top")
     parser.add_argument("--output", required=True)
     parser.add_argument("--figures", nargs=2, action="append", metavar=("MODE", "FILE"), required=True)
     arguments = parser.parse_args()
@@ -176,7 +177,7 @@ def main():
         sys.exit("clock_report: " + "\nclock_report: ".join(errors))
 
     out = heading("Clock report", "=")
-    out += paragraph(f"This report is written by ``make LEVEL=bpa_top flat-timing`` through "
+    out += paragraph(f"This report is written by ``make LEVEL={arguments.level} flat-timing`` through "
                      f"scripts/clock_report.py from the flat timing of run {arguments.run} at commit "
                      f"{commit()}, and is not edited by hand.")
     out += paragraph("Both levels are timed flat on their extracted parasitics with 5% on-chip variation, each lane "

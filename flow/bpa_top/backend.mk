@@ -72,7 +72,7 @@ flat-timing: $(BUILD)/$(FINAL_STAGE).v $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAS
 	        > $(REPORT_DIR)/flat_timing.$$mode.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|[0-9]+ failed)|ERROR|Error' $(REPORT_DIR)/flat_timing.$$mode.log; \
 	done; \
-	python3 scripts/clock_report.py --run $(FLAT_RUN) --output $(FLAT_CLOCK_REPORT) \
+	python3 scripts/clock_report.py --run $(FLAT_RUN) --level $(LEVEL) --output $(FLAT_CLOCK_REPORT) \
 	    $(foreach mode,$(FLAT_MODES),--figures $(mode) $(REPORT_DIR)/flat_timing.$(mode).clock_figures.txt) \
 	    || status=1; \
 	python3 scripts/lane_budgets.py --output $(REPORT_DIR)/lane_budgets.rst \
