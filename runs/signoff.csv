@@ -26,3 +26,17 @@ bpa_top,setup_slack_ns,1.10913
 bpa_top,synth_cells,10549
 bpa_top,timed_endpoints,18095
 bpa_top,wire_length_um,2.23417e+06
+bpa_top_eco,bench_pulse_cycles,655
+bpa_top_eco,cell_area_um2,236828
+bpa_top_eco,core_area_um2,7.51794e+06
+bpa_top_eco,die_area_um2,7.63772e+06
+bpa_top_eco,excepted_endpoints,344
+bpa_top_eco,exceptions,14
+bpa_top_eco,hold_slack_ns,0.128755
+bpa_top_eco,max_delays_ns,52.5
+bpa_top_eco,period_ns,12.5
+bpa_top_eco,power_mw,154.589
+bpa_top_eco,setup_slack_ns,1.10899
+bpa_top_eco,synth_cells,10709
+bpa_top_eco,timed_endpoints,18209
+bpa_top_eco,wire_length_um,2.26069e+06
