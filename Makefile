@@ -254,7 +254,7 @@ clean:
 CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-place lane-check-place-fails \
     lane-equivalence lane-early-placed top-early-synth lane-check-floorplan lane-check-floorplan-fails \
     xprop xprop-fails bench-all mutant-equivalence model-check model-check-fails top-clock-report-fails \
-    lane-handoff-sdc lane-handoff-sdc-fails top_eco-signoff-sources
+    lane-handoff-sdc lane-handoff-sdc-fails top_eco-signoff-sources top_eco-patched-xprop top_eco-patched-geometries
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -127,3 +127,11 @@ patch-clock-fails: $(BUILD)/13_patch.edits.tcl tests/cases/patch_gated_anchor.se
 $(BUILD)/14_repair.placed.def: $(BUILD)/14_repair.odb flow/bpa_top_eco/placed_def.tcl
 	STAGE_INPUT=$< STAGE_OUTPUT=$(BUILD)/14_repair.placed $(CORNER_LIBS) $(PNR_RUN) flow/bpa_top_eco/placed_def.tcl \
 	    > $(BUILD)/logs/placed_def.log 2>&1 || { tail -20 $(BUILD)/logs/placed_def.log; exit 1; }
+
+# the patched bench's geometry run, whose pulse at 1.5 bins a pixel must set the overrun flag once
+ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["bench"]["files"]))')
+.PHONY: patched-geometries
+patched-geometries: $(ECO_SOURCES)
+	$(MAKE) --no-print-directory bench TEST=geometries SEED=1 XPROP_RTL='$(RTL_FILES)' \
+	    BENCH_FILES='$(ECO_BENCH_FILES)' BENCH_BUILD=build/bench/$(LEVEL)
+	@grep 'geometries:' build/bench/$(LEVEL)/geometries.1.log
