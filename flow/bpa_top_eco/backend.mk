@@ -55,7 +55,7 @@ FLAT_CLOCK_REPORT = doc/clock_report_1.1.rst
 # the [frozen] table of the sign-off, from the change reports; the committed table must equal it
 FROZEN_TABLE = signoff/bpa_top_eco.frozen.toml
 FROZEN_INPUTS = $(REPORT_DIR)/13_patch.changes.txt $(REPORT_DIR)/14_repair.changes.txt $(REPORT_DIR)/13_patch.cones.txt
-$(REPORT_DIR)/13_patch.changes.txt: $(BUILD)/13_patch.odb
+$(REPORT_DIR)/13_patch.changes.txt $(REPORT_DIR)/13_patch.chains.txt: $(BUILD)/13_patch.odb
 $(REPORT_DIR)/14_repair.changes.txt: $(BUILD)/14_repair.odb
 .PHONY: frozen-table frozen-table-check
 frozen-table: $(FROZEN_INPUTS) scripts/frozen_table.py

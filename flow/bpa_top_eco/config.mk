@@ -12,7 +12,8 @@ CLEAN_ENV = env $(foreach variable,$(sort $(LEVEL_VARIABLES) $(BACKEND_VARIABLES
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
 ECO_SOURCE_DIR = $(BUILD)/src
 ECO_ORIGINALS = $(wildcard rtl/*.sv tb/*.sv model/*.sv)
-ECO_SOURCES = $(RTL_FILES) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["bench"]["files"]))')
+# the list is read here, since the Makefile sets RTL_FILES only after this file
+ECO_SOURCES := $(shell python3 -c 'import json; design = json.load(open("designs/$(LEVEL).json")); print(" ".join(design["files"] + design["bench"]["files"]))')
 $(ECO_SOURCES) &: $(ECO_PATCHES) $(ECO_ORIGINALS)
 	rm -rf $(ECO_SOURCE_DIR)
 	mkdir -p $(ECO_SOURCE_DIR)
