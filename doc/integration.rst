@@ -3,8 +3,11 @@ Integration notes
 
 ``bpa_top`` is delivered as a hard block of 3,488.2 by 2,189.6 um, routed on
 met1 to met5, with four copies of the hardened lane ``bpa_lane`` and eight
-SRAM macros inside. The figures below come from release 1.0 (commit 7057af7),
-whose record is ``runs/release_1.0.rst``, unless another run is named.
+SRAM macros inside. The current release is 1.1, a functional ECO of release
+1.0's top that adds the pulse overrun interrupt (see Release 1.1 below). The
+figures below come from release 1.0 (commit 7057af7), whose record is
+``runs/release_1.0.rst``, unless another run is named; release 1.1 keeps
+them except where its section says otherwise.
 
 Views
 -----
@@ -443,3 +446,35 @@ pins, the arrivals at its clock pins, and the SRAMs' share of the power
 SDC's 0.5 ns transition limit in place of the macro's own 0.04 ns, which no
 cell of the kit reaches at the slow corner. The routed top gives them 0.062
 to 0.068 ns there (runs/sram_pin_slew.rst).
+
+Release 1.1
+-----------
+
+Release 1.1 (commit b5c3347, run release-1.1, ``runs/release_1.1.rst``)
+changes only the top's register file: ``PULSE_LIMIT`` at 0x04C, bit 3 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``, and ``ID`` 0x4250_0101, as the interface
+document specifies. It was made as an ECO of release 1.0's routed top, so the
+outline, the pins and their order, the placement of every other cell, the
+clock tree and the lane are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.1
+   * - Top GDS, netlist, Liberty, SPEF, SDCs
+     - New, under ``build/bpa_top_eco/views`` with release 1.0's names
+       (``make LEVEL=bpa_top_eco views``); chip integration swaps them
+   * - Top abstract LEF
+     - Byte for byte release 1.0's (``make LEVEL=bpa_top_eco lef-check``)
+   * - Lane views
+     - Release 1.0's, checked against their digests
+       (``make LEVEL=bpa_top_eco lane-views-check``)
+
+The top's supply pins, its share of the IR drop (0.51% of 2.0%), the clock
+insertion that the chip's tree must allow for (3.644 ns at the slow corner),
+the port budgets, scan and resets are as for release 1.0. Scan chain 8 is
+19 flops longer (1,452), and the shift patterns must follow the 1.1
+netlist. The limit, the flag, its enable and the once-a-pulse flop are reset by the core reset.
+Power on the workload is 154.6 mW.

@@ -173,6 +173,26 @@ file named in the last column.
      - 0
      - 103,239
      - release_1.0.rst
+   * - eco11-7
+     - 5a9173c
+     - release 1.1 ECO on top-9, signed off
+     - +0.175
+     - 0
+     - +0.128
+     - 0
+     - 0 router
+     - 236,818
+     - release_1.1.rst
+   * - top-10
+     - b5c3347
+     - release 1.1 ECO on top-9, signed off
+     - +0.175
+     - 0
+     - +0.128
+     - 0
+     - 0 router
+     - 236,818
+     - release_1.1.rst
 
 The top's WNS and TNS from top-2 on are flat figures across both levels,
 which include the lanes' own trees. The arbitration cycle model's results, beside the RTL's, are in
@@ -181,4 +201,6 @@ Top-5, top-6 and top-7 were rebuilt from their commits to find the cause of
 top-6's longer clock tree (second_pass_closure.rst). Lane-5 and top-9 are the
 build of release 1.0, made by ``make signoff`` from a clean clone, and eco-1
 is the ECO stage run on a copy of lane-5 with a hold margin that the layout
-lacks.
+lacks. Eco11-7 is the last of seven runs of release 1.1's ECO on top-9
+(release_1.1.rst lists all seven), and top-10 is release 1.1, built by
+``make signoff`` from a clean clone on a rebuilt top-9.
