@@ -215,6 +215,10 @@ What was not run
   ECO's netlist is proved equal to the patched synthesis by sign-off's
   equivalence check, and compared with the patched RTL by its random runs.
 - The hand-off SDCs cover the slow and fast corners only, as in release 1.0.
+- The floorplan checks read the ECO's layout with its fillers and signal
+  wires taken out (``build/bpa_top_eco/14_repair.placed.def``), since their
+  utilization target counts cells over the core and their layer check does
+  not read routed wires; sign-off judges the routing.
 - The lane was not rebuilt or signed off anew for 1.1: its views are
   compared with release 1.0's digests (the GDS with its dates masked), and
   its sign-off of the same run stands.
