@@ -28,7 +28,11 @@ set_design_rules -same_polarity
 foreach module $::env(SYNTH_BLACKBOXES) {
     read_rtl -blackbox $module
 }
-read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $::env(DESIGN_NAME) {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
 synthesize -stages $reports.stages
