@@ -17,6 +17,7 @@ LEVEL_VARIABLES := $(call settings_in,$(LEVEL_DIR)/config.mk)
 export THREADS LEVEL LEVEL_DIR
 export REPORT_DIR = $(BUILD)/reports
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))')
+export RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("designs/$(LEVEL).json")).get("defines") or {}).items()))')
 
 # a level may name its own scripts for the floorplan and the power grid, a hook after the grid, and
 # files that its synthesis or floorplan needs first (with rules for them in its config.mk)
@@ -83,7 +84,7 @@ endif
 # synthesis
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl designs/$(LEVEL).json $(SYNTH_PREREQUISITES)
 $(BUILD)/1_synth.sum: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(KIT_VARIABLES) DONT_USE_SYNTH SYNTH_BLACKBOXES RTL_FILES $(call level_settings,SYNTH))
+	$(call stamp,$(KIT_VARIABLES) DONT_USE_SYNTH SYNTH_BLACKBOXES RTL_FILES RTL_DEFINES $(call level_settings,SYNTH))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	@mkdir -p $(BUILD)/logs
@@ -120,7 +121,10 @@ $(BUILD)/5_global_place.odb $(BUILD)/5_global_place.def &: $(BUILD)/5_global_pla
 	$(call layout_stage,5_global_place,$(BUILD)/4_scan_swap.odb)
 
 # scan chains
-$(BUILD)/6_scan_stitch.sum: $(BUILD)/5_global_place.odb flow/6_scan_stitch.tcl $(FLOW_COMMON) FORCE
+# cells that are placed and fixed after the first placement (spares, and a level's own) join the chains
+PLACED_CELL_SCRIPTS ?=
+export PLACED_CELL_SCRIPTS
+$(BUILD)/6_scan_stitch.sum: $(BUILD)/5_global_place.odb flow/6_scan_stitch.tcl $(PLACED_CELL_SCRIPTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(KIT_VARIABLES) $(call level_settings,SCAN))
 
 $(BUILD)/6_scan_stitch.odb $(BUILD)/6_scan_stitch.def $(BUILD)/6_scan_stitch.v &: $(BUILD)/6_scan_stitch.sum
@@ -154,7 +158,7 @@ EQUIV_WALL_S ?= 900
 export EQUIV_WALL_S
 export SYNTH_STAGES = $(BUILD)/1_synth.stages
 $(BUILD)/equivalence.sum: $(BUILD)/6_scan_stitch.v $(RTL_FILES) $(EQUIV_INPUTS) FORCE
-	$(call stamp,$(KIT_VARIABLES) EQUIV_CLOCKS SCAN_ENABLE_PORT SCAN_OUT_PORT EQUIV_WALL_S)
+	$(call stamp,$(KIT_VARIABLES) RTL_DEFINES EQUIV_CLOCKS SCAN_ENABLE_PORT SCAN_OUT_PORT EQUIV_WALL_S)
 
 $(BUILD)/equivalence.pass: $(BUILD)/equivalence.sum
 	$(EQUIV_RUN) $(BUILD)/6_scan_stitch.v $(BUILD)/equivalence
@@ -226,7 +230,6 @@ SIGNOFF_CORES ?= 8
 # the source checks of CI
 SOURCE_CHECKS_bpa_lane = lock,design,bench,coverage,mutants
 SOURCE_CHECKS_bpa_top = lock,design,bench,coverage,mutants
-SOURCE_CHECKS_bpa_top_eco = lock,design,bench,coverage,mutants
 signoff-sources:
 	$(SIGNOFF) --only $(SOURCE_CHECKS_$(LEVEL))
 
@@ -243,9 +246,6 @@ lane-%:
 top-%:
 	$(MAKE) LEVEL=bpa_top $*
 
-top_eco-%:
-	$(MAKE) LEVEL=bpa_top_eco $*
-
 clean:
 	rm -rf $(BUILD)
 
@@ -254,7 +254,7 @@ clean:
 CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-place lane-check-place-fails \
     lane-equivalence lane-early-placed top-early-synth lane-check-floorplan lane-check-floorplan-fails \
     xprop xprop-fails bench-all mutant-equivalence model-check model-check-fails top-clock-report-fails \
-    lane-handoff-sdc lane-handoff-sdc-fails top_eco-signoff-sources top_eco-patched-xprop top_eco-patched-geometries
+    lane-handoff-sdc lane-handoff-sdc-fails
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -280,10 +280,7 @@ include tests/equiv/equiv.mk
 # each level is built from its sources first, the lane before the top; a failing step stops nothing after
 # it, so every miss of one run is known, and the target fails if any step failed
 SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-timing lane-bench-gates lane-scan-shift \
-    top-scan-shift xprop lane-check-floorplan top-check-floorplan \
-    top_eco-views top_eco-signoff-run top_eco-flat-timing top_eco-patched-scan-shift top_eco-patched-xprop \
-    top_eco-check-floorplan top_eco-lane-views-check top_eco-lane-views-check-fails top_eco-lef-check \
-    top_eco-patch-clock-fails lane-eco-exercise
+    top-scan-shift xprop lane-check-floorplan top-check-floorplan lane-eco-exercise
 .PHONY: signoff signoff-run
 # the release bars hold, so that an open item fails
 SIGNOFF_RELEASE ?= --release

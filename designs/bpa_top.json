@@ -15,6 +15,7 @@
         "rtl/bpa_line_loader.sv",
         "rtl/bpa_passthrough.sv",
         "rtl/bpa_registers.sv",
+        "rtl/bpa_revision.sv",
         "rtl/bpa_reset_sync.sv",
         "rtl/bpa_rotator.sv",
         "rtl/bpa_sequencer.sv",
@@ -24,6 +25,9 @@
         "rtl/bpa_top.sv"
     ],
     "inc": [],
+    "defines": {
+        "BPA_REVISION": "2"
+    },
     "clocks": [
         {
             "port": "core_clk",
@@ -56,10 +60,14 @@
             "tb/bpa_tb_apb_monitor.sv"
         ],
         "inc": [],
+        "defines": {
+            "BPA_EXPECTED_REVISION": "2"
+        },
         "data": [],
         "seconds": 40,
         "plusargs": [
             "+test=workload",
+            "+test=overrun",
             "+test=resets",
             "+test=crossing",
             "+test=lines",

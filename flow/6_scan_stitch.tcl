@@ -1,5 +1,9 @@
 source flow/open.tcl
 
+foreach script $::env(PLACED_CELL_SCRIPTS) {
+    source $script
+}
+
 # clock domains
 # a flop belongs to the port that its clock comes from through buffers, inverters and clock gates
 proc clock_root {iterm} {

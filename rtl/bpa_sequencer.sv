@@ -30,7 +30,8 @@ module bpa_sequencer (
     output logic        tile_done,
     output logic        pulse_end,
     output logic [15:0] pulse_count,
-    output logic [15:0] last_pulse_cycles
+    output logic [15:0] last_pulse_cycles,
+    output logic [15:0] pulse_cycles
 );
 
     typedef enum logic [1:0] {
@@ -177,6 +178,7 @@ module bpa_sequencer (
     assign pulse_end = pulse_end_q;
     assign pulse_count = pulse_count_q;
     assign last_pulse_cycles = last_cycles_q;
+    assign pulse_cycles = cycles_q;
 
     assert property (@(posedge clock) disable iff (!reset_n)
         state_q != PULSE |-> lane_busy == 4'b0 && lane_done == 4'b0);

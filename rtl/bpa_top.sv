@@ -80,6 +80,7 @@ module bpa_top (
     logic             pulse_end;
     logic [15:0]      pulse_count;
     logic [15:0]      last_pulse_cycles;
+    logic [15:0]      pulse_cycles;
 
     logic [3:0]       gq_valid;
     logic [3:0][9:0]  gq_bin;
@@ -265,7 +266,8 @@ module bpa_top (
         .tile_done         (tile_done),
         .pulse_end         (pulse_end),
         .pulse_count       (pulse_count),
-        .last_pulse_cycles (last_pulse_cycles)
+        .last_pulse_cycles (last_pulse_cycles),
+        .pulse_cycles      (pulse_cycles)
     );
 
     // lanes
@@ -502,6 +504,8 @@ module bpa_top (
         .lines_ready       (lines_ready),
         .pulse_count       (pulse_count),
         .last_pulse_cycles (last_pulse_cycles),
+        .pulse_cycles      (pulse_cycles),
+        .pulse_start       (ctl_start),
         .pulse_end         (pulse_end),
         .tile_done         (tile_done),
         .line_error        (line_error),

@@ -70,7 +70,9 @@ scan-shift-fails:
 # the top's RTL from an unknown start, the clock gates on the kit's cell models
 XPROP_BUILD = build/xprop
 XPROP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpa_top.json"))["files"]))')
-XPROP_DEFINES = +define+FUNCTIONAL +define+UNIT_DELAY=
+TOP_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"+define+{k}={v}" for k, v in (json.load(open("designs/bpa_top.json")).get("defines") or {}).items()))')
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"+define+{k}={v}" for k, v in (json.load(open("designs/bpa_top.json"))["bench"].get("defines") or {}).items()))')
+XPROP_DEFINES = +define+FUNCTIONAL +define+UNIT_DELAY= $(TOP_DEFINES)
 
 # $(1) run name, $(2) the RTL files
 define xprop_run
@@ -107,7 +109,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 .PHONY: bench
 bench:
 	@mkdir -p $(BENCH_BUILD)
-	printf '%s\n' $(XPROP_DEFINES) $(CELL_MODELS) $(XPROP_RTL) tb/sram_model.sv $(BENCH_FILES) \
+	printf '%s\n' $(XPROP_DEFINES) $(BENCH_DEFINES) $(CELL_MODELS) $(XPROP_RTL) tb/sram_model.sv $(BENCH_FILES) \
 	    > $(BENCH_BUILD)/files.f
 	$(call SIM_RUN,$(BENCH_BUILD)/files.f,bpa_tb) +test=$(TEST) +seed=$(SEED) > $(BENCH_BUILD)/$(TEST).$(SEED).log 2>&1 \
 	    || { grep -E 'rror|FAIL' $(BENCH_BUILD)/$(TEST).$(SEED).log | head -20; exit 1; }
