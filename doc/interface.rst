@@ -193,8 +193,9 @@ Registers
 Registers live in the core domain. Offsets are byte addresses. Reads of
 write-only fields return zero. A write to a read-only register has no effect
 and no error. Release 1.1 adds ``PULSE_LIMIT`` and bit 3 of ``IRQ_STATUS``
-and ``IRQ_ENABLE``, and changes ``ID``. Release 1.0 has none of them: there
-bits 31:3 of both words read zero, and 0x04C is outside the register map.
+and ``IRQ_ENABLE``, and release 1.2 keeps them. Release 1.0 has none of them:
+there bits 31:3 of both words read zero, and 0x04C is outside the register
+map.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +208,10 @@ bits 31:3 of both words read zero, and 0x04C is outside the register map.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4250_0101 from release 1.1 (0x4250_0100 in release 1.0).
+     - 0x4250_01RR, where RR (bits 7:0) is the release's minor number:
+       0x4250_0102 in release 1.2, 0x4250_0101 in release 1.1 and
+       0x4250_0100 in release 1.0. From release 1.2 each bit of RR is set by
+       metal alone, so a later metal-only revision can change it.
    * - 0x004
      - ``CTRL``
      - RW

@@ -137,28 +137,31 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
 # hand-off constraints
 # each mode's SDC is written from the routed database with plain numbers for the sign-off corners, and is
 # read back on the views alone by the timing analyzer in a fresh session
-HANDOFF_CORNERS = slow fast
+HANDOFF_CORNERS = slow fast typical
+upper = $(shell echo $(1) | tr a-z A-Z)
 HANDOFF_TOLERANCE ?= 0.005
 STA_RUN = sta -no_init -no_splash -exit
 mode_of = $(lastword $(subst _, ,$(basename $(notdir $(1)))))
 HANDOFF_MODES = $(foreach sdc,$(SDC_MODES),$(call mode_of,$(sdc)))
 handoff_sdc = $(VIEWS)/$(DESIGN_NAME)_$(1)_$(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(view_lib_$(2)))).sdc
 readback_report = $(REPORT_DIR)/readback.$(1).$(2).txt
-readback_final = $(if $(filter $(SDC_FILE),$(filter %_$(1).sdc,$(SDC_MODES))),$(REPORT_DIR)/$(FINAL_STAGE).summary.txt)
+# the final stage reports the functional mode at the slow and fast corners only
+readback_final = $(if $(filter slow fast,$(2)),$(if $(filter $(SDC_FILE),$(filter %_$(1).sdc,$(SDC_MODES))),$(REPORT_DIR)/$(FINAL_STAGE).summary.txt))
 
 define handoff_rules
 $(VIEWS)/handoff_$(1).sum: $(FINAL_DB) flow/handoff_sdc.tcl $(filter %_$(1).sdc,$(SDC_MODES)) $(TECH_LEF) $(SC_LEF) \
     $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(LIB_SLOW) $(LIB_FAST) $(ADDITIONAL_LIBS_SLOW) $(ADDITIONAL_LIBS_FAST) \
-    $(VIEWS)/$(call view_name,slow).spef $(VIEWS)/$(call view_name,fast).spef FORCE
-	$$(call stamp,$(KIT_VARIABLES) $(BACKEND_KIT_VARIABLES) CLOCK_NAME)
+    $(LIB_TYPICAL) $(ADDITIONAL_LIBS_TYPICAL) $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(call view_name,$(corner)).spef) FORCE
+	$$(call stamp,$(KIT_VARIABLES) $(BACKEND_KIT_VARIABLES) CLOCK_NAME HANDOFF_CORNERS)
 
-$(call handoff_sdc,$(1),slow) $(call handoff_sdc,$(1),fast) &: $(VIEWS)/handoff_$(1).sum
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(corner))) &: $(VIEWS)/handoff_$(1).sum
 	@mkdir -p $(BUILD)/logs $(REPORT_DIR)
 	STAGE_INPUT=$(FINAL_DB) HANDOFF_MODE=$(1) HANDOFF_MODE_SDC=$(filter %_$(1).sdc,$(SDC_MODES)) \
-	    HANDOFF_OUTPUT_SLOW=$(call handoff_sdc,$(1),slow) \
-	    HANDOFF_OUTPUT_FAST=$(call handoff_sdc,$(1),fast) \
-	    HANDOFF_SPEF_SLOW=$(VIEWS)/$(call view_name,slow).spef HANDOFF_SPEF_FAST=$(VIEWS)/$(call view_name,fast).spef \
-	    $(CORNER_LIBS) $(PNR_RUN) flow/handoff_sdc.tcl > $(BUILD)/logs/handoff_$(1).log 2>&1 \
+	    HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_OUTPUT_$(call upper,$(corner))=$(call handoff_sdc,$(1),$(corner)) \
+	    HANDOFF_SPEF_$(call upper,$(corner))=$(VIEWS)/$(call view_name,$(corner)).spef) \
+	    $(CORNER_LIBS) LIB_TYPICAL='$(strip $(LIB_TYPICAL) $(ADDITIONAL_LIBS_TYPICAL))' \
+	    $(PNR_RUN) flow/handoff_sdc.tcl > $(BUILD)/logs/handoff_$(1).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/handoff_$(1).log; exit 1; }
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call readback_rules,$(1),$(corner))))
@@ -172,7 +175,7 @@ $(call readback_report,$(1),$(2)): $(call handoff_sdc,$(1),$(2)) flow/sdc_readba
 	    READBACK_LIBS='$(strip $(view_lib_$(2)) $(view_blocks_$(2)) $(ADDITIONAL_LIBS))' \
 	    READBACK_NETLIST=$(VIEWS)/$(DESIGN_NAME).v READBACK_SPEF=$(VIEWS)/$(call view_name,$(2)).spef \
 	    READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_TOLERANCE=$(HANDOFF_TOLERANCE) \
-	    READBACK_FINAL=$(call readback_final,$(1)) \
+	    READBACK_FINAL=$(call readback_final,$(1),$(2)) \
 	    $(STA_RUN) flow/sdc_readback.tcl > $$@.log 2>&1 || { grep -E '^(FAIL|Error)' $$@.log; tail -5 $$@.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $$@.log > $$@
 endef

@@ -2,13 +2,13 @@
 # the project's SDCs place their port delays at the block's mean clock arrival through the sign-off
 # helper, which an integrator does not have, so each delay becomes a plain number counted from the
 # clock's ideal edge, with the corner's arrival at the same reference register added in
-# both corners are loaded, as in the flow's own reports, so that the helper picks the same register
+# every corner is loaded, as in the flow's own reports, so that the helper picks the same register
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-set corners {slow fast}
+set corners $::env(HANDOFF_CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
     foreach lib [list {*}$::env(LIB_[string toupper $corner]) {*}$::env(ADDITIONAL_LIBS)] {
