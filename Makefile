@@ -195,9 +195,9 @@ endef
 check-floorplan: $(CHECK_FLOORPLAN_DEF) $(CHECK_TARGETS)
 	$(call floorplan_check,$<,$(CHECK_TARGETS),$(REPORT_DIR)/floorplan_check.txt)
 
-# the check must fail on a layout that misses its targets: one that is under-filled, has pins on the
-# wrong edges and layers, a flop off the chains and a chain on the wrong clock
-BAD_FLOORPLAN_FAILURES = utilization pins layers "chain 1" chains
+# the check must fail on a layout that misses its targets: one that has another outline, is under-filled,
+# has pins on the wrong edges and layers, a flop off the chains and a chain on the wrong clock
+BAD_FLOORPLAN_FAILURES = outline utilization pins layers "chain 1" chains
 check-floorplan-fails: tests/cases/floorplan_bad.def $(CHECK_TARGETS)
 	@mkdir -p $(REPORT_DIR)
 	@if CHECK_DEF=$< CHECK_TARGETS=$(CHECK_TARGETS) $(CHECK_OPENROAD) flow/checks/floorplan_check.tcl \
@@ -271,6 +271,7 @@ ci:
 
 # stages after placement
 include flow/backend.mk
+include flow/pins.mk
 
 # simulation checks
 include tests/tests.mk

@@ -3,14 +3,13 @@ export SDC_FILE = constraints/bpa_lane_func.sdc
 export SDC_MODES = constraints/bpa_lane_func.sdc constraints/bpa_lane_shift.sdc
 
 # floorplan
-# the die is 1,620 sites wide, so that lanes at the top's pitch of 1,685 sites leave 29.9 um between them;
-# the core height follows from the cells, the scan flops they become and the taps, at the utilization
-export FLOORPLAN_DIE_SITES = 1620
-export FLOORPLAN_MARGIN_SITES = 12
-export FLOORPLAN_MARGIN_ROWS = 2
-export FLOORPLAN_UTILIZATION = 50
-export FLOORPLAN_ACC_SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
-export FLOORPLAN_PIN_LAYERS = met3 met2
+# the die, the core and every pin are release 1.0's, so that the lane drops in for it. The die is 1,620
+# sites wide, so that lanes at the top's pitch of 1,685 sites leave 29.9 um between them, and the core
+# of 99 rows was sized for 50% from release 1.0's cells
+export FLOORPLAN_DIE_AREA = 0 0 745.2 280.16
+export FLOORPLAN_CORE_AREA = 5.52 5.44 739.68 274.72
+export FLOORPLAN_PIN_TABLE = $(LEVEL_DIR)/pins.tsv
+FLOORPLAN_PREREQUISITES = $(FLOORPLAN_PIN_TABLE) flow/pin_table.tcl
 
 # layers
 export MIN_ROUTING_LAYER = met1

@@ -1,7 +1,11 @@
 # utilization of cells, taps and macros over the core, in percent
-# the core is sized for 50% with the scan flops, and timing-driven placement and repair add a few points
-set utilization_start 50
+# the core is release 1.0's, sized for 50% with the scan flops, and timing-driven placement and repair add a
+# few points
 set utilization_range {49.0 54.0}
+
+# die and core in microns, release 1.0's, which the level keeps so that it drops in for release 1.0
+set die_area {0 0 745.2 280.16}
+set core_area {5.52 5.44 739.68 274.72}
 
 # pin edges, the first pattern that fits a port giving its edge
 set pin_edges {

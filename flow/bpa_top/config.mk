@@ -20,8 +20,12 @@ export SDC_FILE = constraints/bpa_top_func.sdc
 
 # floorplan
 export FLOORPLAN_TCL = flow/bpa_top/floorplan.tcl
-export FLOORPLAN_UTILIZATION = 44
-export FLOORPLAN_ASPECT_RATIO = 0.625
+# the die, the core and every pin are release 1.0's, so that the top drops in for it; the core was sized
+# for 44% at 1.6:1 from release 1.0's cells and macros
+export FLOORPLAN_DIE_AREA = 0 0 3488.18 2189.6
+export FLOORPLAN_CORE_AREA = 10.12 10.88 3478.06 2178.72
+export FLOORPLAN_PIN_TABLE = $(LEVEL_DIR)/pins.tsv
+FLOORPLAN_PREREQUISITES = $(FLOORPLAN_PIN_TABLE) flow/pin_table.tcl
 export MACRO_PITCH_SITES = 1685
 export LANE_SRAM_GAP = 40
 export SOUTH_BAND_SHARE = 0.30
@@ -60,3 +64,6 @@ $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) $(ADDITIONAL_LIBS_TYPICAL) $(LANE_
 
 # checks
 CHECK_FLOORPLAN_DEF = $(BUILD)/7_detail_place.def
+
+# clocks of the level, for the equivalence check
+export EQUIV_CLOCKS = core_clk apb_clk

@@ -20,16 +20,11 @@ set lane_master bpa_lane
 set line_banks {}
 set acc_banks {}
 set lanes {}
-set cell_area 0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     if {![$master isBlock]} {
-        set cell_area [expr {$cell_area + $area}]
         continue
     }
-    set macro_area [expr {$macro_area + $area}]
     set name [$inst getName]
     if {[$master getName] eq $sram_master && [regexp {line_bank(\d+)} $name -> index]} {
         dict set line_banks $index $inst
@@ -54,28 +49,17 @@ set lane [[ord::get_db] findMaster $lane_master]
 set lane_width [expr {[$lane getWidth] / double($dbu)}]
 set lane_height [expr {[$lane getHeight] / double($dbu)}]
 
-# core size
-# taps take one tapvpwrvgnd_1 (1.25 um2) in every 28 um of row, about 1.64% of the area left to rows
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect [expr {1.0 / $::env(FLOORPLAN_ASPECT_RATIO)}]
-set tap_share [expr {0.46 * 2.72 / (28.0 * 2.72)}]
-set core_area [expr {($cell_area + (1.0 - $tap_share) * $macro_area) / ($utilization - $tap_share)}]
-set core_width [snap [expr {sqrt($core_area * $aspect)}] $site_width]
-set core_height [snap [expr {$core_width / $aspect}] $row_height]
-utl::report [format "floorplan: cells %.0f um2, macros %.0f um2, taps about %.1f%% of rows" $cell_area $macro_area [expr {100 * $tap_share}]]
-utl::report [format "floorplan: core %.0f um2 at %.0f%%, %.2f x %.2f um" $core_area [expr {100 * $utilization}] $core_width $core_height]
-
-# die
-# margins are whole sites and rows, so the tracks and the rows stay in step
-set margin_x [expr {22 * $site_width}]
-set margin_y [expr {4 * $row_height}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-initialize_floorplan -site unithd \
-    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+# die and core
+# both are release 1.0's, so that the top drops in for it; the core's margins are whole sites and rows, so
+# the tracks and the rows stay in step
+initialize_floorplan -site unithd -die_area $::env(FLOORPLAN_DIE_AREA) -core_area $::env(FLOORPLAN_CORE_AREA)
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
 make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
 make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
@@ -149,6 +133,15 @@ set halo 2.0
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
+# starting utilization
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+utl::report [format "floorplan: cells, taps and macros %.0f um2, %.1f%% of a %.2f x %.2f um core" \
+    $area [expr {100 * $area / $core_width / $core_height}] $core_width $core_height]
+
 # channels between macros
 # the placer would fill them with logic and crowd their mouths, so only repair buffers may go there
 proc channel_blockage {x0 y0 x1 y1} {
@@ -196,31 +189,4 @@ for {set k 0} {$k < 2} {incr k} {
     utl::report [format "floorplan: pt_station%d holds %d cells at x %.1f" $k $members $x0]
 }
 
-# pins
-# the range line enters over the line banks, the pass-through bus crosses the north band from west to east,
-# and everything else leaves to the south
-set north_pins {}
-set west_pins {}
-set east_pins {}
-set south_pins {}
-foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {[string match rl_* $name]} {
-        lappend north_pins $name
-    } elseif {[string match pt_in* $name]} {
-        lappend west_pins $name
-    } elseif {[string match pt_out* $name]} {
-        lappend east_pins $name
-    } elseif {[$port getSigType] ni {POWER GROUND}} {
-        lappend south_pins $name
-    }
-}
-set banks_x0 [expr {$column_x0 + $sram_inset}]
-set banks_x1 [expr {$column_x0 + 3 * $pitch + $sram_inset + $sram_width}]
-set band_y0 [expr {$north_y + 20.0}]
-set band_y1 [expr {$core_y1 - 10.0}]
-set_io_pin_constraint -pin_names $north_pins -region top:$banks_x0-$banks_x1
-set_io_pin_constraint -pin_names $west_pins -region left:$band_y0-$band_y1
-set_io_pin_constraint -pin_names $east_pins -region right:$band_y0-$band_y1
-set_io_pin_constraint -pin_names $south_pins -region bottom:$banks_x0-$banks_x1
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20
+source flow/pin_table.tcl

@@ -1,7 +1,11 @@
 # utilization of cells, taps and macros over the core, in percent
-# the macros are most of it, so repair and scan move it little from the 44% that the core is sized for
-set utilization_start 44
+# the macros are most of it, so repair and scan move it little from the 44% that release 1.0's core was
+# sized for
 set utilization_range {43.0 48.0}
+
+# die and core in microns, release 1.0's, which the level keeps so that it drops in for release 1.0
+set die_area {0 0 3488.18 2189.6}
+set core_area {10.12 10.88 3478.06 2178.72}
 
 # pin edges, the first pattern that fits a port giving its edge
 set pin_edges {

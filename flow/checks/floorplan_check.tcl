@@ -13,8 +13,14 @@ set lowest_level [layer_number $lowest]
 set highest_level [layer_number $highest]
 
 # flow settings
-verdict "setting utilization" [expr {$::env(FLOORPLAN_UTILIZATION) == $utilization_start}] \
-    "FLOORPLAN_UTILIZATION $::env(FLOORPLAN_UTILIZATION), target $utilization_start"
+proc database_units {microns} {
+    upvar dbu dbu
+    lmap value $microns { expr {round($value * $dbu)} }
+}
+set outline_target [concat [database_units $die_area] [database_units $core_area]]
+verdict "setting outline" [expr {[concat [database_units $::env(FLOORPLAN_DIE_AREA)] \
+    [database_units $::env(FLOORPLAN_CORE_AREA)]] eq $outline_target}] \
+    "die $::env(FLOORPLAN_DIE_AREA), core $::env(FLOORPLAN_CORE_AREA), target die $die_area, core $core_area"
 verdict "setting layers" [expr {"$::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)" eq $routing_layers}] \
     "$::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), target [join $routing_layers { to }]"
 set configured {}
@@ -22,6 +28,11 @@ foreach entry $::env(SCAN_CHAINS) {
     lappend configured {*}[split $entry :]
 }
 verdict "setting chains" [expr {$configured eq $scan_chains}] "SCAN_CHAINS $::env(SCAN_CHAINS), target $scan_chains"
+
+# outline
+set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+verdict "outline" [expr {$outline eq $outline_target}] \
+    "die and core [lmap value $outline { expr {$value / double($dbu)} }] um, target die $die_area, core $core_area"
 
 # utilization
 set area 0.0
