@@ -22,6 +22,9 @@ SIM_RUN = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -f $(
 # netlists run with the cells' timing paths and checks off
 SIM_NETLIST_ARGS = -nospecify
 
+# a failed assertion of the source file $(1) in a simulation log, as an extended regular expression
+SIM_ASSERTION_FAILED = $(1):[0-9]+: \[ProcAssertFail\]
+
 # the design tools, installed with the machine
 DESIGN_TOOLS = $(SYNTHESIZER) $(PLACER) $(SIMULATOR) $(EQUIVALENCE) openroad signoff
 
