@@ -275,6 +275,7 @@ include flow/pins.mk
 
 # simulation checks
 include tests/tests.mk
+include tests/revision.mk
 include tests/equiv/equiv.mk
 
 # sign-off of every level, then the project's own checks

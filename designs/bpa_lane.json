@@ -37,6 +37,7 @@
             "rtl/bpa_sequencer.sv",
             "rtl/bpa_drain.sv",
             "rtl/bpa_registers.sv",
+            "rtl/bpa_revision.sv",
             "rtl/bpa_apb.sv",
             "rtl/bpa_top.sv",
             "model/bpa_model_pkg.sv",
@@ -45,6 +46,10 @@
             "tb/bpa_tb.sv"
         ],
         "inc": [],
+        "defines": {
+            "BPA_REVISION": "2",
+            "BPA_EXPECTED_REVISION": "2"
+        },
         "data": [],
         "seconds": 40,
         "instance": "dut.u_lane0",

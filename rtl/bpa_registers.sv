@@ -230,7 +230,7 @@ module bpa_registers (
     assert property (@(posedge clock) disable iff (!reset_n)
         pulse_active && !pulse_start && !overrun_seen_q && pulse_cycles > pulse_limit_q |=> irq_status_q[3]);
     assert property (@(posedge clock) disable iff (!reset_n)
-        !irq_status_q[3] ##1 irq_status_q[3] |-> $past(pulse_active && !pulse_start && pulse_cycles > pulse_limit_q));
+        $rose(irq_status_q[3]) |-> $past(pulse_active && !pulse_start && pulse_cycles > pulse_limit_q));
     assert property (@(posedge clock) disable iff (!reset_n)
         overrun_seen_q && !pulse_start |-> !overrun);
 

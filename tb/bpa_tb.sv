@@ -20,7 +20,8 @@ module bpa_tb;
   localparam logic [11:0] REG_LAST_PULSE_CYCLES = 12'h044;
   localparam logic [11:0] REG_MAX_PULSE_CYCLES = 12'h048;
   localparam logic [11:0] REG_PULSE_LIMIT = 12'h04C;
-  localparam logic [31:0] ID_VALUE = 32'h4250_0101;
+  // the define has no default, so that a configuration that leaves it out fails to compile
+  localparam logic [31:0] ID_VALUE = {24'h4250_01, 8'(`BPA_EXPECTED_REVISION)};
 
   localparam int STATUS_TILE_ACTIVE = 0;
   localparam int STATUS_PULSE_ACTIVE = 1;
@@ -1766,7 +1767,7 @@ module bpa_tb;
     real write_high;
     real rise;
     start_up();
-    read_expect(REG_ID, 32'h4250_0101, '1, "ID of release 1.1");
+    read_expect(REG_ID, ID_VALUE, '1, "ID");
 
     // the limit as the first accesses after a core reset, with no other register written since
     for (int i = 0; i < 4000 && beat_queue.size() > 0; i++)

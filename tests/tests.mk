@@ -116,6 +116,40 @@ bench:
 	@grep -E 'pixels checked|BENCH' $(BENCH_BUILD)/$(TEST).$(SEED).log
 	@grep -q 'BENCH PASS' $(BENCH_BUILD)/$(TEST).$(SEED).log
 
+# the design's assertions on the overrun flag must fail on registers that compare in a pulse's start cycle, and
+# on registers that set the flag one cycle late, which the bench's own timing windows allow
+OVERRUN_BUILD = build/overrun
+OVERRUN_BAD_FILE = rtl/bpa_registers.sv
+OVERRUN_BAD_CASES = in_start_cycle flag_late
+
+# $(1) case
+define overrun_bad_case
+	@mkdir -p $(OVERRUN_BUILD)/$(1)
+	@sed -f tests/cases/overrun_$(1).sed $(OVERRUN_BAD_FILE) > $(OVERRUN_BUILD)/$(1)/$(notdir $(OVERRUN_BAD_FILE))
+	@if cmp -s $(OVERRUN_BAD_FILE) $(OVERRUN_BUILD)/$(1)/$(notdir $(OVERRUN_BAD_FILE)); then \
+	    echo "overrun: the $(1) edit changed nothing"; exit 1; fi
+	@printf '%s\n' $(XPROP_DEFINES) $(BENCH_DEFINES) $(CELL_MODELS) \
+	    $(patsubst $(OVERRUN_BAD_FILE),$(OVERRUN_BUILD)/$(1)/$(notdir $(OVERRUN_BAD_FILE)),$(XPROP_RTL)) \
+	    tb/sram_model.sv $(BENCH_FILES) > $(OVERRUN_BUILD)/$(1)/files.f
+	@if $(call SIM_RUN,$(OVERRUN_BUILD)/$(1)/files.f,bpa_tb) +test=overrun +seed=0 > $(OVERRUN_BUILD)/$(1).log 2>&1; then \
+	    echo "overrun: the bench passed the $(1) registers"; exit 1; fi
+	@echo "== $(1)"; grep -E 'BENCH|errors' $(OVERRUN_BUILD)/$(1).log
+	@copy=$(OVERRUN_BUILD)/$(1)/$(notdir $(OVERRUN_BAD_FILE)); \
+	    lines=$$(grep -oE '$(call SIM_ASSERTION_FAILED,$(OVERRUN_BUILD)/$(1)/$(notdir $(OVERRUN_BAD_FILE)))' \
+	        $(OVERRUN_BUILD)/$(1).log | cut -d: -f2 | sort -n | uniq -c); \
+	    test -n "$$lines" || { echo "overrun: no assertion of the registers failed on the $(1) edit"; \
+	        grep -m20 -E 'rror|FAIL' $(OVERRUN_BUILD)/$(1).log; exit 1; }; \
+	    echo "$$lines" | while read count line; do \
+	        echo "assertion at line $$line failed $$count times:" $$(sed -n "$$((line + 1))p" $$copy); \
+	    done
+
+endef
+
+.PHONY: overrun-assertion-fails
+overrun-assertion-fails:
+	$(foreach case,$(OVERRUN_BAD_CASES),$(call overrun_bad_case,$(case)))
+	@echo "the design's assertions fail on the broken overrun flag, as they must"
+
 # the lane's own bench outside sign-off, in four states: make lane-bench LANE_TEST=resets SEED=1
 LANE_TEST = pulses
 LANE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpa_lane.json"))["files"]))')

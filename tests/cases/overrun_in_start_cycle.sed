@@ -1,0 +1,1 @@
+s/^\( *assign overrun = pulse_active && \)!pulse_start && /\1/
