@@ -272,6 +272,7 @@ ci:
 # stages after placement
 include flow/backend.mk
 include flow/pins.mk
+include flow/spares.mk
 
 # simulation checks
 include tests/tests.mk

@@ -30,6 +30,7 @@ export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 # each flop's scan twin has the same name with s before df, and the same pins beside SCD and SCE
 export SCAN_FLOP_PATTERN = *__df* *__edf*
 export SCAN_NAME_MAP = __df __sdf __edf __sedf
+PLACED_CELL_SCRIPTS = flow/spares.tcl
 
 # supplies
 export POWER_NET = VDD

@@ -1,0 +1,3 @@
+/^COMPONENTS/,/^END COMPONENTS/{
+/^ *- spare_core_1_/d
+}
