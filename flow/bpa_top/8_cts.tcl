@@ -12,10 +12,10 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 report_cts -out_file $reports/8_cts.tree.txt
 
 # lane clock pins
-# the tree drives each lane's pin about 0.2 ns earlier than the lane's own insertion asks for at the slow
-# corner, so a buffer beside the pin brings the lanes' flops to the mean arrival of the top's; it is kept
-# out of repair, which would otherwise size it away
-foreach lane [get_cells -filter "ref_name == bpa_lane" *] {
+# where the tree drives each lane's pin earlier than the lane's own insertion asks for, a buffer beside the
+# pin brings the lanes' flops to the mean arrival of the top's; it is kept out of repair, which would
+# otherwise size it away
+foreach lane [expr {$::env(CTS_LANE_BUFFER) eq "" ? {} : [get_cells -filter "ref_name == bpa_lane" *]}] {
     set name [get_full_name $lane]
     set box [[$block findITerm $name/$::env(CLOCK_NAME)] getBBox]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 8.0}]]

@@ -13,7 +13,11 @@ export CTS_MAX_SKEW = 0.4
 # sign-off holds clock pins to 150 ps at the typical corner; a bound of 0.25 ns at the slow corner gave
 # 158 ps there on leaf nets, and 0.22 ns held every pin
 export CTS_MAX_SLEW = 0.22
-export CTS_LANE_BUFFER = sky130_fd_sc_hd__clkbuf_8
+# at release 1.0 the tree drove each lane's clock pin 0.2 ns earlier than the lane's insertion asked for,
+# and a clkbuf_8 beside the pin made that up; at release 1.2 the tree meets the lanes' views within
+# 0.07 ns, the buffer's 0.33 ns put the lanes' flops 0.27 ns after the top's mean and the skew across both
+# levels at 0.704 ns, so no buffer is inserted
+export CTS_LANE_BUFFER =
 
 # the top's tree and global route repair each mode with its own constraints
 CTS_TCL = flow/bpa_top/8_cts.tcl
