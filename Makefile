@@ -254,7 +254,8 @@ clean:
 CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-place lane-check-place-fails \
     lane-equivalence lane-early-placed top-early-synth lane-check-floorplan lane-check-floorplan-fails \
     xprop xprop-fails bench-all mutant-equivalence model-check model-check-fails top-clock-report-fails \
-    lane-handoff-sdc lane-handoff-sdc-fails
+    lane-handoff-sdc lane-handoff-sdc-fails lane-lef-check lane-lef-check-fails lane-spare-report \
+    lane-spare-report-fails revision-cells revision-cells-fails bench-revision-fails overrun-assertion-fails
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -283,7 +284,8 @@ include tests/equiv/equiv.mk
 # each level is built from its sources first, the lane before the top; a failing step stops nothing after
 # it, so every miss of one run is known, and the target fails if any step failed
 SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-timing lane-bench-gates lane-scan-shift \
-    top-scan-shift xprop lane-check-floorplan top-check-floorplan lane-eco-exercise
+    top-scan-shift xprop lane-check-floorplan top-check-floorplan lane-equivalence top-equivalence \
+    lane-spare-report top-spare-report lane-lef-check top-lef-check revision-cells-all lane-eco-exercise
 .PHONY: signoff signoff-run
 # the release bars hold, so that an open item fails
 SIGNOFF_RELEASE ?= --release

@@ -10,7 +10,10 @@ is listed as S1 to S3. S4 was found after the first full pass, by running the
 cycle model's worst geometries on the RTL, and V1 by the sign-off's mutant
 check. E1 to E5 come from the same review of the release 1.1 change (the
 pulse overrun interrupt, made as an ECO), against its specification and the
-released sequencer and registers.
+released sequencer and registers; the make targets named in their rows are those of release 1.1's commit. B1 to B5 come from the review of the plan
+of release 1.2 (the base revision with spare cells and a metal-programmable
+revision field), against the whole plan, the released floorplan, scan,
+clock-tree and ECO scripts, the registers and the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +224,69 @@ released sequencer and registers.
        read back as the first accesses after a core reset),
        ``make LEVEL=bpa_top_eco patch-clock-fails`` (the trace refuses a
        staging flop's gated leaf)
+   * - B1
+     - Moving bit 0 of the revision from the low net to the high net and
+       rerouting incrementally destroys both nets' wires, routes the high
+       net again on any layer from met1 to met5, and moves neighbouring wires
+       and clock trunks, which the router does whatever wires are marked
+       fixed. The rehearsal's hold on layers and its goal on rerouted nets
+       fail.
+     - Serious
+     - Each bit's value is geometry drawn by the flow. Both tie outputs and
+       the bit's net end on landing points, one short wire and via on two
+       named layers join the net to one of them, and a routing blockage on
+       those layers covers the eight cells. The rehearsal redraws bit 0's
+       wire and via by script with no router, and the post-route ECO stage
+       then runs as a check that must find nothing.
+     - sign-off of ``signoff/bpa_top_rehearsal.toml`` (``frozen`` with
+       ``base_layers`` and every other layer held, ``goals`` of no cell
+       changed and at most three nets rerouted); ``make top-revision-geometry``
+   * - B2
+     - The bench compares ``ID`` with a constant, so every run that reads it
+       fails on the rehearsal's RTL and netlists, the mutant check's run
+       without a mutant included. The bench already has twelve runs, the
+       sign-off's cap.
+     - Serious
+     - The expected revision comes from one bench define, which each
+       configuration sets and which has no default.
+     - the bench passing at release 1.2 (0x4250_0102) and in the rehearsal
+       (0x4250_0103); ``make bench-revision-fails`` (the bench fails on
+       ``ID`` with the define of the other revision)
+   * - B3
+     - The post-route ECO stage resizes and inserts cells, adds hold cells
+       and antenna diodes and replaces the fill when it has work, so a later
+       fix through a spare gate that breaks hold or slew would fail
+       ``base_layers``. The rehearsal never reaches that path.
+     - Serious
+     - The rehearsal runs no repair, since the ECO stage there only checks,
+       and its goals include no resized cell. A metal-only mode of the stage,
+       repairing only with spare buffers and inverters and by wire layers, is
+       built with the first fix on the spares.
+     - the rehearsal's goal on resized cells; the metal-only mode by the next
+       metal-only release (not built in release 1.2)
+   * - B4
+     - The lane core is 734 by 269 um and a group about 58 um long, so six
+       groups leave the core's middle farther than 120 um from any group,
+       and the top's three bands, macro strips, SRAM gaps and lane channels
+       need about 60 groups at 250 um, not 40.
+     - Serious
+     - The groups lie on a grid derived from each region's height, about 60
+       at the top and 8 in a lane.
+     - ``make lane-spare-report top-spare-report`` (the largest distance from
+       a cell to a group, by level); ``make lane-spare-report-fails
+       top-spare-report-fails`` (one region's groups removed)
+   * - B5
+     - The pin placer, run on the changed netlist, would move the top's pins.
+       Synthesis drops an instantiated cell whose outputs the Liberty gives as
+       constants. A rebuilt top moves the arrivals at the lane's hold-side
+       budgets, which had 32 to 67 ps to spare at release 1.1.
+     - Minor
+     - Pins come from committed tables of release 1.0's pin shapes and order.
+       The revision wrapper's outputs carry keep, and make checks the eight
+       loaded ``conb_1`` under their names. The lane's budgets are checked
+       against the assembled top of release 1.2 and rebudgeted with the
+       lane's pins fixed where they fail.
+     - ``make lane-lef-check top-lef-check`` and ``lane-lef-check-fails``
+       (a moved pin and a changed outline); ``make revision-cells`` and
+       ``revision-cells-fails``; the lane budget table of
+       ``make top-flat-timing``

@@ -413,9 +413,13 @@ both rectangles. The data flow runs from north to south:
 6. south band: drain, APB and crossing logic, with ``img_*``, ``apb_*``,
    clock, reset and test pins.
 
-The lane core is sized from its synthesized cell area plus taps at 50%; the
-lanes and the SRAMs below and above them share a pitch of 775.1 um (1,685
-sites), which leaves 92 um between macros for the pin drivers. Each SRAM
+The lane core was sized at release 1.0 from its synthesized cell area plus
+taps at 50%, and the top's core from its cells and macros at 44%. From
+release 1.2 both die and core are fixed at those release 1.0 sizes (the top's
+die 3,488.18 by 2,189.6 um, the lane's 745.2 by 280.16 um), so that the
+merged change and the spare cells move no pin. The lanes and the SRAMs below
+and above them share a pitch of 775.1 um (1,685 sites), which leaves 92 um
+between macros for the pin drivers. Each SRAM
 address and mask pin gets its own strong driver in rows beside the macro
 edge, because the macro allows a 40 ps transition there. Macros lie on the
 manufacturing grid, flush with their row edges, with halos that keep short
@@ -526,9 +530,10 @@ in functional use.
 Scan
 ----
 
-Every flop is a scan flop. The lanes have two chains each, passed through the
-top's ports. The top's core-domain flops have two chains and its APB-domain
-flops one, so no chain crosses a clock domain. Chains are stitched by
+Every flop is a scan flop, the spare flops of release 1.2 included. The lanes
+have two chains each, passed through the top's ports. The top's core-domain
+flops have two chains and its APB-domain flops one, so no chain crosses a
+clock domain. Chains are stitched by
 location after the first global placement. Clock gates pass the clock while
 ``scan_en`` is high, and ``test_mode`` bypasses the reset synchronizers.
 
@@ -649,3 +654,86 @@ as unmatched, and the patch stage had been run once on it before the goals
 were written, although the repair stage had not. The goals were not moved
 when the matching was refined to the 64-pattern rule above, which shrank the
 patch.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new base revision, built from the RTL by the full flow at
+both levels, so that later fixes can be made by metal alone. Releases 1.0
+and 1.1 stay as released, and each is rebuilt from its own commit by that
+commit's ``make signoff``.
+
+RTL changes
+~~~~~~~~~~~
+
+- Release 1.1's change is part of the RTL and the bench: ``PULSE_LIMIT``,
+  bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, as the interface document gives
+  them. Release 1.1 made it by an ECO, which a new base no longer needs.
+- ``ID`` bits 7:0 hold the release's minor number, 0x02 at release 1.2. Each
+  bit comes from its own ``sky130_fd_sc_hd__conb_1`` in the wrapper
+  ``bpa_revision``, whose value is the define ``BPA_REVISION`` of the design's
+  settings. The wrapper's outputs carry keep, since synthesis would otherwise
+  take the tie outputs as constants and drop the cells. ``make
+  revision-cells`` fails unless the netlist holds the eight cells, under the
+  names ``u_registers.u_revision.g_bit[0..7].u_tie``, each loaded on the
+  output that its bit selects. Bits 31:8 stay constants of synthesis.
+- Assertions in the registers check the cycle in which ``PULSE_OVERRUN``
+  sets against the sequencer's running count, which the bench cannot see at
+  the ports. They are seen to fail on a comparison in the start cycle and on
+  a flag set a cycle late (``make overrun-assertion-fails``); the bench's own
+  checks pass the second.
+- The bench takes the expected revision from the define
+  ``BPA_EXPECTED_REVISION``, which each configuration sets.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Both levels keep release 1.0's die, core, pins and pin order, and the top's
+macros keep their places, so that chip integration can put release 1.2 in
+the place of 1.0 or 1.1. The pins are drawn from the tables
+``flow/bpa_lane/pins.tsv`` and ``flow/bpa_top/pins.tsv``, which
+``scripts/pin_table.py`` generated once from release 1.0's routed layouts,
+and not by the pin placer. ``make lef-check`` compares each level's abstract
+with its table and fails on a moved pin, a changed pin order or a changed
+outline.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups are placed and fixed after the first global placement, before
+the scan chains are stitched, by ``flow/spares.tcl``. A group holds 2
+``inv_2``, 2 ``nand2_2``, 2 ``nor2_2``, an ``a21oi_2``, an ``o21ai_2``, a
+``mux2_2``, an ``xor2_2``, a ``buf_4`` and 2 ``sdfrtp_2``, with a ``conb_1``
+of its own through which every input is tied (about 155 um2 of logic). The
+gates and the tie cell are dont_touch. The flops are left to the tree
+builder, which would stop on a dont_touch flop. Their D is tied low and
+their reset inactive, they take the clock port's net before the tree is
+built, so they sit on ungated leaves, and the stitch stage puts them in the
+chains like any other flop. A fix that uses one changes only its D, Q and
+reset wiring. The group nearest the APB-domain flops takes ``apb_clk`` and
+its chain, and the others ``core_clk``. The chain count stays release
+1.0's, since the ports are fixed.
+
+The groups lie on a grid derived from the height and width of each region of
+rows. At the top these are the north band, the crossbar band, the band
+between the accumulator SRAMs and the lanes, the south band, the strips
+beside the macros, the gaps between SRAMs and the channels between lanes; in
+the lane the whole core, in two staggered rows. Every standard cell must lie
+within 250 um at the top, and 120 um in the lane, of a group's nearest cell
+(Manhattan distance). The plan's estimate of 60 groups at the top and 8 in
+the lane was short: the grid needs 74 at the top (about 4.5% of its
+standard-cell area), since each band and strip is covered alone and the
+35 um band under the lanes takes 7 groups, and 9 in the lane (5 and 4),
+since two staggered rows of four leave its corners 130 to 138 um from a
+group. The project's spare report (``make spare-report``) gives each level's
+spares by kind, their share of the cell area, the groups and the largest
+distance from a cell to a group, and fails on a layout with one region's
+groups removed (``make spare-report-fails``).
+
+The post-route ECO stage is not metal-only: when it has work it resizes and
+inserts cells, adds antenna diodes and replaces the fill. A later fix on the
+spare cells therefore needs a metal-only mode of that stage, built with that
+fix, which repairs only by wiring spare buffers and inverters in and by
+moving wires to other layers, and fails, naming the violation, where that is
+not enough. Release 1.2's spares are first used there, and any fault of
+theirs that the fix finds is listed against release 1.2.

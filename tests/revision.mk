@@ -53,6 +53,14 @@ revision-cells:
 	@test -f $(NETLIST) || { echo "revision cells: no netlist $(NETLIST)"; exit 1; }
 	$(REVISION_CELLS) $(NETLIST)
 
+# the synthesis, the final database's netlist and the hand-off netlist of the top
+REVISION_NETLISTS = build/bpa_top/1_synth.v build/bpa_top/12_eco.v build/bpa_top/views/bpa_top.v
+.PHONY: revision-cells-all
+revision-cells-all:
+	@for netlist in $(REVISION_NETLISTS); do \
+	    $(MAKE) --no-print-directory revision-cells NETLIST=$$netlist || exit 1; \
+	done
+
 # the check must fail on a netlist with one tie cell renamed, and on one whose bit takes the other output
 REVISION_CELLS_BAD_CASES = renamed wrong_output
 revision_cells_report_renamed = FAIL bit 5: no tie cell

@@ -57,7 +57,7 @@ export FLAT_LANE_SPEF_SLOW = $(LANE_VIEWS)/bpa_lane_ss_100C_1v60.spef
 export FLAT_LANE_SPEF_FAST = $(LANE_VIEWS)/bpa_lane_ff_n40C_1v95.spef
 # the lane's port budgets are read from its functional constraints
 export FLAT_LANE_SDC = constraints/bpa_lane_func.sdc
-FLAT_RUN ?= release-1.0
+FLAT_RUN ?= release-1.2
 FLAT_MODES = $(foreach sdc,$(SDC_MODES),$(lastword $(subst _, ,$(basename $(notdir $(sdc))))))
 FLAT_CLOCK_REPORT = doc/clock_report.rst
 
