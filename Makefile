@@ -62,8 +62,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# a hardened block's timing views steer every layout stage of the level that holds it
-FLOW_COMMON = flow/open.tcl flow/save.tcl $(SDC_FILE) $(ADDITIONAL_LIBS_SLOW) $(ADDITIONAL_LIBS_FAST)
+# a hardened block's timing views and abstract steer every layout stage of the level that holds it
+FLOW_COMMON = flow/open.tcl flow/save.tcl $(SDC_FILE) $(ADDITIONAL_LIBS_SLOW) $(ADDITIONAL_LIBS_FAST) $(ADDITIONAL_LEFS)
 
 # one layout stage: $(1) stage, $(2) input database or netlist, $(3) the level's own script for it, if any
 define layout_stage

@@ -109,9 +109,13 @@ if {$::env(VIEW_ABSTRACT)} {
         dict set pin_antenna [$bterm getName] [list $gate $diffusion]
     }
 
+    # the abstract gives a pin's gate area on the layer where the lane's own route reaches it, but sign-off
+    # judges the top's wire on the pin's layer against that gate too (a met2 run to a lane input read 538
+    # against 400), so the gate area is given for every layer and the top's router repairs to it
     set lef [open [file dirname $stage_output]/$::env(DESIGN_NAME).lef w]
     set pin ""
     foreach line $abstract_lines {
+        regsub {^(\s*ANTENNAGATEAREA\s+\S+)\s+LAYER\s+\S+(\s*;)} $line {\1\2} line
         puts $lef $line
         if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
         } elseif {[regexp {^\s*DIRECTION} $line] && [dict exists $pin_antenna $pin]} {
