@@ -160,6 +160,9 @@ foreach net [$block getNets] {
 # repair on the extracted wires
 # the repairs keep the form of the logic and move no cells, so that the change stays small
 remove_fillers
+if {$::env(PRE_DETAIL_ROUTE_TCL) ne ""} {
+    source $::env(PRE_DETAIL_ROUTE_TCL)
+}
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -223,9 +226,13 @@ utl::info FLW 30 "Wires of $destroyed nets destroyed."
 global_route -end_incremental -congestion_report_file $reports/12_eco.congestion.rpt
 
 # detailed route
+# a level's own steps around it are those of the detailed route stage
 detailed_route -output_drc $reports/12_eco.route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(ROUTE_DETAIL_ITERATIONS) -verbose 1
+if {$::env(POST_DETAIL_ROUTE_TCL) ne ""} {
+    source $::env(POST_DETAIL_ROUTE_TCL)
+}
 
 # antennas
 # rerouted long nets can break the antenna rules again, so repair and route are repeated up to three times

@@ -47,7 +47,12 @@ $(BUILD)/9_global_route.odb $(BUILD)/9_global_route.def &: $(BUILD)/9_global_rou
 	$(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,$(GLOBAL_ROUTE_TCL))
 
 # detailed route
-$(BUILD)/10_detail_route.sum: $(BUILD)/9_global_route.odb flow/10_detail_route.tcl $(BACKEND_COMMON) FORCE
+# a level may name a script for just before the detailed route and one for just after it
+PRE_DETAIL_ROUTE_TCL ?=
+POST_DETAIL_ROUTE_TCL ?=
+export PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
+$(BUILD)/10_detail_route.sum: $(BUILD)/9_global_route.odb flow/10_detail_route.tcl $(PRE_DETAIL_ROUTE_TCL) \
+    $(POST_DETAIL_ROUTE_TCL) $(BACKEND_COMMON) FORCE
 	$(call stamp,$(KIT_VARIABLES) $(BACKEND_KIT_VARIABLES) $(call backend_settings,ROUTE) CLOCK_NAME)
 
 $(BUILD)/10_detail_route.odb $(BUILD)/10_detail_route.def &: $(BUILD)/10_detail_route.sum
@@ -67,7 +72,8 @@ $(BUILD)/11_finish.odb $(BUILD)/11_finish.def $(BUILD)/11_finish.slow.spef $(BUI
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-$(BUILD)/12_eco.sum: $(BUILD)/11_finish.odb flow/12_eco.tcl $(BACKEND_COMMON) FORCE
+$(BUILD)/12_eco.sum: $(BUILD)/11_finish.odb flow/12_eco.tcl $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) \
+    $(BACKEND_COMMON) FORCE
 	$(call stamp,$(KIT_VARIABLES) $(BACKEND_KIT_VARIABLES) $(call backend_settings,ROUTE REPAIR) CLOCK_NAME \
 	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN)
 

@@ -105,3 +105,9 @@ clock-report-fails: tests/cases/clock_figures_bad.txt tests/cases/lane_budgets_b
 	    || { echo "budget table missed the lost margin"; cat $(REPORT_DIR)/lane_budgets_bad.txt; exit 1; }
 	@cat $(REPORT_DIR)/clock_report_bad.txt $(REPORT_DIR)/lane_budgets_bad.txt
 	@echo "both generators refuse the damaged figures, as they must"
+
+# revision field
+# the landing geometry of its bits is drawn around the detailed route
+PRE_DETAIL_ROUTE_TCL = flow/bpa_top/revision_route.tcl
+POST_DETAIL_ROUTE_TCL = flow/bpa_top/revision_wires.tcl
+include flow/revision.mk

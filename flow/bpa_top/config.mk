@@ -47,6 +47,8 @@ export SCAN_BAND_ROWS = 8
 
 # placement
 export PLACE_DENSITY = 0.35
+# the revision field's tie cells are placed and fixed after the first placement
+PLACED_CELL_SCRIPTS += flow/bpa_top/revision.tcl
 
 # repair
 # the longest nets cross the die from the line banks to the lanes and the south band
