@@ -246,6 +246,9 @@ lane-%:
 top-%:
 	$(MAKE) LEVEL=bpa_top $*
 
+rehearsal-%:
+	$(MAKE) LEVEL=bpa_top_rehearsal $*
+
 clean:
 	rm -rf $(BUILD)
 

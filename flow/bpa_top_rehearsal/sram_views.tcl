@@ -1,0 +1,1 @@
+../bpa_top/sram_views.tcl
