@@ -230,6 +230,7 @@ SIGNOFF_CORES ?= 8
 # the source checks of CI
 SOURCE_CHECKS_bpa_lane = lock,design,bench,coverage,mutants
 SOURCE_CHECKS_bpa_top = lock,design,bench,coverage,mutants
+SOURCE_CHECKS_bpa_top_rehearsal = lock,design,bench
 signoff-sources:
 	$(SIGNOFF) --only $(SOURCE_CHECKS_$(LEVEL))
 
@@ -258,7 +259,8 @@ CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-
     lane-equivalence lane-early-placed top-early-synth lane-check-floorplan lane-check-floorplan-fails \
     xprop xprop-fails bench-all mutant-equivalence model-check model-check-fails top-clock-report-fails \
     lane-handoff-sdc lane-handoff-sdc-fails lane-lef-check lane-lef-check-fails lane-spare-report \
-    lane-spare-report-fails revision-cells revision-cells-fails bench-revision-fails overrun-assertion-fails
+    lane-spare-report-fails revision-cells revision-cells-fails bench-revision-fails overrun-assertion-fails \
+    rehearsal-signoff-sources
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -288,7 +290,9 @@ include tests/equiv/equiv.mk
 # it, so every miss of one run is known, and the target fails if any step failed
 SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-timing lane-bench-gates lane-scan-shift \
     top-scan-shift xprop lane-check-floorplan top-check-floorplan lane-equivalence top-equivalence \
-    lane-spare-report top-spare-report lane-lef-check top-lef-check revision-cells-all lane-eco-exercise
+    lane-spare-report top-spare-report lane-lef-check top-lef-check revision-cells-all top-revision-geometry \
+    top-revision-geometry-fails rehearsal-synth rehearsal-gds rehearsal-signoff-run rehearsal-revision-geometry \
+    rehearsal-eco-check-fails lane-eco-exercise
 .PHONY: signoff signoff-run
 # the release bars hold, so that an open item fails
 SIGNOFF_RELEASE ?= --release

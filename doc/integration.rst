@@ -3,11 +3,12 @@ Integration notes
 
 ``bpa_top`` is delivered as a hard block of 3,488.2 by 2,189.6 um, routed on
 met1 to met5, with four copies of the hardened lane ``bpa_lane`` and eight
-SRAM macros inside. The current release is 1.1, a functional ECO of release
-1.0's top that adds the pulse overrun interrupt (see Release 1.1 below). The
-figures below come from release 1.0 (commit 7057af7), whose record is
-``runs/release_1.0.rst``, unless another run is named; release 1.1 keeps
-them except where its section says otherwise.
+SRAM macros inside. The current release is 1.2, a new base revision built
+from the RTL at both levels with release 1.0's outline, pins and pin order,
+with spare cells and a revision field that metal alone can set (see Release
+1.2 below). The figures below come from release 1.0 (commit 7057af7), whose
+record is ``runs/release_1.0.rst``, unless another run is named; the section
+on release 1.2 gives what changed.
 
 Views
 -----
@@ -34,10 +35,13 @@ with only its own corner loaded.
    * - ``bpa_top_ss_100C_1v60.spef``, ``bpa_top_tt_025C_1v80.spef``,
        ``bpa_top_ff_n40C_1v95.spef``
      - Parasitics at the same corners, with maximum, nominal and minimum RC
-   * - ``bpa_top_func_ss_100C_1v60.sdc``, ``bpa_top_func_ff_n40C_1v95.sdc``
-     - Functional constraints at the slow and fast corners
-   * - ``bpa_top_shift_ss_100C_1v60.sdc``, ``bpa_top_shift_ff_n40C_1v95.sdc``
-     - Scan shift constraints at the slow and fast corners
+   * - ``bpa_top_func_ss_100C_1v60.sdc``, ``bpa_top_func_tt_025C_1v80.sdc``,
+       ``bpa_top_func_ff_n40C_1v95.sdc``
+     - Functional constraints at the slow, typical and fast corners (typical
+       from release 1.2)
+   * - ``bpa_top_shift_ss_100C_1v60.sdc``, ``bpa_top_shift_tt_025C_1v80.sdc``,
+       ``bpa_top_shift_ff_n40C_1v95.sdc``
+     - Scan shift constraints at the same corners
 
 The lane's own views have the same names under ``build/bpa_lane/views``. The
 project's constraints in ``constraints/`` place each port delay at the block's

@@ -697,6 +697,48 @@ and not by the pin placer. ``make lef-check`` compares each level's abstract
 with its table and fails on a moved pin, a changed pin order or a changed
 outline.
 
+Revision geometry
+~~~~~~~~~~~~~~~~~
+
+The eight tie cells of the revision field sit in one south-band row beside
+the register read logic, each in a slot of five sites with a free site on
+either side, placed and fixed after the first global placement
+(``flow/bpa_top/revision.tcl``). The value of a bit is geometry drawn by the
+flow and not by the router. Before the detailed route the tie cell's HI and
+LO outputs are run up to landing pads in the free sites on either side, and
+the bit's net is routed to a landing via over the cell's centre, with the
+tie pins let go. After it the tie pin that the netlist names is joined to
+the net again, and a met3 jumper joins the net's landing via to that
+output's pad (``revision_route.tcl`` and ``revision_wires.tcl``, also run
+by the post-route ECO stage when it has work). The pads and the landing via
+are 1.84 um and 0.92 um apart. All three carry a via2 for either value,
+because sign-off counts a via on both of its metal layers and the router
+reads no via drawn on via2 and met3 alone, so a change of a bit redraws
+met3 and no other layer. A routing blockage on met3 and via2 covers each
+slot less its landing shapes, grown by the layers' spacing, so no other net
+reaches them. ``make revision-geometry`` checks in the final layout that
+each jumper lands on the output that the netlist names and that no other
+net has shapes in a slot, and is seen to fail on a layout with bit 0's
+jumper on the wrong pad and a foreign wire in slot 1.
+
+Rehearsal of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before release 1.2 was declared, the revision was set from 0x02 to 0x03 by
+metal alone on a copy of its routed top. This is a rehearsal and is not
+released. The make level ``bpa_top_rehearsal`` synthesizes the RTL with
+``BPA_REVISION`` at 3, and its stage ``13_revision`` moves the read logic's
+pin of bit 0 from the low net to the high net and redraws bit 0's met3
+jumper, with no router. The top's post-route ECO stage then runs as a check
+that must find nothing to fix and change nothing. The sign-off
+configuration ``signoff/bpa_top_rehearsal.toml`` takes the top's limits,
+the rehearsal's RTL and synthesis and the bench at 0x4250_0103, with a
+[frozen] table against release 1.2's routed top that keeps ``base_layers``,
+placement, clock tree, ports, pins, pin order and outline, and holds the
+wires of every layer but met3 and via2. Its goals were set before its first
+run: no cell added, removed, resized or moved, and at most three nets
+rerouted (bit 0's net and the two output nets of its tie cell).
+
 Spare cells
 ~~~~~~~~~~~
 
