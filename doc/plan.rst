@@ -511,10 +511,11 @@ the late side, and the integration notes give each group's measured margins.
      - Half-cycle path: the falling edge at 6.25 ns, the macro's access time
        and the wire to capture flops at the lane's south edge.
    * - ``core_rst_n``
-     - 7.5
+     - 8.5
      -
      - The released reset leaves the top's synchronizer through the reset
-       buffer tree.
+       buffer tree. Release 1.2's top delivers it at 7.69 ns, where the 7.5 ns
+       of releases 1.0 and 1.1 was missed by 0.19 ns.
    * - ``scan_in``, ``scan_out``
      - 8.0
      - 8.0

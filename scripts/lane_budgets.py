@@ -165,6 +165,15 @@ def main():
     else:
         sys.stdout.write(text)
 
+    # the table is written with a lost margin too, so that the miss can be read, and the check fails
+    missed = [(corner, direction, side, ports, result["margin"])
+              for (corner, direction, side, ports), result in results.items()
+              if (side, corner) in SIDES and result["timed"] and result["margin"] < 0]
+    for corner, direction, side, ports, margin in missed:
+        print(f"FAIL lane budget {direction} {side} {ports}: margin {margin:.3f} ns at the {corner} corner")
+    if missed:
+        sys.exit(1)
+
 
 if __name__ == "__main__":
     main()

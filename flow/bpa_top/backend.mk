@@ -83,8 +83,9 @@ flat-timing: $(BUILD)/$(FINAL_STAGE).v $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAS
 	    $(REPORT_DIR)/flat_timing.func.lane_budgets.txt || status=1; \
 	exit $$status
 
-# the clock report must refuse figures with a value cut off and a lane's sinks missing, and the budget table
-# a group that lost its margin
+# the clock report must refuse figures with a value cut off and a lane's sinks missing, the budget table
+# a group that lost its figure, and the budget check the figures of a release 1.2 build whose released core
+# reset reached the lanes 0.191 ns after their budget
 .PHONY: clock-report-fails
 clock-report-fails: tests/cases/clock_figures_bad.txt tests/cases/lane_budgets_bad.txt
 	@mkdir -p $(REPORT_DIR)
@@ -103,8 +104,13 @@ clock-report-fails: tests/cases/clock_figures_bad.txt tests/cases/lane_budgets_b
 	    || { echo "clock report missed the lost sinks"; cat $(REPORT_DIR)/clock_report_bad.txt; exit 1; }
 	@grep -q 'missing figure.* margin' $(REPORT_DIR)/lane_budgets_bad.txt \
 	    || { echo "budget table missed the lost margin"; cat $(REPORT_DIR)/lane_budgets_bad.txt; exit 1; }
-	@cat $(REPORT_DIR)/clock_report_bad.txt $(REPORT_DIR)/lane_budgets_bad.txt
-	@echo "both generators refuse the damaged figures, as they must"
+	@if python3 scripts/lane_budgets.py --output $(REPORT_DIR)/lane_budgets_late.rst \
+	    tests/cases/lane_budgets_reset_late.txt > $(REPORT_DIR)/lane_budgets_late.txt 2>&1; then \
+	    echo "budget check passed a lost margin"; exit 1; fi
+	@grep -q 'FAIL lane budget input max core_rst_n' $(REPORT_DIR)/lane_budgets_late.txt \
+	    || { echo "budget check missed the late reset"; cat $(REPORT_DIR)/lane_budgets_late.txt; exit 1; }
+	@cat $(REPORT_DIR)/clock_report_bad.txt $(REPORT_DIR)/lane_budgets_bad.txt $(REPORT_DIR)/lane_budgets_late.txt
+	@echo "both generators refuse the damaged figures, and the budget check a lost margin, as they must"
 
 # revision field
 # the landing geometry of its bits is drawn around the detailed route
