@@ -2,8 +2,8 @@ Clock report
 ============
 
 This report is written by ``make LEVEL=bpa_top flat-timing`` through
-scripts/clock_report.py from the flat timing of run release-1.0 at commit
-7057af7, and is not edited by hand.
+scripts/clock_report.py from the flat timing of run release-1.2 at commit
+14e9d7a, and is not edited by hand.
 
 Both levels are timed flat on their extracted parasitics with 5% on-chip
 variation, each lane copy through its own clock tree. An arrival is that of
@@ -29,8 +29,8 @@ Functional mode
 Slow corner, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The largest insertion is 3.644 ns and the core-domain skew is 0.492 ns over
-8334 sinks.
+The largest insertion is 4.105 ns and the core-domain skew is 0.392 ns over
+8571 sinks.
 
 .. list-table:: Lane clock pins, rising edge (ns)
    :header-rows: 1
@@ -41,25 +41,25 @@ The largest insertion is 3.644 ns and the core-domain skew is 0.492 ns over
      - Root buffer, early
      - Root buffer, late
    * - ``u_lane0``
-     - 1.951
-     - 2.156
-     - 1.955
-     - 2.161
+     - 2.168
+     - 2.396
+     - 2.174
+     - 2.403
    * - ``u_lane1``
-     - 1.941
-     - 2.145
-     - 1.945
-     - 2.150
+     - 2.217
+     - 2.451
+     - 2.223
+     - 2.457
    * - ``u_lane2``
-     - 1.933
-     - 2.137
-     - 1.938
-     - 2.142
+     - 2.220
+     - 2.453
+     - 2.225
+     - 2.459
    * - ``u_lane3``
-     - 1.976
-     - 2.184
-     - 1.980
-     - 2.189
+     - 2.315
+     - 2.558
+     - 2.320
+     - 2.564
 
 .. list-table:: Register clock pins, late arrival (ns)
    :header-rows: 1
@@ -71,40 +71,152 @@ The largest insertion is 3.644 ns and the core-domain skew is 0.492 ns over
      - Mean
      - Spread
    * - ``u_lane0``
-     - 1363
-     - 3.500
-     - 3.616
-     - 3.536
+     - 1381
+     - 3.813
+     - 3.929
+     - 3.841
      - 0.116
    * - ``u_lane1``
-     - 1363
-     - 3.490
-     - 3.606
-     - 3.527
+     - 1381
+     - 3.835
+     - 3.951
+     - 3.864
      - 0.116
    * - ``u_lane2``
-     - 1363
-     - 3.481
-     - 3.596
-     - 3.517
+     - 1381
+     - 3.837
+     - 3.953
+     - 3.866
      - 0.116
    * - ``u_lane3``
-     - 1363
-     - 3.528
-     - 3.644
-     - 3.564
+     - 1381
+     - 3.972
+     - 4.088
+     - 4.001
      - 0.116
    * - Top, ``core_clk``
-     - 2866
-     - 3.167
-     - 3.450
-     - 3.334
-     - 0.283
+     - 3031
+     - 3.713
+     - 4.105
+     - 3.959
+     - 0.392
    * - Top, ``apb_clk``
-     - 91
-     - 0.918
-     - 0.935
-     - 0.924
+     - 93
+     - 1.076
+     - 1.105
+     - 1.092
+     - 0.029
+
+.. list-table:: SRAM clock pins, late arrival (ns, estimates)
+   :header-rows: 1
+
+   * - Macro
+     - ``clk0``
+     - ``clk1``
+   * - ``u_acc_bank0.u_macro``
+     - 3.805
+     - 3.822
+   * - ``u_acc_bank1.u_macro``
+     - 4.005
+     - 3.872
+   * - ``u_acc_bank2.u_macro``
+     - 3.863
+     - 3.911
+   * - ``u_acc_bank3.u_macro``
+     - 3.885
+     - 3.746
+   * - ``u_line_bank0.u_macro``
+     - 3.777
+     - 3.991
+   * - ``u_line_bank1.u_macro``
+     - 3.789
+     - 3.740
+   * - ``u_line_bank2.u_macro``
+     - 3.722
+     - 3.733
+   * - ``u_line_bank3.u_macro``
+     - 3.766
+     - 3.745
+
+Fast corner, functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The largest insertion is 1.532 ns and the core-domain skew is 0.155 ns over
+8571 sinks.
+
+.. list-table:: Lane clock pins, rising edge (ns)
+   :header-rows: 1
+
+   * - Lane
+     - Pin, early
+     - Pin, late
+     - Root buffer, early
+     - Root buffer, late
+   * - ``u_lane0``
+     - 0.805
+     - 0.890
+     - 0.809
+     - 0.894
+   * - ``u_lane1``
+     - 0.823
+     - 0.909
+     - 0.826
+     - 0.913
+   * - ``u_lane2``
+     - 0.822
+     - 0.908
+     - 0.825
+     - 0.912
+   * - ``u_lane3``
+     - 0.856
+     - 0.946
+     - 0.859
+     - 0.950
+
+.. list-table:: Register clock pins, late arrival (ns)
+   :header-rows: 1
+
+   * - Registers
+     - Clock pins
+     - Minimum
+     - Maximum
+     - Mean
+     - Spread
+   * - ``u_lane0``
+     - 1381
+     - 1.400
+     - 1.467
+     - 1.436
+     - 0.067
+   * - ``u_lane1``
+     - 1381
+     - 1.412
+     - 1.479
+     - 1.448
+     - 0.067
+   * - ``u_lane2``
+     - 1381
+     - 1.411
+     - 1.477
+     - 1.447
+     - 0.067
+   * - ``u_lane3``
+     - 1381
+     - 1.455
+     - 1.522
+     - 1.491
+     - 0.067
+   * - Top, ``core_clk``
+     - 3031
+     - 1.377
+     - 1.532
+     - 1.474
+     - 0.155
+   * - Top, ``apb_clk``
+     - 93
+     - 0.405
+     - 0.422
+     - 0.415
      - 0.017
 
 .. list-table:: SRAM clock pins, late arrival (ns, estimates)
@@ -114,141 +226,29 @@ The largest insertion is 3.644 ns and the core-domain skew is 0.492 ns over
      - ``clk0``
      - ``clk1``
    * - ``u_acc_bank0.u_macro``
-     - 3.284
-     - 3.256
+     - 1.412
+     - 1.425
    * - ``u_acc_bank1.u_macro``
-     - 3.252
-     - 3.273
+     - 1.488
+     - 1.434
    * - ``u_acc_bank2.u_macro``
-     - 3.282
-     - 3.194
+     - 1.430
+     - 1.453
    * - ``u_acc_bank3.u_macro``
-     - 3.247
-     - 3.203
+     - 1.446
+     - 1.392
    * - ``u_line_bank0.u_macro``
-     - 3.242
-     - 3.230
+     - 1.392
+     - 1.473
    * - ``u_line_bank1.u_macro``
-     - 3.245
-     - 3.277
+     - 1.412
+     - 1.389
    * - ``u_line_bank2.u_macro``
-     - 3.276
-     - 3.151
+     - 1.383
+     - 1.394
    * - ``u_line_bank3.u_macro``
-     - 3.157
-     - 3.160
-
-Fast corner, functional mode
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The largest insertion is 1.354 ns and the core-domain skew is 0.173 ns over
-8334 sinks.
-
-.. list-table:: Lane clock pins, rising edge (ns)
-   :header-rows: 1
-
-   * - Lane
-     - Pin, early
-     - Pin, late
-     - Root buffer, early
-     - Root buffer, late
-   * - ``u_lane0``
-     - 0.727
-     - 0.803
-     - 0.729
-     - 0.806
-   * - ``u_lane1``
-     - 0.722
-     - 0.797
-     - 0.724
-     - 0.800
-   * - ``u_lane2``
-     - 0.722
-     - 0.797
-     - 0.724
-     - 0.800
-   * - ``u_lane3``
-     - 0.735
-     - 0.813
-     - 0.738
-     - 0.816
-
-.. list-table:: Register clock pins, late arrival (ns)
-   :header-rows: 1
-
-   * - Registers
-     - Clock pins
-     - Minimum
-     - Maximum
-     - Mean
-     - Spread
-   * - ``u_lane0``
-     - 1363
-     - 1.299
-     - 1.344
-     - 1.327
-     - 0.045
-   * - ``u_lane1``
-     - 1363
-     - 1.294
-     - 1.339
-     - 1.322
-     - 0.045
-   * - ``u_lane2``
-     - 1363
-     - 1.293
-     - 1.339
-     - 1.321
-     - 0.045
-   * - ``u_lane3``
-     - 1363
-     - 1.308
-     - 1.354
-     - 1.337
-     - 0.045
-   * - Top, ``core_clk``
-     - 2866
-     - 1.183
-     - 1.279
-     - 1.242
-     - 0.096
-   * - Top, ``apb_clk``
-     - 91
-     - 0.349
-     - 0.356
-     - 0.352
-     - 0.006
-
-.. list-table:: SRAM clock pins, late arrival (ns, estimates)
-   :header-rows: 1
-
-   * - Macro
-     - ``clk0``
-     - ``clk1``
-   * - ``u_acc_bank0.u_macro``
-     - 1.225
-     - 1.211
-   * - ``u_acc_bank1.u_macro``
-     - 1.212
-     - 1.209
-   * - ``u_acc_bank2.u_macro``
-     - 1.214
-     - 1.188
-   * - ``u_acc_bank3.u_macro``
-     - 1.212
-     - 1.191
-   * - ``u_line_bank0.u_macro``
-     - 1.201
-     - 1.206
-   * - ``u_line_bank1.u_macro``
-     - 1.202
-     - 1.198
-   * - ``u_line_bank2.u_macro``
-     - 1.198
-     - 1.181
-   * - ``u_line_bank3.u_macro``
-     - 1.181
-     - 1.182
+     - 1.403
+     - 1.392
 
 Hold buffers, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,35 +262,35 @@ Hold buffers, functional mode
      - Cell area (um2)
      - Share (%)
    * - Top's own cells
-     - 152
-     - 703.2
-     - 234880.3
-     - 0.30
+     - 429
+     - 2122.0
+     - 250682.9
+     - 0.85
    * - ``u_lane0``
-     - 7
-     - 41.3
-     - 101954.0
+     - 9
+     - 46.3
+     - 102883.7
      - 0.04
    * - ``u_lane1``
-     - 7
-     - 41.3
-     - 101954.0
+     - 9
+     - 46.3
+     - 102883.7
      - 0.04
    * - ``u_lane2``
-     - 7
-     - 41.3
-     - 101954.0
+     - 9
+     - 46.3
+     - 102883.7
      - 0.04
    * - ``u_lane3``
-     - 7
-     - 41.3
-     - 101954.0
+     - 9
+     - 46.3
+     - 102883.7
      - 0.04
    * - Both levels
-     - 180
-     - 868.3
-     - 642696.4
-     - 0.14
+     - 465
+     - 2307.2
+     - 662217.6
+     - 0.35
 
 Scan shift mode
 ---------------
@@ -298,8 +298,8 @@ Scan shift mode
 Slow corner, scan shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The largest insertion is 3.644 ns and the core-domain skew is 0.492 ns over
-8334 sinks.
+The largest insertion is 4.105 ns and the core-domain skew is 0.392 ns over
+8571 sinks.
 
 .. list-table:: Lane clock pins, rising edge (ns)
    :header-rows: 1
@@ -310,25 +310,25 @@ The largest insertion is 3.644 ns and the core-domain skew is 0.492 ns over
      - Root buffer, early
      - Root buffer, late
    * - ``u_lane0``
-     - 1.951
-     - 2.156
-     - 1.955
-     - 2.161
+     - 2.168
+     - 2.396
+     - 2.174
+     - 2.403
    * - ``u_lane1``
-     - 1.941
-     - 2.145
-     - 1.945
-     - 2.150
+     - 2.217
+     - 2.451
+     - 2.223
+     - 2.457
    * - ``u_lane2``
-     - 1.933
-     - 2.137
-     - 1.938
-     - 2.142
+     - 2.220
+     - 2.453
+     - 2.225
+     - 2.459
    * - ``u_lane3``
-     - 1.976
-     - 2.184
-     - 1.980
-     - 2.189
+     - 2.315
+     - 2.558
+     - 2.320
+     - 2.564
 
 .. list-table:: Register clock pins, late arrival (ns)
    :header-rows: 1
@@ -340,40 +340,152 @@ The largest insertion is 3.644 ns and the core-domain skew is 0.492 ns over
      - Mean
      - Spread
    * - ``u_lane0``
-     - 1363
-     - 3.500
-     - 3.616
-     - 3.536
+     - 1381
+     - 3.813
+     - 3.929
+     - 3.841
      - 0.116
    * - ``u_lane1``
-     - 1363
-     - 3.490
-     - 3.606
-     - 3.527
+     - 1381
+     - 3.835
+     - 3.951
+     - 3.864
      - 0.116
    * - ``u_lane2``
-     - 1363
-     - 3.481
-     - 3.596
-     - 3.517
+     - 1381
+     - 3.837
+     - 3.953
+     - 3.866
      - 0.116
    * - ``u_lane3``
-     - 1363
-     - 3.528
-     - 3.644
-     - 3.564
+     - 1381
+     - 3.972
+     - 4.088
+     - 4.001
      - 0.116
    * - Top, ``core_clk``
-     - 2866
-     - 3.167
-     - 3.450
-     - 3.334
-     - 0.283
+     - 3031
+     - 3.713
+     - 4.105
+     - 3.959
+     - 0.392
    * - Top, ``apb_clk``
-     - 91
-     - 0.918
-     - 0.935
-     - 0.924
+     - 93
+     - 1.076
+     - 1.105
+     - 1.092
+     - 0.029
+
+.. list-table:: SRAM clock pins, late arrival (ns, estimates)
+   :header-rows: 1
+
+   * - Macro
+     - ``clk0``
+     - ``clk1``
+   * - ``u_acc_bank0.u_macro``
+     - 3.805
+     - 3.822
+   * - ``u_acc_bank1.u_macro``
+     - 4.005
+     - 3.872
+   * - ``u_acc_bank2.u_macro``
+     - 3.863
+     - 3.911
+   * - ``u_acc_bank3.u_macro``
+     - 3.885
+     - 3.746
+   * - ``u_line_bank0.u_macro``
+     - 3.777
+     - 3.991
+   * - ``u_line_bank1.u_macro``
+     - 3.789
+     - 3.740
+   * - ``u_line_bank2.u_macro``
+     - 3.722
+     - 3.733
+   * - ``u_line_bank3.u_macro``
+     - 3.766
+     - 3.745
+
+Fast corner, scan shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The largest insertion is 1.532 ns and the core-domain skew is 0.155 ns over
+8571 sinks.
+
+.. list-table:: Lane clock pins, rising edge (ns)
+   :header-rows: 1
+
+   * - Lane
+     - Pin, early
+     - Pin, late
+     - Root buffer, early
+     - Root buffer, late
+   * - ``u_lane0``
+     - 0.805
+     - 0.890
+     - 0.809
+     - 0.894
+   * - ``u_lane1``
+     - 0.823
+     - 0.909
+     - 0.826
+     - 0.913
+   * - ``u_lane2``
+     - 0.822
+     - 0.908
+     - 0.825
+     - 0.912
+   * - ``u_lane3``
+     - 0.856
+     - 0.946
+     - 0.859
+     - 0.950
+
+.. list-table:: Register clock pins, late arrival (ns)
+   :header-rows: 1
+
+   * - Registers
+     - Clock pins
+     - Minimum
+     - Maximum
+     - Mean
+     - Spread
+   * - ``u_lane0``
+     - 1381
+     - 1.400
+     - 1.467
+     - 1.436
+     - 0.067
+   * - ``u_lane1``
+     - 1381
+     - 1.412
+     - 1.479
+     - 1.448
+     - 0.067
+   * - ``u_lane2``
+     - 1381
+     - 1.411
+     - 1.477
+     - 1.447
+     - 0.067
+   * - ``u_lane3``
+     - 1381
+     - 1.455
+     - 1.522
+     - 1.491
+     - 0.067
+   * - Top, ``core_clk``
+     - 3031
+     - 1.377
+     - 1.532
+     - 1.474
+     - 0.155
+   * - Top, ``apb_clk``
+     - 93
+     - 0.405
+     - 0.422
+     - 0.415
      - 0.017
 
 .. list-table:: SRAM clock pins, late arrival (ns, estimates)
@@ -383,141 +495,29 @@ The largest insertion is 3.644 ns and the core-domain skew is 0.492 ns over
      - ``clk0``
      - ``clk1``
    * - ``u_acc_bank0.u_macro``
-     - 3.284
-     - 3.256
+     - 1.412
+     - 1.425
    * - ``u_acc_bank1.u_macro``
-     - 3.252
-     - 3.273
+     - 1.488
+     - 1.434
    * - ``u_acc_bank2.u_macro``
-     - 3.282
-     - 3.194
+     - 1.430
+     - 1.453
    * - ``u_acc_bank3.u_macro``
-     - 3.247
-     - 3.203
+     - 1.446
+     - 1.392
    * - ``u_line_bank0.u_macro``
-     - 3.242
-     - 3.230
+     - 1.392
+     - 1.473
    * - ``u_line_bank1.u_macro``
-     - 3.245
-     - 3.277
+     - 1.412
+     - 1.389
    * - ``u_line_bank2.u_macro``
-     - 3.276
-     - 3.151
+     - 1.383
+     - 1.394
    * - ``u_line_bank3.u_macro``
-     - 3.157
-     - 3.160
-
-Fast corner, scan shift mode
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The largest insertion is 1.354 ns and the core-domain skew is 0.173 ns over
-8334 sinks.
-
-.. list-table:: Lane clock pins, rising edge (ns)
-   :header-rows: 1
-
-   * - Lane
-     - Pin, early
-     - Pin, late
-     - Root buffer, early
-     - Root buffer, late
-   * - ``u_lane0``
-     - 0.727
-     - 0.803
-     - 0.729
-     - 0.806
-   * - ``u_lane1``
-     - 0.722
-     - 0.797
-     - 0.724
-     - 0.800
-   * - ``u_lane2``
-     - 0.722
-     - 0.797
-     - 0.724
-     - 0.800
-   * - ``u_lane3``
-     - 0.735
-     - 0.813
-     - 0.738
-     - 0.816
-
-.. list-table:: Register clock pins, late arrival (ns)
-   :header-rows: 1
-
-   * - Registers
-     - Clock pins
-     - Minimum
-     - Maximum
-     - Mean
-     - Spread
-   * - ``u_lane0``
-     - 1363
-     - 1.299
-     - 1.344
-     - 1.327
-     - 0.045
-   * - ``u_lane1``
-     - 1363
-     - 1.294
-     - 1.339
-     - 1.322
-     - 0.045
-   * - ``u_lane2``
-     - 1363
-     - 1.293
-     - 1.339
-     - 1.321
-     - 0.045
-   * - ``u_lane3``
-     - 1363
-     - 1.308
-     - 1.354
-     - 1.337
-     - 0.045
-   * - Top, ``core_clk``
-     - 2866
-     - 1.183
-     - 1.279
-     - 1.242
-     - 0.096
-   * - Top, ``apb_clk``
-     - 91
-     - 0.349
-     - 0.356
-     - 0.352
-     - 0.006
-
-.. list-table:: SRAM clock pins, late arrival (ns, estimates)
-   :header-rows: 1
-
-   * - Macro
-     - ``clk0``
-     - ``clk1``
-   * - ``u_acc_bank0.u_macro``
-     - 1.225
-     - 1.211
-   * - ``u_acc_bank1.u_macro``
-     - 1.212
-     - 1.209
-   * - ``u_acc_bank2.u_macro``
-     - 1.214
-     - 1.188
-   * - ``u_acc_bank3.u_macro``
-     - 1.212
-     - 1.191
-   * - ``u_line_bank0.u_macro``
-     - 1.201
-     - 1.206
-   * - ``u_line_bank1.u_macro``
-     - 1.202
-     - 1.198
-   * - ``u_line_bank2.u_macro``
-     - 1.198
-     - 1.181
-   * - ``u_line_bank3.u_macro``
-     - 1.181
-     - 1.182
+     - 1.403
+     - 1.392
 
 Hold buffers, scan shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,32 +531,32 @@ Hold buffers, scan shift mode
      - Cell area (um2)
      - Share (%)
    * - Top's own cells
-     - 152
-     - 703.2
-     - 234880.3
-     - 0.30
+     - 429
+     - 2122.0
+     - 250682.9
+     - 0.85
    * - ``u_lane0``
-     - 7
-     - 41.3
-     - 101954.0
+     - 9
+     - 46.3
+     - 102883.7
      - 0.04
    * - ``u_lane1``
-     - 7
-     - 41.3
-     - 101954.0
+     - 9
+     - 46.3
+     - 102883.7
      - 0.04
    * - ``u_lane2``
-     - 7
-     - 41.3
-     - 101954.0
+     - 9
+     - 46.3
+     - 102883.7
      - 0.04
    * - ``u_lane3``
-     - 7
-     - 41.3
-     - 101954.0
+     - 9
+     - 46.3
+     - 102883.7
      - 0.04
    * - Both levels
-     - 180
-     - 868.3
-     - 642696.4
-     - 0.14
+     - 465
+     - 2307.2
+     - 662217.6
+     - 0.35

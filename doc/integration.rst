@@ -482,3 +482,64 @@ the port budgets, scan and resets are as for release 1.0. Scan chain 8 is
 19 flops longer (1,452), and the shift patterns must follow the 1.1
 netlist. The limit, the flag, its enable and the once-a-pulse flop are reset by the core reset.
 Power on the workload is 154.6 mW.
+
+Release 1.2
+-----------
+
+Release 1.2 (commit @RELEASE@, run release-1.2, ``runs/release_1.2.rst``) is
+a new base of both levels, built from the RTL by the full flow. It holds
+release 1.1's registers, reads ``ID`` 0x4250_0102, and adds spare groups at
+both levels and a revision field that a metal-only revision can set. The
+die, core, pins and pin order of both levels, and the places of the macros,
+are release 1.0's, so the chip's floorplan and its routes to the block stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.2
+   * - Top and lane GDS, netlists, Liberty, SPEF
+     - New, under ``build/bpa_top/views`` and ``build/bpa_lane/views`` with
+       release 1.0's names (``make LEVEL=bpa_top views``); chip integration
+       swaps them all
+   * - Abstract LEFs
+     - Pins, pin order and outline as release 1.0's (``make lane-lef-check
+       top-lef-check``); antenna values and obstructions are new
+   * - SDCs
+     - New, with the typical corner added to the slow and fast ones
+
+Sign-off's mean clock arrival at the top's registers, from which the port
+budgets count, is at release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``core_clk``
+     - 4.028
+     - 2.264
+     - 1.519
+   * - ``apb_clk``
+     - 1.039
+     - 0.599
+     - 0.408
+
+The flow measures the top's ``core_clk`` insertion at 2.419 to 4.316 ns at
+the slow corner and 0.903 to 1.596 ns at the fast one. The chip's tree must
+drive the clock pins earlier by the mean arrival, which is later than at
+release 1.0. The supplies are unchanged, with an IR drop of 0.52% of the
+top's 2.0% and 0.016% of the lane's 1.0%, and power on the workload is
+157.3 mW.
+
+The scan chains hold the spare flops: the top's chains 8 to 10 have 1,515,
+1,516 and 93 flops and each lane's chains 690 and 691, so the shift patterns
+must follow the 1.2 netlists. The spare flops hold 0 after reset and in
+functional use, and feed nothing but the chains. The lane's budget for the
+released core reset is 8.5 ns (7.5 ns before), since one 1.2 build of the
+top delivered it at 7.69 ns; the release build delivers it at 5.62 ns. Every
+other lane budget is unchanged, with at least 0.099 ns to spare in the
+assembled design.

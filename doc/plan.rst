@@ -514,8 +514,9 @@ the late side, and the integration notes give each group's measured margins.
      - 8.5
      -
      - The released reset leaves the top's synchronizer through the reset
-       buffer tree. Release 1.2's top delivers it at 7.69 ns, where the 7.5 ns
-       of releases 1.0 and 1.1 was missed by 0.19 ns.
+       buffer tree. A build of release 1.2's top delivered it at 7.69 ns,
+       where the 7.5 ns of releases 1.0 and 1.1 was missed by 0.19 ns; the
+       release build delivers it at 5.62 ns.
    * - ``scan_in``, ``scan_out``
      - 8.0
      - 8.0
@@ -552,10 +553,10 @@ Size
      - 9,146
    * - Top's own logic, synthesized
      - 13,000
-     - 10,549
+     - 10,596
    * - Placed, both levels
      - about 77,000
-     - 61,450 (21,946 at the top, 9,876 a lane)
+     - 63,304 (23,252 at the top, 10,013 a lane)
 
 The lane is measured at a ``PHASOR_WIDTH`` of 14, the top of its accepted
 range, and the planned size is now this measured one. It is smaller than the estimate
@@ -563,8 +564,9 @@ because a pixel occupies a lane for two cycles, and the sine table and the
 rotator's two multipliers serve the cosine in the first cycle and the sine in
 the second. One table lookup and two multipliers therefore do the work that
 two lookups and four multipliers would do at one pixel a cycle. The measured
-figures come from the synthesis of the frozen RTL and the routed layouts of
-release 1.0 (runs/release_1.0.rst). The lane's synthesis grew from 9,125 to
+figures come from the synthesis and the routed layouts of release 1.2
+(runs/release_1.2.rst), spare cells included; release 1.0 had 10,549 cells
+synthesized at the top and 61,450 placed. The lane's synthesis grew from 9,125 to
 9,146 cells when its port budgets were set to what the assembled design
 delivers. Nothing was added to
 reach the estimate.

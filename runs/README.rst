@@ -193,6 +193,56 @@ file named in the last column.
      - 0 router
      - 236,818
      - release_1.1.rst
+   * - top12-1
+     - 3246319
+     - routed, merged RTL at release 1.0's outline
+     - +0.175
+     - 0
+     - +0.126
+     - 0
+     - 0 router
+     - 233,765
+     - release_1.2.rst
+   * - top12-2
+     - 10e8c27
+     - routed with spares, skew 0.704 ns
+     - +0.183
+     - 0
+     - +0.105
+     - 0
+     - 0 router
+     - 250,995
+     - release_1.2.rst
+   * - top12-3
+     - c775bc4
+     - signed off but antenna, record
+     - +0.183
+     - 0
+     - +0.106
+     - 0
+     - 0 router
+     - 251,490
+     - release_1.2.rst
+   * - top12-4
+     - 14e9d7a
+     - signed off, lane reset budget missed
+     - +0.183
+     - 0
+     - +0.112
+     - 0
+     - 0 router
+     - 250,683
+     - release_1.2.rst
+   * - top12-5
+     - 514c013
+     - release 1.2 build, signed off
+     - +0.128
+     - 0
+     - +0.108
+     - 0
+     - 0 router
+     - 253,117
+     - release_1.2.rst
 
 The top's WNS and TNS from top-2 on are flat figures across both levels,
 which include the lanes' own trees. The arbitration cycle model's results, beside the RTL's, are in
@@ -203,4 +253,6 @@ build of release 1.0, made by ``make signoff`` from a clean clone, and eco-1
 is the ECO stage run on a copy of lane-5 with a hold margin that the layout
 lacks. Eco11-7 is the last of seven runs of release 1.1's ECO on top-9
 (release_1.1.rst lists all seven), and top-10 is release 1.1, built by
-``make signoff`` from a clean clone on a rebuilt top-9.
+``make signoff`` from a clean clone on a rebuilt top-9. Top12-1 to top12-5 lead to release 1.2, a new base
+of both levels; their WNS is flat across both levels, and top12-5 is the
+layout that ``make signoff`` rebuilt from a clean clone for the release.
