@@ -592,7 +592,9 @@ database, because release 1.0 is signed off and handed to chip integration.
 Only the top's register file changes, so an ECO keeps every other cell, the
 clock tree, the pins and the lane views as they were signed off, and chip
 integration swaps only the top's views. Release 1.0's RTL, bench and scripts
-stay as they are and make still rebuilds its database.
+stay as they are and make still rebuilds its database. The patches, the ECO
+level and its scripts named below are those of release 1.1's commit
+(b5c3347); from release 1.2 the change is part of the RTL.
 
 Method
 ~~~~~~
