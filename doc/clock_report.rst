@@ -3,7 +3,7 @@ Clock report
 
 This report is written by ``make LEVEL=bpa_top flat-timing`` through
 scripts/clock_report.py from the flat timing of run release-1.2 at commit
-14e9d7a, and is not edited by hand.
+b6dbe09, and is not edited by hand.
 
 Both levels are timed flat on their extracted parasitics with 5% on-chip
 variation, each lane copy through its own clock tree. An arrival is that of
@@ -29,7 +29,7 @@ Functional mode
 Slow corner, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The largest insertion is 4.105 ns and the core-domain skew is 0.392 ns over
+The largest insertion is 4.316 ns and the core-domain skew is 0.483 ns over
 8571 sinks.
 
 .. list-table:: Lane clock pins, rising edge (ns)
@@ -41,25 +41,25 @@ The largest insertion is 4.105 ns and the core-domain skew is 0.392 ns over
      - Root buffer, early
      - Root buffer, late
    * - ``u_lane0``
-     - 2.168
-     - 2.396
-     - 2.174
-     - 2.403
+     - 2.416
+     - 2.670
+     - 2.421
+     - 2.676
    * - ``u_lane1``
-     - 2.217
-     - 2.451
-     - 2.223
-     - 2.457
+     - 2.522
+     - 2.788
+     - 2.527
+     - 2.793
    * - ``u_lane2``
-     - 2.220
-     - 2.453
-     - 2.225
-     - 2.459
+     - 2.492
+     - 2.754
+     - 2.497
+     - 2.760
    * - ``u_lane3``
-     - 2.315
-     - 2.558
-     - 2.320
-     - 2.564
+     - 2.420
+     - 2.675
+     - 2.425
+     - 2.680
 
 .. list-table:: Register clock pins, late arrival (ns)
    :header-rows: 1
@@ -72,40 +72,40 @@ The largest insertion is 4.105 ns and the core-domain skew is 0.392 ns over
      - Spread
    * - ``u_lane0``
      - 1381
-     - 3.813
-     - 3.929
-     - 3.841
-     - 0.116
+     - 4.031
+     - 4.171
+     - 4.090
+     - 0.140
    * - ``u_lane1``
      - 1381
-     - 3.835
-     - 3.951
-     - 3.864
-     - 0.116
+     - 4.148
+     - 4.288
+     - 4.206
+     - 0.141
    * - ``u_lane2``
      - 1381
-     - 3.837
-     - 3.953
-     - 3.866
-     - 0.116
+     - 4.117
+     - 4.257
+     - 4.175
+     - 0.140
    * - ``u_lane3``
      - 1381
-     - 3.972
-     - 4.088
-     - 4.001
-     - 0.116
+     - 4.034
+     - 4.175
+     - 4.093
+     - 0.140
    * - Top, ``core_clk``
      - 3031
-     - 3.713
-     - 4.105
-     - 3.959
-     - 0.392
+     - 3.869
+     - 4.316
+     - 4.152
+     - 0.447
    * - Top, ``apb_clk``
      - 93
-     - 1.076
-     - 1.105
-     - 1.092
-     - 0.029
+     - 1.078
+     - 1.085
+     - 1.082
+     - 0.008
 
 .. list-table:: SRAM clock pins, late arrival (ns, estimates)
    :header-rows: 1
@@ -114,34 +114,34 @@ The largest insertion is 4.105 ns and the core-domain skew is 0.392 ns over
      - ``clk0``
      - ``clk1``
    * - ``u_acc_bank0.u_macro``
-     - 3.805
-     - 3.822
+     - 3.894
+     - 3.931
    * - ``u_acc_bank1.u_macro``
-     - 4.005
-     - 3.872
+     - 3.905
+     - 4.105
    * - ``u_acc_bank2.u_macro``
-     - 3.863
-     - 3.911
+     - 4.101
+     - 4.213
    * - ``u_acc_bank3.u_macro``
-     - 3.885
-     - 3.746
+     - 4.208
+     - 3.833
    * - ``u_line_bank0.u_macro``
-     - 3.777
-     - 3.991
+     - 4.005
+     - 3.983
    * - ``u_line_bank1.u_macro``
-     - 3.789
-     - 3.740
+     - 3.984
+     - 3.978
    * - ``u_line_bank2.u_macro``
-     - 3.722
-     - 3.733
+     - 3.979
+     - 4.003
    * - ``u_line_bank3.u_macro``
-     - 3.766
-     - 3.745
+     - 4.120
+     - 3.960
 
 Fast corner, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The largest insertion is 1.532 ns and the core-domain skew is 0.155 ns over
+The largest insertion is 1.597 ns and the core-domain skew is 0.170 ns over
 8571 sinks.
 
 .. list-table:: Lane clock pins, rising edge (ns)
@@ -153,25 +153,25 @@ The largest insertion is 1.532 ns and the core-domain skew is 0.155 ns over
      - Root buffer, early
      - Root buffer, late
    * - ``u_lane0``
-     - 0.805
-     - 0.890
-     - 0.809
-     - 0.894
+     - 0.901
+     - 0.996
+     - 0.904
+     - 0.999
    * - ``u_lane1``
-     - 0.823
-     - 0.909
-     - 0.826
-     - 0.913
+     - 0.939
+     - 1.038
+     - 0.942
+     - 1.041
    * - ``u_lane2``
-     - 0.822
-     - 0.908
-     - 0.825
-     - 0.912
+     - 0.929
+     - 1.027
+     - 0.932
+     - 1.030
    * - ``u_lane3``
-     - 0.856
-     - 0.946
-     - 0.859
-     - 0.950
+     - 0.906
+     - 1.001
+     - 0.908
+     - 1.004
 
 .. list-table:: Register clock pins, late arrival (ns)
    :header-rows: 1
@@ -184,40 +184,40 @@ The largest insertion is 1.532 ns and the core-domain skew is 0.155 ns over
      - Spread
    * - ``u_lane0``
      - 1381
-     - 1.400
-     - 1.467
-     - 1.436
-     - 0.067
+     - 1.504
+     - 1.555
+     - 1.533
+     - 0.051
    * - ``u_lane1``
      - 1381
-     - 1.412
-     - 1.479
-     - 1.448
-     - 0.067
+     - 1.546
+     - 1.597
+     - 1.575
+     - 0.051
    * - ``u_lane2``
      - 1381
-     - 1.411
-     - 1.477
-     - 1.447
-     - 0.067
+     - 1.536
+     - 1.587
+     - 1.564
+     - 0.051
    * - ``u_lane3``
      - 1381
-     - 1.455
-     - 1.522
-     - 1.491
-     - 0.067
+     - 1.509
+     - 1.560
+     - 1.538
+     - 0.051
    * - Top, ``core_clk``
      - 3031
-     - 1.377
-     - 1.532
-     - 1.474
-     - 0.155
+     - 1.434
+     - 1.596
+     - 1.545
+     - 0.162
    * - Top, ``apb_clk``
      - 93
-     - 0.405
-     - 0.422
      - 0.415
-     - 0.017
+     - 0.422
+     - 0.420
+     - 0.007
 
 .. list-table:: SRAM clock pins, late arrival (ns, estimates)
    :header-rows: 1
@@ -226,29 +226,29 @@ The largest insertion is 1.532 ns and the core-domain skew is 0.155 ns over
      - ``clk0``
      - ``clk1``
    * - ``u_acc_bank0.u_macro``
-     - 1.412
-     - 1.425
+     - 1.458
+     - 1.458
    * - ``u_acc_bank1.u_macro``
-     - 1.488
-     - 1.434
+     - 1.463
+     - 1.516
    * - ``u_acc_bank2.u_macro``
-     - 1.430
-     - 1.453
+     - 1.514
+     - 1.557
    * - ``u_acc_bank3.u_macro``
-     - 1.446
-     - 1.392
+     - 1.556
+     - 1.427
    * - ``u_line_bank0.u_macro``
-     - 1.392
-     - 1.473
+     - 1.494
+     - 1.485
    * - ``u_line_bank1.u_macro``
-     - 1.412
-     - 1.389
+     - 1.488
+     - 1.482
    * - ``u_line_bank2.u_macro``
-     - 1.383
-     - 1.394
+     - 1.482
+     - 1.481
    * - ``u_line_bank3.u_macro``
-     - 1.403
-     - 1.392
+     - 1.526
+     - 1.486
 
 Hold buffers, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,35 +262,35 @@ Hold buffers, functional mode
      - Cell area (um2)
      - Share (%)
    * - Top's own cells
-     - 429
-     - 2122.0
-     - 250682.9
-     - 0.85
+     - 199
+     - 954.7
+     - 253149.0
+     - 0.38
    * - ``u_lane0``
-     - 9
-     - 46.3
-     - 102883.7
-     - 0.04
+     - 21
+     - 101.3
+     - 103463.0
+     - 0.10
    * - ``u_lane1``
-     - 9
-     - 46.3
-     - 102883.7
-     - 0.04
+     - 21
+     - 101.3
+     - 103463.0
+     - 0.10
    * - ``u_lane2``
-     - 9
-     - 46.3
-     - 102883.7
-     - 0.04
+     - 21
+     - 101.3
+     - 103463.0
+     - 0.10
    * - ``u_lane3``
-     - 9
-     - 46.3
-     - 102883.7
-     - 0.04
+     - 21
+     - 101.3
+     - 103463.0
+     - 0.10
    * - Both levels
-     - 465
-     - 2307.2
-     - 662217.6
-     - 0.35
+     - 283
+     - 1360.1
+     - 667001.0
+     - 0.20
 
 Scan shift mode
 ---------------
@@ -298,7 +298,7 @@ Scan shift mode
 Slow corner, scan shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The largest insertion is 4.105 ns and the core-domain skew is 0.392 ns over
+The largest insertion is 4.316 ns and the core-domain skew is 0.483 ns over
 8571 sinks.
 
 .. list-table:: Lane clock pins, rising edge (ns)
@@ -310,25 +310,25 @@ The largest insertion is 4.105 ns and the core-domain skew is 0.392 ns over
      - Root buffer, early
      - Root buffer, late
    * - ``u_lane0``
-     - 2.168
-     - 2.396
-     - 2.174
-     - 2.403
+     - 2.416
+     - 2.670
+     - 2.421
+     - 2.676
    * - ``u_lane1``
-     - 2.217
-     - 2.451
-     - 2.223
-     - 2.457
+     - 2.522
+     - 2.788
+     - 2.527
+     - 2.793
    * - ``u_lane2``
-     - 2.220
-     - 2.453
-     - 2.225
-     - 2.459
+     - 2.492
+     - 2.754
+     - 2.497
+     - 2.760
    * - ``u_lane3``
-     - 2.315
-     - 2.558
-     - 2.320
-     - 2.564
+     - 2.420
+     - 2.675
+     - 2.425
+     - 2.680
 
 .. list-table:: Register clock pins, late arrival (ns)
    :header-rows: 1
@@ -341,40 +341,40 @@ The largest insertion is 4.105 ns and the core-domain skew is 0.392 ns over
      - Spread
    * - ``u_lane0``
      - 1381
-     - 3.813
-     - 3.929
-     - 3.841
-     - 0.116
+     - 4.031
+     - 4.171
+     - 4.090
+     - 0.140
    * - ``u_lane1``
      - 1381
-     - 3.835
-     - 3.951
-     - 3.864
-     - 0.116
+     - 4.148
+     - 4.288
+     - 4.206
+     - 0.141
    * - ``u_lane2``
      - 1381
-     - 3.837
-     - 3.953
-     - 3.866
-     - 0.116
+     - 4.117
+     - 4.257
+     - 4.175
+     - 0.140
    * - ``u_lane3``
      - 1381
-     - 3.972
-     - 4.088
-     - 4.001
-     - 0.116
+     - 4.034
+     - 4.175
+     - 4.093
+     - 0.140
    * - Top, ``core_clk``
      - 3031
-     - 3.713
-     - 4.105
-     - 3.959
-     - 0.392
+     - 3.869
+     - 4.316
+     - 4.152
+     - 0.447
    * - Top, ``apb_clk``
      - 93
-     - 1.076
-     - 1.105
-     - 1.092
-     - 0.029
+     - 1.078
+     - 1.085
+     - 1.082
+     - 0.008
 
 .. list-table:: SRAM clock pins, late arrival (ns, estimates)
    :header-rows: 1
@@ -383,34 +383,34 @@ The largest insertion is 4.105 ns and the core-domain skew is 0.392 ns over
      - ``clk0``
      - ``clk1``
    * - ``u_acc_bank0.u_macro``
-     - 3.805
-     - 3.822
+     - 3.894
+     - 3.931
    * - ``u_acc_bank1.u_macro``
-     - 4.005
-     - 3.872
+     - 3.905
+     - 4.105
    * - ``u_acc_bank2.u_macro``
-     - 3.863
-     - 3.911
+     - 4.101
+     - 4.213
    * - ``u_acc_bank3.u_macro``
-     - 3.885
-     - 3.746
+     - 4.208
+     - 3.833
    * - ``u_line_bank0.u_macro``
-     - 3.777
-     - 3.991
+     - 4.005
+     - 3.983
    * - ``u_line_bank1.u_macro``
-     - 3.789
-     - 3.740
+     - 3.984
+     - 3.978
    * - ``u_line_bank2.u_macro``
-     - 3.722
-     - 3.733
+     - 3.979
+     - 4.003
    * - ``u_line_bank3.u_macro``
-     - 3.766
-     - 3.745
+     - 4.120
+     - 3.960
 
 Fast corner, scan shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The largest insertion is 1.532 ns and the core-domain skew is 0.155 ns over
+The largest insertion is 1.597 ns and the core-domain skew is 0.170 ns over
 8571 sinks.
 
 .. list-table:: Lane clock pins, rising edge (ns)
@@ -422,25 +422,25 @@ The largest insertion is 1.532 ns and the core-domain skew is 0.155 ns over
      - Root buffer, early
      - Root buffer, late
    * - ``u_lane0``
-     - 0.805
-     - 0.890
-     - 0.809
-     - 0.894
+     - 0.901
+     - 0.996
+     - 0.904
+     - 0.999
    * - ``u_lane1``
-     - 0.823
-     - 0.909
-     - 0.826
-     - 0.913
+     - 0.939
+     - 1.038
+     - 0.942
+     - 1.041
    * - ``u_lane2``
-     - 0.822
-     - 0.908
-     - 0.825
-     - 0.912
+     - 0.929
+     - 1.027
+     - 0.932
+     - 1.030
    * - ``u_lane3``
-     - 0.856
-     - 0.946
-     - 0.859
-     - 0.950
+     - 0.906
+     - 1.001
+     - 0.908
+     - 1.004
 
 .. list-table:: Register clock pins, late arrival (ns)
    :header-rows: 1
@@ -453,40 +453,40 @@ The largest insertion is 1.532 ns and the core-domain skew is 0.155 ns over
      - Spread
    * - ``u_lane0``
      - 1381
-     - 1.400
-     - 1.467
-     - 1.436
-     - 0.067
+     - 1.504
+     - 1.555
+     - 1.533
+     - 0.051
    * - ``u_lane1``
      - 1381
-     - 1.412
-     - 1.479
-     - 1.448
-     - 0.067
+     - 1.546
+     - 1.597
+     - 1.575
+     - 0.051
    * - ``u_lane2``
      - 1381
-     - 1.411
-     - 1.477
-     - 1.447
-     - 0.067
+     - 1.536
+     - 1.587
+     - 1.564
+     - 0.051
    * - ``u_lane3``
      - 1381
-     - 1.455
-     - 1.522
-     - 1.491
-     - 0.067
+     - 1.509
+     - 1.560
+     - 1.538
+     - 0.051
    * - Top, ``core_clk``
      - 3031
-     - 1.377
-     - 1.532
-     - 1.474
-     - 0.155
+     - 1.434
+     - 1.596
+     - 1.545
+     - 0.162
    * - Top, ``apb_clk``
      - 93
-     - 0.405
-     - 0.422
      - 0.415
-     - 0.017
+     - 0.422
+     - 0.420
+     - 0.007
 
 .. list-table:: SRAM clock pins, late arrival (ns, estimates)
    :header-rows: 1
@@ -495,29 +495,29 @@ The largest insertion is 1.532 ns and the core-domain skew is 0.155 ns over
      - ``clk0``
      - ``clk1``
    * - ``u_acc_bank0.u_macro``
-     - 1.412
-     - 1.425
+     - 1.458
+     - 1.458
    * - ``u_acc_bank1.u_macro``
-     - 1.488
-     - 1.434
+     - 1.463
+     - 1.516
    * - ``u_acc_bank2.u_macro``
-     - 1.430
-     - 1.453
+     - 1.514
+     - 1.557
    * - ``u_acc_bank3.u_macro``
-     - 1.446
-     - 1.392
+     - 1.556
+     - 1.427
    * - ``u_line_bank0.u_macro``
-     - 1.392
-     - 1.473
+     - 1.494
+     - 1.485
    * - ``u_line_bank1.u_macro``
-     - 1.412
-     - 1.389
+     - 1.488
+     - 1.482
    * - ``u_line_bank2.u_macro``
-     - 1.383
-     - 1.394
+     - 1.482
+     - 1.481
    * - ``u_line_bank3.u_macro``
-     - 1.403
-     - 1.392
+     - 1.526
+     - 1.486
 
 Hold buffers, scan shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,32 +531,32 @@ Hold buffers, scan shift mode
      - Cell area (um2)
      - Share (%)
    * - Top's own cells
-     - 429
-     - 2122.0
-     - 250682.9
-     - 0.85
+     - 199
+     - 954.7
+     - 253149.0
+     - 0.38
    * - ``u_lane0``
-     - 9
-     - 46.3
-     - 102883.7
-     - 0.04
+     - 21
+     - 101.3
+     - 103463.0
+     - 0.10
    * - ``u_lane1``
-     - 9
-     - 46.3
-     - 102883.7
-     - 0.04
+     - 21
+     - 101.3
+     - 103463.0
+     - 0.10
    * - ``u_lane2``
-     - 9
-     - 46.3
-     - 102883.7
-     - 0.04
+     - 21
+     - 101.3
+     - 103463.0
+     - 0.10
    * - ``u_lane3``
-     - 9
-     - 46.3
-     - 102883.7
-     - 0.04
+     - 21
+     - 101.3
+     - 103463.0
+     - 0.10
    * - Both levels
-     - 465
-     - 2307.2
-     - 662217.6
-     - 0.35
+     - 283
+     - 1360.1
+     - 667001.0
+     - 0.20
