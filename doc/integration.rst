@@ -486,7 +486,7 @@ Power on the workload is 154.6 mW.
 Release 1.2
 -----------
 
-Release 1.2 (commit @RELEASE@, run release-1.2, ``runs/release_1.2.rst``) is
+Release 1.2 (commit b6dbe09, run release-1.2, ``runs/release_1.2.rst``) is
 a new base of both levels, built from the RTL by the full flow. It holds
 release 1.1's registers, reads ``ID`` 0x4250_0102, and adds spare groups at
 both levels and a revision field that a metal-only revision can set. The

@@ -5,8 +5,49 @@ Release 1.2 is a new base revision, built from the RTL by the full flow at
 both levels: release 1.1's change merged into the RTL and the bench, spare
 groups at both levels, the revision field of ``ID`` in eight tie cells drawn
 as metal, and release 1.0's die, core, pins and pin order. It is the build of
-commit @RELEASE@, made by one ``make signoff`` from a clean clone of that
-commit with ``build/`` empty (run release-1.2). @RELEASE_RUN@
+commit b6dbe09, made by one ``make signoff`` from a clean clone of that
+commit with ``build/`` empty (run release-1.2), in 65 minutes. Its layouts and sign-off figures equal
+those of the build that recorded ``runs/signoff.csv`` (the same commit's
+content at eight threads): the top's routed DEF is byte for byte the same.
+
+Sign-off
+--------
+
+The verdicts of run release-1.2, each with ``--release``, and the steps of
+``make signoff``::
+
+    SIGNOFF PASS bpa_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS bpa_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS bpa_top_rehearsal: 32 passed; not applicable: rebuilt, faults
+    PASS top-flat-timing
+    PASS lane-bench-gates
+    PASS lane-scan-shift
+    PASS top-scan-shift
+    PASS xprop
+    PASS lane-check-floorplan
+    PASS top-check-floorplan
+    PASS lane-equivalence
+    PASS top-equivalence
+    PASS lane-spare-report
+    PASS top-spare-report
+    PASS lane-lef-check
+    PASS top-lef-check
+    PASS revision-cells-all
+    PASS top-revision-geometry
+    PASS top-revision-geometry-fails
+    PASS rehearsal-synth
+    PASS rehearsal-gds
+    PASS rehearsal-revision-geometry
+    PASS rehearsal-eco-check-fails
+    FAIL lane-eco-exercise
+
+The failing step asks the post-route ECO stage, on a copy of the lane, for a
+hold margin of 0.2 ns that the layout does not have. It reached the margin
+(fast hold +0.220 ns from +0.101 ns) but its hold buffers left slow
+functional setup at -0.292 ns from +0.128 ns, and the stage stopped with
+FLW-0031. Release 1.0's lane, with +0.175 ns of setup, passed the same
+exercise. It stands in ``signoff/pending``; it is not a sign-off check, and
+the lane's sign-off passed.
 
 Runs
 ----

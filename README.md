@@ -20,15 +20,15 @@ step uses are listed in [tools/README.rst](tools/README.rst).
 
 | Release | Commit | Content | Rebuilt by |
 |---|---|---|---|
-| 1.2 | @RELEASE@ | new base at both levels: release 1.1's change in the RTL, spare cells, a revision field set by metal, release 1.0's outline and pins | `make signoff` in a clean clone of that commit |
+| 1.2 | `b6dbe09` | new base at both levels: release 1.1's change in the RTL, spare cells, a revision field set by metal, release 1.0's outline and pins | `make signoff` in a clean clone of that commit |
 | 1.1 | `b5c3347` | pulse overrun interrupt, as a functional ECO of release 1.0's top | `make signoff` in a clean clone of `b5c3347` (rebuilds 1.0 first) |
 | 1.0 | `7057af7` | first release; RTL frozen at `8006ae8` | `make signoff` in a clean clone of `7057af7` |
 
 ## Status
 
-Release 1.2 is commit @RELEASE@. @RELEASE_RUN@ The figures below come from
+Release 1.2 is commit `b6dbe09`. One `make signoff` from a clean clone of that commit, with `build/` empty, built both levels and the rehearsal from the RTL (65 minutes) and ended with `signoff run --release` in **SIGNOFF PASS** at the lane (29 checks passed), the top (31) and the rehearsal (32), each with its record check, and every check of the release passed: flat timing with the clock report and the lane budgets, scan shift, the four-state reset check, both levels' equivalence, the floorplan, LEF, spare and revision checks and the rehearsal's. One other step of the target failed: the ECO exercise on the lane (`make lane-eco-exercise`), which asks the post-route ECO stage for a 0.2 ns hold margin, reached it but left the lane's slow setup at -0.292 ns; it stands in `signoff/pending`. The figures below come from
 that build (run release-1.2, [runs/release_1.2.rst](runs/release_1.2.rst)).
-`signoff/pending` is empty.
+Later commits change only documents, records and the pending list.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -126,6 +126,10 @@ Closed at release 1.2:
 
 Open and limits:
 
+- the ECO exercise on release 1.2's lane misses: asked for a 0.2 ns hold
+  margin, the post-route ECO stage left slow functional setup at -0.292 ns
+  from +0.128 ns, where release 1.0's lane passed the same exercise
+  (`signoff/pending`); the exercise is not a sign-off check;
 - the spare grid needs 74 groups at the top (4.5% of its cell area) and 9 in
   the lane, where the plan estimated about 60 and 8; the lane's farthest
   cell is 116.3 um from a group against 120 um;
