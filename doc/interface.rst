@@ -195,7 +195,8 @@ write-only fields return zero. A write to a read-only register has no effect
 and no error. Release 1.1 adds ``PULSE_LIMIT`` and bit 3 of ``IRQ_STATUS``
 and ``IRQ_ENABLE``, and release 1.2 keeps them. Release 1.0 has none of them:
 there bits 31:3 of both words read zero, and 0x04C is outside the register
-map.
+map. Release 1.3 adds bit 1 of ``CTRL``, which reads zero in earlier
+releases.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +210,8 @@ map.
      - ``ID``
      - RO
      - 0x4250_01RR, where RR (bits 7:0) is the release's minor number:
-       0x4250_0102 in release 1.2, 0x4250_0101 in release 1.1 and
+       0x4250_0103 in release 1.3, 0x4250_0102 in release 1.2,
+       0x4250_0101 in release 1.1 and
        0x4250_0100 in release 1.0. From release 1.2 each bit of RR is set by
        metal alone, so a later metal-only revision can change it.
    * - 0x004
@@ -217,7 +219,9 @@ map.
      - RW
      - Bit 0 ``RUN``: pulses start only while it is set. Clearing it lets
        the pulse in progress and any drain finish, then holds the sequencer.
-       Reset 0.
+       From release 1.3 bit 1 ``HALT_ON_ERROR``: while it is set, a
+       ``LINE_ERROR`` or ``PULSE_OVERRUN`` clears ``RUN`` and holds it clear
+       (see Halt on error). Reset 0, by the core reset only.
    * - 0x008
      - ``STATUS``
      - RO
@@ -378,6 +382,69 @@ compared with its predecessor's.
 ``PULSE_OVERRUN`` reaches ``apb_irq`` as the other flags do, when bit 3 of
 ``IRQ_ENABLE`` is set.
 
+Halt on error
+-------------
+
+From release 1.3 the sequencer can stop by itself on an error, so that no
+further pulse is accumulated into the tile before software has looked. After
+a malformed line the loader's discard can swallow the next line, and lines
+and geometry records can then be paired wrongly. After an overrun the
+real-time bound is broken.
+
+While ``HALT_ON_ERROR`` is set and ``LINE_ERROR`` or ``PULSE_OVERRUN`` is set
+in ``IRQ_STATUS``, ``RUN`` is clear, and a ``CTRL`` write that keeps
+``HALT_ON_ERROR`` set cannot set it. The event that sets either flag clears
+``RUN`` at the clock edge that sets the flag. Clearing ``RUN`` in this way acts
+as a write of 0 does: the pulse in progress and any drain finish, and no
+further pulse starts, so no further geometry record is consumed.
+
+The halt does not stop the loader. ``rl_ready`` behaves as with the halt
+clear: the loader finishes a discard and fills its free line halves, then
+holds ``rl_ready`` low, since no pulse starts to free a half. Lines that were
+loaded stay paired with the records that follow, in order. Software resumes
+by clearing the flags in ``IRQ_STATUS`` and then setting ``RUN``.
+``PUSH_ERROR`` does not halt, because a refused push changes no image. The
+flags, their enables and ``apb_irq`` behave as with the halt clear, and with
+``HALT_ON_ERROR`` clear the block behaves as release 1.2.
+
+The halt is judged on the next value of ``HALT_ON_ERROR`` and on the flags
+before a clear takes effect, in the cycle in which the core takes a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - An event while ``HALT_ON_ERROR`` is set
+     - ``RUN`` reads clear from the cycle in which the flag reads set.
+   * - An event in the cycle in which the core takes a ``CTRL`` write
+     - ``HALT_ON_ERROR`` takes the written value. If that is 1, ``RUN``
+       is clear, whatever was written to it. If it is 0, ``RUN`` takes the
+       written value.
+   * - A ``CTRL`` write that sets ``HALT_ON_ERROR`` while a flag is set
+     - ``RUN`` is clear from the next cycle, whatever was written to it. No
+       pulse starts.
+   * - A ``CTRL`` write that sets ``RUN`` and keeps ``HALT_ON_ERROR`` set
+       while a flag is set
+     - ``RUN`` stays clear, and ``HALT_ON_ERROR`` reads set.
+   * - A ``CTRL`` write of ``RUN`` = 1 and ``HALT_ON_ERROR`` = 0 while a
+       flag is set
+     - The halt ends and ``RUN`` is set, as in release 1.2.
+   * - A second malformed line that ends while ``RUN`` is clear
+     - ``LINE_ERROR`` is set again (or stays set). A later write that sets
+       ``RUN`` leaves it clear until the flag is cleared.
+   * - Flags cleared, then ``RUN`` set
+     - Pulses start again with the next line and record in the queue.
+   * - Flags cleared in the cycle of a new event
+     - The flag stays set, so ``RUN`` stays clear.
+   * - ``PUSH_ERROR``
+     - No halt.
+   * - A core reset
+     - ``HALT_ON_ERROR`` and ``RUN`` return to 0.
+   * - An APB reset
+     - Has no effect on ``HALT_ON_ERROR`` or ``RUN``.
+
 Contention and ordering
 -----------------------
 
@@ -404,6 +471,9 @@ Contention and ordering
        finished pulses reach the captured count.
    * - ``CTRL.RUN`` cleared during a pulse or drain
      - The pulse or drain finishes; no new pulse starts until it is set.
+   * - An error event while ``CTRL.HALT_ON_ERROR`` is set, with or without
+       a ``CTRL`` write in the same cycle
+     - The event wins over the write of ``RUN``; see Halt on error.
    * - An APB access during a drain
      - Served normally; the drain is not disturbed.
    * - ``IRQ_STATUS`` cleared in the cycle of a new event
