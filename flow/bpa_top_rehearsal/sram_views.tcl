@@ -1,1 +1,0 @@
-../bpa_top/sram_views.tcl
