@@ -157,6 +157,33 @@ foreach net [$block getNets] {
     }
 }
 
+# modes
+# every mode is timed at both corners in this session, so that hold repair spends no setup that another
+# mode's paths lack. The functional mode keeps the scenes slow and fast, and each other mode gets scenes
+# named after it with the same corners' parasitics.
+read_spef -name slow $stage_output.slow.spef
+read_spef -name fast $stage_output.fast.spef
+foreach sdc [concat [list $::env(SDC_FILE)] [lsearch -all -inline -not -exact $::env(SDC_MODES) $::env(SDC_FILE)]] {
+    set mode [mode_of $sdc]
+    read_sdc -mode $mode $sdc
+    if {$sdc ne $::env(SDC_FILE)} {
+        foreach corner {slow fast} {
+            define_scene ${mode}_$corner -mode $mode -spef $corner \
+                -liberty [concat $::env(LIB_[string toupper $corner]) $::env(ADDITIONAL_LIBS)]
+        }
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode [mode_of $::env(SDC_FILE)]
+
+# metal-only mode
+# spare cells are wired in and only the changed nets are routed again, so that no cell changes
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "metal"} {
+    source flow/12_eco_metal.tcl
+    exit
+}
+
 # repair on the extracted wires
 # the repairs keep the form of the logic and move no cells, so that the change stays small
 remove_fillers
@@ -172,13 +199,7 @@ with_test_pins_free {repair_design -slew_margin $slew_margin}
 if {"setup" in $to_fix} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -few_cells -skip_cell_moves
 }
-# hold is repaired in each mode in turn, the functional one last, and a mode read over another's
-# constraints keeps the exceptions that only the other sets, so the timing after the repair is read alone
-foreach sdc [concat [lsearch -all -inline -not -exact $::env(SDC_MODES) $::env(SDC_FILE)] [list $::env(SDC_FILE)]] {
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
-    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-}
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 
 # legalization of the new and resized cells
 # every other cell is locked meanwhile, so that only the repair's own cells move
@@ -256,7 +277,17 @@ check_power_grid -net $::env(GROUND_NET)
 
 source flow/save.tcl
 
-extract_corners $stage_output
+# parasitics of the repaired layout
+# each corner is extracted once, and the scenes of every mode at that corner read it
+foreach corner {slow fast} {
+    extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $corner])
+    write_spef $stage_output.$corner.spef
+    foreach scene [sta::scenes] {
+        if {[string match *$corner [$scene name]]} {
+            read_spef -corner [$scene name] $stage_output.$corner.spef
+        }
+    }
+}
 set after [read_timing $stage_output.odb $stage_output]
 set router_violations [drc_count $reports/12_eco.drc.rpt]
 report_stage 12_eco router_violations $router_violations \
