@@ -67,11 +67,13 @@ scan-shift-fails:
 	@echo "scan shift fails the broken netlists, as it must"
 
 # unknown outputs after reset
-# the top's RTL from an unknown start, the clock gates on the kit's cell models
-XPROP_BUILD = build/xprop
-XPROP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpa_top.json"))["files"]))')
-TOP_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"+define+{k}={v}" for k, v in (json.load(open("designs/bpa_top.json")).get("defines") or {}).items()))')
-BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"+define+{k}={v}" for k, v in (json.load(open("designs/bpa_top.json"))["bench"].get("defines") or {}).items()))')
+# the top's RTL from an unknown start, the clock gates on the kit's cell models; a level of patched sources
+# names its own design
+BENCH_DESIGN ?= designs/bpa_top.json
+XPROP_BUILD ?= build/xprop
+XPROP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+TOP_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"+define+{k}={v}" for k, v in (json.load(open("$(BENCH_DESIGN)")).get("defines") or {}).items()))')
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"+define+{k}={v}" for k, v in (json.load(open("$(BENCH_DESIGN)"))["bench"].get("defines") or {}).items()))')
 XPROP_DEFINES = +define+FUNCTIONAL +define+UNIT_DELAY= $(TOP_DEFINES)
 
 # $(1) run name, $(2) the RTL files
@@ -101,10 +103,10 @@ xprop-fails:
 	@echo "xprop check fails the flop without reset, as it must"
 
 # the testbench outside sign-off, in four states: make bench TEST=lines SEED=1
-BENCH_BUILD = build/bench
+BENCH_BUILD ?= build/bench
 TEST = workload
 SEED = 0
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpa_top.json"))["bench"]["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))') $(BENCH_PROBES)
 
 .PHONY: bench
 bench:
@@ -166,12 +168,12 @@ lane-bench:
 	@grep -q 'BENCH PASS' $(LANE_BENCH_LOG)
 
 # every run of both benches in four states
-BENCH_RUNS := $(shell python3 -c 'import json, re; print(" ".join(re.sub(r"\+test=(\S+)(?: \+seed=(\d+))?", lambda m: m.group(1) + ":" + (m.group(2) or "0"), a) for a in json.load(open("designs/bpa_top.json"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(shell python3 -c 'import json, re; print(" ".join(re.sub(r"\+test=(\S+)(?: \+seed=(\d+))?", lambda m: m.group(1) + ":" + (m.group(2) or "0"), a) for a in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
 LANE_BENCH_RUNS := $(shell python3 -c 'import tomllib, re; print(" ".join(re.sub(r"\+test=(\S+)(?: \+seed=(\d+))?", lambda m: m.group(1) + ":" + (m.group(2) or "0"), a) for a in tomllib.load(open("signoff/bpa_lane.toml", "rb"))["extra_bench"][0]["plusargs"]))')
 
 .PHONY: bench-all
 bench-all:
-	@test -n "$(BENCH_RUNS)" || { echo "bench: no runs in designs/bpa_top.json"; exit 1; }
+	@test -n "$(BENCH_RUNS)" || { echo "bench: no runs in $(BENCH_DESIGN)"; exit 1; }
 	@mkdir -p $(BENCH_BUILD)
 	@for run in $(BENCH_RUNS); do \
 	    $(MAKE) --no-print-directory bench TEST=$${run%%:*} SEED=$${run##*:} > $(BENCH_BUILD)/bench-all.log 2>&1 \

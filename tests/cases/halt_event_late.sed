@@ -1,0 +1,1 @@
+/assign halted = /s/(line_error || overrun || /(/

@@ -1,0 +1,1 @@
+s/assign halted = halt_next \&\& /assign halted = halt_q \&\& /
