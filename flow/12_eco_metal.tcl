@@ -160,6 +160,32 @@ if {"electrical" in $to_fix} {
     }
 }
 
+# layers of a net's wiring above the router's top layer, which a metal-only repair must keep
+set top_level [[[ord::get_db_tech] findLayer [lindex $::env(METAL_ROUTE_LAYERS) end]] getRoutingLevel]
+proc held_layers {net} {
+    set held {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $held
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer NULL
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            set layer [$decoder getLayer]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        }
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $::top_level} {
+            dict set held [$layer getName] 1
+        }
+    }
+    dict keys $held
+}
+
 # hold repair by spares
 # each failing pin gets the nearest unit whose delay lifts its hold over the margin at every mode and
 # corner while its setup stays above the setup margin. New nets are timed on estimated wires here, and
@@ -179,6 +205,11 @@ if {"hold" in $to_fix} {
         }
         if {$iterm eq "NULL"} {
             lappend unrepaired [list hold $mode $corner $name $slack "a port"]
+            continue
+        }
+        # the endpoint's net is routed whole again, so it may have no wiring above the router's layers
+        if {[llength [set layers [held_layers [$iterm getNet]]]]} {
+            lappend unrepaired [list hold $mode $corner $name $slack "its net has wiring on [join $layers {, }]"]
             continue
         }
         if {[llength $used] >= $repair_limit} {

@@ -79,6 +79,40 @@ def connections(entry):
     return head.strip().rstrip(";").strip()
 
 
+def statements(entry):
+    """The wiring statements of a net's entry, each as its layer, points and vias, without its keyword."""
+    tokens = entry.replace(";", " ").split()
+    found = []
+    current = None
+    for token in tokens:
+        if token in WIRING_KEYWORDS or token == "NEW":
+            current = []
+            found.append(current)
+        elif token == "+":
+            current = None
+        elif current is not None:
+            current.append(token)
+    return [" ".join(statement) for statement in found]
+
+
+def read_nets(path):
+    """Names of the listed nets, and the extended ones with their new pins.
+
+    A line "NAME extend INST/PIN ..." extends a net, and any other line names nets that are routed whole.
+    """
+    routed = set()
+    extended = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) > 1 and words[1] == "extend":
+                extended[words[0]] = words[2:]
+                routed.add(words[0])
+            else:
+                routed.update(words)
+    return sorted(routed), extended
+
+
 def wiring(entry):
     """Layers of the wire segments and names of the vias in a net's entry.
 
@@ -127,8 +161,7 @@ def main():
     parser.add_argument("--lef", required=True)
     arguments = parser.parse_args()
 
-    with open(arguments.nets) as stream:
-        routed = sorted(set(stream.read().split()))
+    routed, extended = read_nets(arguments.nets)
     input_sections, input_nets = read_def(arguments.input)
     _, router_nets = read_def(arguments.router)
     result_sections, result_nets = read_def(arguments.result)
@@ -148,6 +181,7 @@ def main():
         print(f"net changed: {name}")
 
     # routed nets: the router's entry, the input's pins, and wiring on the allowed layers alone
+    # an extended net keeps every statement of its old wiring, and adds exactly the router's branch
     bottom = routing.index(arguments.layers[0])
     top = routing.index(arguments.layers[1])
     allowed = set(routing[bottom:top + 1])
@@ -155,16 +189,36 @@ def main():
     differing = []
     unrouted = []
     off_layers = 0
+    lost = 0
     for name in routed:
         entry = result_nets.get(name)
-        if entry is None or entry != router_nets.get(name) \
-                or connections(entry) != connections(input_nets.get(name, "")):
+        original = input_nets.get(name, "")
+        added = entry
+        if name in extended and entry is not None:
+            remaining = statements(entry)
+            kept = list(statements(original))
+            for statement in statements(original):
+                if statement in remaining:
+                    remaining.remove(statement)
+                    kept.remove(statement)
+            for statement in kept:
+                lost += 1
+                print(f"extended net lost its old wiring {statement}: {name}")
+            if not statements(original):
+                lost += 1
+                print(f"extended net had no wiring: {name}")
+            branch = statements(router_nets.get(name, ""))
+            if sorted(remaining) != sorted(branch) or connections(entry) != connections(original):
+                differing.append(name)
+                print(f"extended net's added wiring differs from the router's branch: {name}")
+            added = " ".join(f"NEW {statement}" for statement in remaining)
+        elif entry is None or entry != router_nets.get(name) or connections(entry) != connections(original):
             differing.append(name)
             print(f"routed net differs from the router's or the input's: {name}")
         if entry is None:
             unrouted.append(name)
             continue
-        layers, names = wiring(entry)
+        layers, names = wiring(added)
         if not layers and not names:
             unrouted.append(name)
             print(f"routed net has no wiring: {name}")
@@ -183,7 +237,8 @@ def main():
     print(f"routed_nets_differing {len(differing)}")
     print(f"routed_nets_unrouted {len(unrouted)}")
     print(f"routed_wires_off_layers {off_layers}")
-    if sections_changed or others_changed or differing or unrouted or off_layers:
+    print(f"extended_wiring_lost {lost}")
+    if sections_changed or others_changed or differing or unrouted or off_layers or lost:
         sys.exit(1)
 
 

@@ -8,10 +8,22 @@ set layers $::env(METAL_ROUTE_LAYERS)
 lassign $layers bottom_layer top_layer
 
 # nets to route
-# each must be a regular net of the layout that has no wiring yet
+# a name alone is a regular net without wiring, routed whole. "NAME extend INST/PIN ..." is a net that keeps its
+# wiring and gains a branch to the pins listed, which are its own and which the wiring does not reach yet.
+set routed {}
+set extended {}
 set stream [open $::env(METAL_ROUTE_NETS)]
-set routed [lsort -unique [regexp -all -inline {\S+} [read $stream]]]
+foreach line [split [read $stream] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 1] eq "extend"} {
+        dict set extended [lindex $words 0] [lrange $words 2 end]
+        lappend routed [lindex $words 0]
+    } else {
+        lappend routed {*}$words
+    }
+}
 close $stream
+set routed [lsort -unique $routed]
 if {![llength $routed]} {
     utl::error FLW 72 "metal route: $::env(METAL_ROUTE_NETS) names no net."
 }
@@ -20,9 +32,140 @@ foreach name $routed {
     if {$net eq "NULL"} {
         utl::error FLW 73 "metal route: the layout has no net $name."
     }
+    if {[dict exists $extended $name]} continue
     if {[$net isSpecial] || [$net getWire] ne "NULL"} {
         utl::error FLW 74 "metal route: $name is special or already has wiring."
     }
+}
+
+proc root {name} {
+    upvar parent parent
+    while {[dict exists $parent $name]} {
+        set name [dict get $parent $name]
+    }
+    return $name
+}
+
+# pins of a net in groups that its wiring joins, where shapes on one layer join where they touch
+proc joined_pins {net} {
+    set shapes_by_layer {}
+    foreach iterm [$net getITerms] {
+        set owner [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        dict set pins $owner 1
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            dict lappend shapes_by_layer [$layer getName] \
+                [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $owner]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set owner [$bterm getName]
+        dict set pins $owner 1
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict lappend shapes_by_layer [[$box getTechLayer] getName] \
+                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner]
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set shape [odb::dbShape]
+        set shapes [odb::dbWireShapeItr]
+        set index 0
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            set owner shape[incr index]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                foreach box [$via getBoxes] {
+                    dict lappend shapes_by_layer [[$box getTechLayer] getName] [list [expr {$x + [$box xMin]}] \
+                        [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $owner]
+                }
+            } else {
+                dict lappend shapes_by_layer [[$shape getTechLayer] getName] \
+                    [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $owner]
+            }
+        }
+    }
+    set parent {}
+    dict for {layer items} $shapes_by_layer {
+        set items [lsort -integer -index 0 $items]
+        for {set i 0} {$i < [llength $items]} {incr i} {
+            lassign [lindex $items $i] x0 y0 x1 y1 first
+            for {set j [expr {$i + 1}]} {$j < [llength $items]} {incr j} {
+                lassign [lindex $items $j] u0 v0 u1 v1 second
+                if {$u0 > $x1} break
+                if {$v0 > $y1 || $v1 < $y0 || $u1 < $x0} continue
+                set a [root $first]
+                set b [root $second]
+                if {$a ne $b} {
+                    dict set parent $a $b
+                }
+            }
+        }
+    }
+    set groups {}
+    foreach pin [dict keys $pins] {
+        dict lappend groups [root $pin] $pin
+    }
+    return [dict values $groups]
+}
+
+# each listed pin of an extended net must be a pin of that net that its wiring doesn't reach yet
+set tech [[ord::get_db] getTech]
+set lowest [[$tech findLayer $bottom_layer] getRoutingLevel]
+set highest [[$tech findLayer $top_layer] getRoutingLevel]
+set old_shapes {}
+dict for {name pins} $extended {
+    set net [$block findNet $name]
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        utl::error FLW 74 "metal route: $name is to be extended, but it is special or has no wiring."
+    }
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]] eq "NULL"
+            || [$iterm getNet] ne $net} {
+            utl::error FLW 73 "metal route: $pin is not a pin of $name."
+        }
+    }
+    foreach group [joined_pins $net] {
+        set new [llength [lmap pin $group {expr {$pin in $pins ? $pin : [continue]}}]]
+        if {$new && $new < [llength $group]} {
+            utl::error FLW 74 "metal route: the wiring of $name already reaches [join $group {, }]."
+        }
+    }
+    set count 0
+    set tappable 0
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        incr count
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+        } else {
+            set levels [[$shape getTechLayer] getRoutingLevel]
+        }
+        foreach level $levels {
+            if {$level >= $lowest && $level <= $highest} {
+                set tappable 1
+            }
+        }
+    }
+    if {!$tappable} {
+        utl::error FLW 74 "metal route: $name has no wiring on $bottom_layer to $top_layer to extend."
+    }
+    dict set old_shapes $name $count
 }
 
 # what the layout holds beyond its DEF
@@ -73,16 +216,27 @@ if {$router_violations eq "" || [dict size $antenna_scratch] != [llength $routed
     utl::error FLW 76 "metal route: $folder/results.txt lacks the router's counts."
 }
 
+# the scratch session sees an extended net without its driver, so only this session's antenna check counts for it
+set antenna_router 0
+dict for {name violations} $antenna_scratch {
+    if {![dict exists $extended $name]} {
+        incr antenna_router $violations
+    }
+}
+
 # wiring of the routed nets, drawn again in this database step by step
-set tech [[ord::get_db] getTech]
 set encoder [odb::dbWireEncoder]
 set stream [open $folder/wires.tcl]
 foreach line [split [string trim [read $stream]] \n] {
-    lassign $line - name path
+    lassign $line kind name path
     set net [$block findNet $name]
     if {![llength $path]} continue
     set junctions {}
-    $encoder begin [odb::dbWire_create $net]
+    if {$kind eq "branch"} {
+        $encoder append [$net getWire]
+    } else {
+        $encoder begin [odb::dbWire_create $net]
+    }
     foreach step $path {
         set arguments [lassign $step kind]
         switch $kind {
@@ -145,6 +299,17 @@ drt::check_drc -output_file $reports/$stage.drc.rpt
 set layout_violations [drc_count $reports/$stage.drc.rpt]
 set contents_changed [expr {[database_contents $block] ne $contents_before}]
 
+# every pin of a routed net joined by its wiring
+set routed_nets_open 0
+foreach name $routed {
+    set groups [joined_pins [$block findNet $name]]
+    if {[llength $groups] > 1} {
+        incr routed_nets_open
+        utl::warn FLW 79 "metal route: the wiring of $name leaves [llength $groups] groups of pins apart:\
+            [join [lmap group $groups {join $group { }}] {; }]."
+    }
+}
+
 source flow/save.tcl
 
 # every net but the routed ones must keep its wiring byte for byte, and the routed ones keep to their layers
@@ -160,7 +325,8 @@ foreach line [split [read $stream] \n] {
     }
 }
 close $stream
-foreach key {other_nets_changed other_sections_changed routed_nets_differing routed_nets_unrouted routed_wires_off_layers} {
+foreach key {other_nets_changed other_sections_changed routed_nets_differing routed_nets_unrouted
+    routed_wires_off_layers extended_wiring_lost} {
     if {![dict exists $compare $key]} {
         utl::error FLW 77 "metal route: $compare_report lacks $key."
     }
@@ -171,8 +337,8 @@ report_stage $stage router_violations [expr {$router_violations + $layout_violat
     antenna_violations $antenna_violations
 
 # report
-# wire length by layer counts each segment's centre line, and a contact to a pin below the lowest layer must
-# lie inside the pin's own shapes, so that the pin's layer is drawn as before
+# wire length by layer counts each segment's centre line, of an extended net its branch alone, and a contact to
+# a pin below the lowest layer must lie inside the pin's own shapes, so that the pin's layer is drawn as before
 proc covered {x0 y0 x1 y1 rects} {
     set xs [list $x0 $x1]
     set ys [list $y0 $y1]
@@ -211,7 +377,6 @@ proc covered {x0 y0 x1 y1 rects} {
     return 1
 }
 
-set lowest [[$tech findLayer $bottom_layer] getRoutingLevel]
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set lengths {}
@@ -229,8 +394,10 @@ foreach name $routed {
             dict lappend pins [$layer getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
         }
     }
+    set skipped [expr {[dict exists $old_shapes $name] ? [dict get $old_shapes $name] : 0}]
     $shapes begin $wire
     while {[$shapes next $shape]} {
+        if {[incr skipped -1] >= 0} continue
         if {[$shape isVia]} {
             set via [$shape getTechVia]
             if {$via eq "NULL"} {
@@ -259,11 +426,12 @@ foreach name $routed {
 }
 set report [open $reports/$stage.route.txt w]
 puts $report "nets_routed [llength $routed]"
+puts $report "nets_extended [dict size $extended]"
 puts $report "layers $bottom_layer $top_layer"
 puts $report [format "route_seconds %.1f" $route_seconds]
 set totals {}
 foreach name $routed {
-    set line "net $name"
+    set line [expr {[dict exists $extended $name] ? "branch $name" : "net $name"}]
     foreach layer [lmap layer [$tech getLayers] {expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}}] {
         if {[dict exists $lengths $name,$layer]} {
             set length [dict get $lengths $name,$layer]
@@ -281,7 +449,7 @@ dict for {via count} $vias {
 }
 puts $report "router_violations $router_violations"
 puts $report "layout_violations $layout_violations"
-puts $report "antenna_violations_router [tcl::mathop::+ 0 {*}[dict values $antenna_scratch]]"
+puts $report "antenna_violations_router $antenna_router"
 puts $report "antenna_violations $antenna_violations"
 dict for {key value} $compare {
     puts $report "$key $value"
@@ -289,18 +457,25 @@ dict for {key value} $compare {
 puts $report "database_contents_changed $contents_changed"
 puts $report "pin_contacts $pin_contacts"
 puts $report "contacts_outside_pins $contacts_outside_pins"
+puts $report "routed_nets_open $routed_nets_open"
 close $report
 
 set failures {}
 if {$router_violations || $layout_violations} {
     lappend failures "$router_violations router and $layout_violations layout DRC violations"
 }
-if {$antenna_violations || [tcl::mathop::+ 0 {*}[dict values $antenna_scratch]]} {
+if {$antenna_violations || $antenna_router} {
     lappend failures "$antenna_violations antenna violations"
 }
 if {[dict get $compare routed_wires_off_layers] || [dict get $compare routed_nets_unrouted]
     || $contacts_outside_pins} {
     lappend failures "wiring of routed nets off $bottom_layer to $top_layer or missing"
+}
+if {$routed_nets_open} {
+    lappend failures "$routed_nets_open routed nets left open"
+}
+if {[dict get $compare extended_wiring_lost]} {
+    lappend failures "[dict get $compare extended_wiring_lost] shapes of extended nets' old wiring lost"
 }
 if {[dict get $compare other_nets_changed] || [dict get $compare other_sections_changed] || $contents_changed} {
     lappend failures "[dict get $compare other_nets_changed] other nets changed"

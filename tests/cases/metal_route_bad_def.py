@@ -1,11 +1,21 @@
-"""Writes a copy of a metal route stage's DEF in which a net that it did not route has one wire moved by 10
-database units, and one in which the first wire of a routed net is drawn on met4."""
+"""Writes copies of a metal route stage's DEF in which a net that it did not route has one wire moved by 10
+database units, in which the first wire of a routed net is drawn on met4, and in which an extended net has lost
+the first statement of its old wiring. It also writes a net list that asks for a pin that an extended net's
+wiring already reaches."""
 
 import re
 import sys
 
-source, nets, target_moved, target_lifted = sys.argv[1:]
-routed = set(open(nets).read().split())
+source, nets, target_moved, target_lifted, target_dropped, target_reached = sys.argv[1:]
+routed = set()
+extended = {}
+for line in open(nets):
+    words = line.split()
+    if len(words) > 1 and words[1] == "extend":
+        extended[words[0]] = words[2:]
+        routed.add(words[0])
+    else:
+        routed.update(words)
 text = open(source).read()
 start = text.index("\nNETS ")
 end = text.index("\nEND NETS", start)
@@ -43,3 +53,26 @@ for index, entry in enumerate(entries):
         break
 else:
     sys.exit(f"no segment of a listed net in {source}")
+
+# an extended net: the old wiring comes first in its entry, so its first statement goes
+first = re.compile(r"\+ ROUTED [^\n]*\n\s*NEW ")
+for index, entry in enumerate(entries):
+    if name_of(entry) in extended and (found := first.search(entry)):
+        dropped = list(entries)
+        dropped[index] = entry.replace(found[0], "+ ROUTED ", 1)
+        write(target_dropped, dropped)
+        break
+else:
+    sys.exit(f"no extended net with two wiring statements in {source}")
+
+# an extended net: one of the pins that it had before is listed as new
+for entry in entries:
+    name = name_of(entry)
+    if name in extended:
+        pins = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+        old = next(f"{inst}/{pin}" for inst, pin in pins if f"{inst}/{pin}" not in extended[name])
+        with open(target_reached, "w") as stream:
+            for line in open(nets):
+                words = line.split()
+                stream.write(f"{line.rstrip()} {old}\n" if words and words[0] == name else line)
+        break
