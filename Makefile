@@ -65,10 +65,11 @@ endef
 # a hardened block's timing views and abstract steer every layout stage of the level that holds it
 FLOW_COMMON = flow/open.tcl flow/save.tcl $(SDC_FILE) $(ADDITIONAL_LIBS_SLOW) $(ADDITIONAL_LIBS_FAST) $(ADDITIONAL_LEFS)
 
-# one layout stage: $(1) stage, $(2) input database or netlist, $(3) the level's own script for it, if any
+# one layout stage: $(1) stage, $(2) input database or netlist, $(3) the level's own script for it, if any, $(4)
+# settings of the stage's own
 define layout_stage
 	@mkdir -p $(BUILD)/logs $(REPORT_DIR)
-	STAGE_INPUT=$(2) STAGE_OUTPUT=$(BUILD)/$(1) $(CORNER_LIBS) $(PNR_RUN) $(or $(3),flow/$(1).tcl) \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(BUILD)/$(1) $(4) $(CORNER_LIBS) $(PNR_RUN) $(or $(3),flow/$(1).tcl) \
 	    > $(BUILD)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 endef
@@ -76,7 +77,8 @@ endef
 # run-time views of the SRAM, for a level that holds it
 ifdef SRAM_VIEWS
 SRAM_VIEW_FILES = $(SRAM_VIEWS)/$(SRAM_MASTER).lef $(SRAM_VIEWS)/$(SRAM_MASTER)_TT_1p8V_25C.lib
-$(SRAM_VIEW_FILES) &: $(LEVEL_DIR)/sram_views.tcl
+SRAM_VIEWS_TCL ?= $(LEVEL_DIR)/sram_views.tcl
+$(SRAM_VIEW_FILES) &: $(SRAM_VIEWS_TCL)
 	tclsh $< $(SRAM_VIEWS)
 SYNTH_PREREQUISITES += $(SRAM_VIEW_FILES)
 endif
@@ -157,11 +159,12 @@ timing: $(BUILD)/$(STAGE).odb
 EQUIV_WALL_S ?= 900
 export EQUIV_WALL_S
 export SYNTH_STAGES = $(BUILD)/1_synth.stages
-$(BUILD)/equivalence.sum: $(BUILD)/6_scan_stitch.v $(RTL_FILES) $(EQUIV_INPUTS) FORCE
-	$(call stamp,$(KIT_VARIABLES) RTL_DEFINES EQUIV_CLOCKS SCAN_ENABLE_PORT SCAN_OUT_PORT EQUIV_WALL_S)
+EQUIV_NETLIST ?= $(BUILD)/6_scan_stitch.v
+$(BUILD)/equivalence.sum: $(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_INPUTS) FORCE
+	$(call stamp,$(KIT_VARIABLES) RTL_DEFINES EQUIV_CLOCKS EQUIV_RESETS SCAN_ENABLE_PORT SCAN_OUT_PORT EQUIV_WALL_S)
 
 $(BUILD)/equivalence.pass: $(BUILD)/equivalence.sum
-	$(EQUIV_RUN) $(BUILD)/6_scan_stitch.v $(BUILD)/equivalence
+	$(EQUIV_RUN) $(EQUIV_NETLIST) $(BUILD)/equivalence
 	touch $@
 
 equivalence: $(BUILD)/equivalence.pass
@@ -230,7 +233,7 @@ SIGNOFF_CORES ?= 8
 # the source checks of CI
 SOURCE_CHECKS_bpa_lane = lock,design,bench,coverage,mutants
 SOURCE_CHECKS_bpa_top = lock,design,bench,coverage,mutants
-SOURCE_CHECKS_bpa_top_rehearsal = lock,design,bench
+SOURCE_CHECKS_bpa_top_eco = lock,design,bench,coverage,mutants
 signoff-sources:
 	$(SIGNOFF) --only $(SOURCE_CHECKS_$(LEVEL))
 
@@ -247,8 +250,8 @@ lane-%:
 top-%:
 	$(MAKE) LEVEL=bpa_top $*
 
-rehearsal-%:
-	$(MAKE) LEVEL=bpa_top_rehearsal $*
+eco-%:
+	$(MAKE) LEVEL=bpa_top_eco $*
 
 clean:
 	rm -rf $(BUILD)
@@ -260,7 +263,7 @@ CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-
     xprop xprop-fails bench-all mutant-equivalence model-check model-check-fails top-clock-report-fails \
     lane-handoff-sdc lane-handoff-sdc-fails lane-lef-check lane-lef-check-fails lane-spare-report \
     lane-spare-report-fails revision-cells revision-cells-fails bench-revision-fails overrun-assertion-fails \
-    rehearsal-signoff-sources
+    eco-signoff-sources eco-halt-assertion-fails eco-halt-coincidence eco-halt-coincidence-fails eco-xprop
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -275,7 +278,9 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# stages after placement
+# stages after placement, and the post-route ECO stage's metal-only exercises
+include flow/metal_route.mk
+include flow/eco.mk
 include flow/backend.mk
 include flow/pins.mk
 include flow/spares.mk

@@ -742,7 +742,9 @@ the rehearsal's RTL and synthesis and the bench at 0x4250_0103, with a
 placement, clock tree, ports, pins, pin order and outline, and holds the
 wires of every layer but met3 and via2. Its goals were set before its first
 run: no cell added, removed, resized or moved, and at most three nets
-rerouted (bit 0's net and the two output nets of its tie cell).
+rerouted (bit 0's net and the two output nets of its tie cell). At release
+1.3 the rehearsal's level left main, since release 1.3's own level runs the
+same revision stage. Its record stays in the runs.
 
 Spare cells
 ~~~~~~~~~~~
@@ -784,3 +786,181 @@ fix, which repairs only by wiring spare buffers and inverters in and by
 moving wires to other layers, and fails, naming the violation, where that is
 not enough. Release 1.2's spares are first used there, and any fault of
 theirs that the fix finds is listed against release 1.2.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``CTRL`` bit 1 ``HALT_ON_ERROR`` of the interface document
+and changes ``ID`` to 0x4250_0103. After a malformed line or an overrunning
+pulse the sequencer then stops by itself, so that no further record is
+consumed and no further pulse is accumulated into the tile before software
+has looked.
+
+The change is made by metal alone on release 1.2's routed top, with release
+1.2's spare cells. Every cell of the top keeps its master and place, the lane
+is untouched and its views stay those of release 1.2 byte for byte, and chip
+integration swaps only the top's views and the masks that changed. Release
+1.2's RTL, bench and scripts stay as they are, and make still rebuilds both
+of its levels. The RTL and bench changes are the patches ``eco/rtl.patch``
+and ``eco/tb.patch``, which make applies to a copy of the sources in
+``build/bpa_top_eco/src``. The make level ``bpa_top_eco`` synthesizes that
+copy with ``BPA_REVISION`` at 3 and runs its stages on a copy of release
+1.2's routed top.
+
+Logic
+~~~~~
+
+The change is one register bit, its write enable, one term of the ``CTRL``
+read multiplexer and a gate on ``RUN``'s next state::
+
+    halt_next = ctrl_write ? wdata[1] : halt
+    run       = run_next & !(halt_next & (line_error | overrun | irq_status[1] | irq_status[3]))
+
+The gate takes the halt bit's next value rather than the register, so that a
+write which sets ``HALT_ON_ERROR`` while a flag is set, or in the cycle of an
+event, leaves ``RUN`` clear and no pulse can start in the cycle after it.
+Because the flags are part of the gate, ``RUN`` stays clear until software
+clears them, which also covers an error that arrives while ``RUN`` is
+already low. Two assertions in the registers check the same-edge clear and
+``RUN`` held clear, and ``make eco-halt-assertion-fails`` shows both firing
+on three broken copies. The bench's new run ``halt`` covers the cases of the
+interface document's table. Its trials that make an event meet the cycle in
+which the core takes a ``CTRL`` write are confirmed by a probe bound into the
+registers in make's runs of the bench (``make eco-halt-coincidence``), since
+sign-off's bench may not reach inside the design. To keep the bench at twelve
+runs, ``pairs`` and ``edges`` are one run, ``pairs_edges``.
+
+Patch
+~~~~~
+
+The stage ``flow/bpa_top_eco/14_patch.tcl`` finds the nets of the change by
+walking release 1.2's netlist from the registers' names, and checks each cell
+kind and pin role that it relies on. It then takes each gate from a spare
+group, rewires pins only, and lists the nets that changed. Release 1.2's
+cells near the registers are small (an o21ai_0 forms ``RUN``'s next state,
+an or4_1 the ``CTRL`` write enable, an sdfrtp_1 holds each write data bit,
+an inv_1 gives the line error beside its flag), and the nearest spare groups
+lie 100 to 250 um from them, where those cells would break the slow corner's
+0.5 ns slew limit (up to 1.4 ns in the first trials). The patch therefore
+builds the write enable and ``RUN``'s next state again in spare cells from
+release 1.2's own terms, and joins each existing signal at the strongest copy
+in the buffer tree that carries it (a buf_6 for ``wdata[1]``, an inv_8 for
+``wdata[0]``, a buf_4 for the line error's inverse). Such a net keeps its
+wiring and gains a routed branch. The overrun flag's next state stands in for
+the overrun event, since with the flag itself it covers the event. The read
+term enters the a31oi that forms bit 1's read value, whose output reaches the
+multiplexer through two inverters on a met4 net that the patch must keep.
+The gates on ``RUN`` take the group nearest ``run_q`` and the error flags,
+and the halt register, its write and its read the next group. A spare whose
+loads lie more than 120 um away drives them through its group's ``buf_4``,
+or else a pair of its group's cells wired as inverters. The o21ai_0 is left
+without a load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cells
+     - Group
+   * - Halt register, on a ``core_clk`` leaf traced through buffers and
+       inverters only
+     - sdfrtp_2
+     - south_0_4
+   * - Halt bit's next value, and its driver toward the gate on ``RUN``
+     - mux2_2, buf_4
+     - south_0_4
+   * - ``CTRL`` write enable from the write access and the index decode, and
+       its driver
+     - nor2_2, nand2_2, a21oi_2 and inv_2 as a buffer
+     - south_0_4
+   * - Read term of bit 1 (the halt bit and the ``CTRL`` index), joined into
+       the read value's a31oi
+     - xor2_2 as an inverter, nor2_2, nand2_2, o21ai_2 as a nand2, inv_2
+     - south_0_4
+   * - Index decode, and its driver
+     - nor2_2, buf_4
+     - south_0_3
+   * - ``RUN``'s next state
+     - mux2_2, inv_2
+     - south_0_3
+   * - Error events and flags
+     - xor2_2 as an inverter, nor2_2, o21ai_2 as a nor2, nand2_2
+     - south_0_3
+   * - Gate on ``RUN``, and its driver
+     - a21oi_2, nand2_2 and inv_2 as a buffer
+     - south_0_3
+
+That is 23 spare cells: 16 gates, 6 cells that drive long nets, and one flop,
+from two groups. The flop's reset joins the core's synchronized reset at the
+buffer of its tree nearest the flop. ``make eco-patch-clock-fails`` shows the
+stage refusing the flop of the ``apb_clk`` group beside the APB logic. The
+patched layout's netlist is proved equal to the patched RTL by the project's
+equivalence check (``make eco-patch-equivalence``), which is seen to find
+release 1.2's layout and a patch with the halt multiplexer's inputs swapped
+different.
+
+Masks
+~~~~~
+
+Revision bit 0 is redrawn by release 1.2's revision stage (met3 only). The
+patch's nets are routed by ``flow/metal_route.tcl`` on met1 to met3 only,
+in a scratch session in which every other net is held as fixed special
+wiring, and their wiring is spliced into the patched database. A net that
+only gains pins keeps its wiring and gets a branch. mcon, met1, via, met2,
+via2 and met3 may change. li1, via3, met4, via4, met5 and every base layer
+are held. A new contact to a spare pin lies inside the pin's li1 shape, so
+the li1 mask is unchanged, but sign-off's frozen check counts the contact on
+li1. ``[frozen]`` therefore holds via3, met4, via4 and met5, and the
+project's mask comparison (``make eco-mask-compare``, an XOR of every GDS
+layer between release 1.2 and 1.3) holds the rest and names the layers that
+changed. It is seen to fail with one li1 shape added.
+
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+The post-route ECO stage has a metal-only mode (``ECO_MODE=metal``, in
+``flow/12_eco_metal.tcl``). It times every mode at both corners after its
+last edit, repairs a hold miss only by wiring a free spare ``buf_4`` or a
+pair of spare inverters in front of the endpoint, routes the changed nets
+with the metal-only router step, and fails with the violation named where
+the spares cannot meet a margin. It adds, removes, moves and resizes no cell.
+Slew and capacitance misses are not repaired by it and fail the stage.
+
+The full-mask mode's hold repair now runs once with every mode's scenes
+loaded, so that it spends no setup that another mode's paths lack. At
+release 1.2 it repaired each mode in its own pass, and the shift-mode pass
+put hold cells on functional paths with 0.24 to 0.29 ns of setup, which
+left the lane's exercise at -0.292 ns.
+
+Sign-off and goals
+~~~~~~~~~~~~~~~~~~
+
+``signoff/bpa_top_eco.toml`` takes the top's limits, the patched RTL, its
+synthesis as ``files.synth`` and the patched bench with the revision define
+at 3. Its ``[frozen]`` table against release 1.2's routed top keeps
+``base_layers``, placement, clock tree, ports, pins, pin order and outline,
+and holds via3, met4, via4 and met5. Its goals were set from the patch's own
+list before the first run: no cell added, removed, resized or moved, and at
+most 55 nets rerouted. These are the 41 nets that the patch lists (22 new
+nets on spare outputs, 13 existing nets that it joins, among them the flop's
+scan output and the core reset, 2 that it cuts, among them the unloaded
+o21ai_0 output, and the 4 tie nets of the two groups), the two nets of revision bit 0, and three nets for each of at
+most four spare buffers or inverter pairs that the metal-only repair may wire
+in. A repair that needs more is a new patch with a new list and a new first
+run.
+
+Work for the next base revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only release cannot change these, so they stand for the next base.
+
+- The top's core reset distribution is left to the flow's repair, so its
+  arrival at the lanes moves from build to build (7.69 ns in one build of
+  release 1.2, 5.62 ns in the released one). The lane's reset budget was
+  raised from 7.5 to 8.5 ns on the first figure. The next base should build
+  the reset tree by design, with an arrival that the budget can rest on.
+- Release 1.2's spare groups meet their distance rule (250 um at the top),
+  but near the registers the small cells that a fix must tap cannot drive
+  the wire to them within the 0.5 ns slew limit. Release 1.3 rebuilt two
+  terms in spares and tapped strong copies for that reason. The south band
+  beside the registers needs a denser grid, or groups with stronger buffers.

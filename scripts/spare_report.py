@@ -29,15 +29,18 @@ def read_lefs(paths):
             kind = re.search(r"CLASS\s+([^;]+);", body)
             if not size or not kind:
                 fail(f"{path}: {match[1]} has no size or class")
-            inputs = set()
+            inputs, outputs = set(), set()
             for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.MULTILINE | re.DOTALL):
                 if re.search(r"DIRECTION\s+INPUT", pin[2]) and not re.search(r"USE\s+(POWER|GROUND)", pin[2]):
                     inputs.add(pin[1])
+                if re.search(r"DIRECTION\s+OUTPUT", pin[2]):
+                    outputs.add(pin[1])
             masters[match[1]] = {
                 "width": float(size[1]),
                 "height": float(size[2]),
                 "class": kind[1].split(),
                 "inputs": inputs,
+                "outputs": outputs,
             }
     return masters
 
@@ -91,6 +94,7 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="reach in um")
     parser.add_argument("--physical", default="", help="masters of taps, end caps and fill, which are left out")
     parser.add_argument("--placed", help="the DEF in which the groups were placed, to compare with")
+    parser.add_argument("--used", help="the spare cells that a change uses, one name a line")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
@@ -124,6 +128,32 @@ def main():
     for net, pins in nets.items():
         for inst, pin in pins:
             pin_net[(inst, pin)] = net
+
+    # spares in use
+    # a gate is used when an input is off its group's tie nets or its output drives a load, and a flop when its D or
+    # reset is, since its Q drives the scan chain, through repair buffers too
+    used = set()
+    if args.used:
+        with open(args.used) as stream:
+            listed = {line.strip() for line in stream if line.strip() and not line.startswith("#")}
+        members = {name: (group, kind) for group, cells_of in groups.items() for name, (kind, _) in cells_of.items()}
+        for name, (group, kind) in members.items():
+            if kind == "tie":
+                continue
+            master = masters[cells[name]["master"]]
+            inputs = [pin for pin in master["inputs"] if not (kind == "flop" and pin in FREE_PINS)]
+            outputs = [] if kind == "flop" else master["outputs"]
+            loads = [load for pin in outputs for load in nets.get(pin_net.get((name, pin)), []) if load[0] != name]
+            if loads or any(drivers.get(pin_net.get((name, pin))) not in groups[group] for pin in inputs):
+                used.add(name)
+        for name in sorted(listed - set(members)):
+            problems.append(f"used {name} is not a spare cell")
+        for name in sorted((listed & set(members)) - used):
+            problems.append(f"used {name} is tied and drives nothing")
+        for name in sorted(used - listed):
+            problems.append(f"{name} is used but not listed")
+        used |= listed
+
     for group, members in sorted(groups.items()):
         kinds = Counter(kind for kind, _ in members.values())
         for kind, (master, count) in expected.items():
@@ -139,7 +169,7 @@ def main():
             if cell["status"] != "FIXED":
                 problems.append(f"{name} is {cell['status']}, not FIXED")
             for pin in masters[cell["master"]]["inputs"]:
-                if kind == "flop" and pin in FREE_PINS:
+                if kind == "flop" and pin in FREE_PINS or name in used:
                     continue
                 net = pin_net.get((name, pin))
                 if drivers.get(net) not in ties:
@@ -170,6 +200,19 @@ def main():
     print(f"{'total':32} {sum(by_master.values()):6d} {total:10.1f}")
     print(f"standard cells {standard_area:.1f} um2, of which spares {100 * total / standard_area:.2f}%")
     print(f"groups {len(groups)}")
+    if args.used:
+        spare_kinds = {name: kind for members in groups.values() for name, (kind, _) in members.items()}
+        used_spares = sorted(name for name in used if name in spare_kinds)
+        print(f"used {len(used_spares)} spare cells")
+        for group, members in sorted(groups.items()):
+            names = sorted(name for name in members if name in used)
+            if names:
+                print(f"used in {group}: {' '.join(f'{name} ({members[name][0]})' for name in names)}")
+        print(f"{'kind':8} {'count':>6} {'used':>6} {'left':>6}")
+        for kind in sorted(set(expected) - {"tie"}):
+            count = sum(1 for k in spare_kinds.values() if k == kind)
+            taken = sum(1 for name in used_spares if spare_kinds[name] == kind)
+            print(f"{kind:8} {count:6d} {taken:6d} {count - taken:6d}")
 
     # farthest standard cell from the nearest cell of a group, between cell centres
     boxes = []

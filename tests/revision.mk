@@ -4,9 +4,9 @@
 
 REVISION_BUILD = build/revision
 REVISION_RELEASED := $(shell python3 -c 'import json; print(json.load(open("designs/bpa_top.json"))["defines"]["BPA_REVISION"])')
-REVISION_REHEARSAL = 3
+REVISION_NEXT = 3
 
-# the bench against the RTL with each pairing of the released and the rehearsal revision; any run reads ID
+# the bench against the RTL with each pairing of the released and the next revision; any run reads ID
 # in its check of the reset values
 REVISION_TEST = apb_errors
 
@@ -39,14 +39,14 @@ define revision_bench_fails
 endef
 
 bench-revision-fails:
-	$(foreach revision,$(REVISION_RELEASED) $(REVISION_REHEARSAL),$(call revision_bench_passes,$(revision)))
-	$(call revision_bench_fails,$(REVISION_RELEASED),$(REVISION_REHEARSAL))
-	$(call revision_bench_fails,$(REVISION_REHEARSAL),$(REVISION_RELEASED))
+	$(foreach revision,$(REVISION_RELEASED) $(REVISION_NEXT),$(call revision_bench_passes,$(revision)))
+	$(call revision_bench_fails,$(REVISION_RELEASED),$(REVISION_NEXT))
+	$(call revision_bench_fails,$(REVISION_NEXT),$(REVISION_RELEASED))
 	@echo "the bench fails on ID wherever its revision differs from the RTL's, as it must"
 
 # tie cells of the revision field in a netlist of the top, against the revision of the design's settings
-NETLIST = build/bpa_top/1_synth.v
-REVISION_DESIGN = designs/bpa_top.json
+NETLIST ?= build/bpa_top/1_synth.v
+REVISION_DESIGN ?= designs/bpa_top.json
 REVISION_CELLS = python3 scripts/revision_cells.py --design $(REVISION_DESIGN) --liberty $(LIB_SLOW)
 
 revision-cells:
@@ -54,7 +54,7 @@ revision-cells:
 	$(REVISION_CELLS) $(NETLIST)
 
 # the synthesis, the final database's netlist and the hand-off netlist of the top
-REVISION_NETLISTS = build/bpa_top/1_synth.v build/bpa_top/12_eco.v build/bpa_top/views/bpa_top.v
+REVISION_NETLISTS ?= build/bpa_top/1_synth.v build/bpa_top/12_eco.v build/bpa_top/views/bpa_top.v
 .PHONY: revision-cells-all
 revision-cells-all:
 	@for netlist in $(REVISION_NETLISTS); do \
