@@ -293,11 +293,15 @@ include tests/equiv/equiv.mk
 # sign-off of every level, then the project's own checks
 # each level is built from its sources first, the lane before the top; a failing step stops nothing after
 # it, so every miss of one run is known, and the target fails if any step failed
-SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-timing lane-bench-gates lane-scan-shift \
-    top-scan-shift xprop lane-check-floorplan top-check-floorplan lane-equivalence top-equivalence \
-    lane-spare-report top-spare-report lane-lef-check top-lef-check revision-cells-all top-revision-geometry \
-    top-revision-geometry-fails rehearsal-synth rehearsal-gds rehearsal-signoff-run rehearsal-revision-geometry \
-    rehearsal-eco-check-fails lane-eco-exercise
+SIGNOFF_STEPS = lane-views top-views eco-views lane-signoff-run top-signoff-run eco-signoff-run top-flat-timing \
+    eco-flat-timing lane-bench-gates lane-scan-shift top-scan-shift eco-patched-scan-shift xprop eco-xprop \
+    lane-check-floorplan top-check-floorplan eco-check-floorplan lane-equivalence top-equivalence eco-equivalence \
+    eco-patch-equivalence eco-patch-equivalence-fails lane-spare-report top-spare-report eco-spare-use-report \
+    eco-spare-use-report-fails lane-lef-check top-lef-check eco-top-lef-unchanged eco-top-lef-unchanged-fails \
+    eco-lane-views-check eco-lane-views-check-fails revision-cells-all eco-revision-cells-all top-revision-geometry \
+    top-revision-geometry-fails eco-revision-geometry eco-mask-compare eco-mask-compare-fails eco-patch-clock-fails \
+    eco-patch-route-fails eco-metal-eco-exercise eco-metal-eco-exercise-frozen eco-metal-eco-exercise-fails \
+    lane-eco-exercise top-eco-exercise
 .PHONY: signoff signoff-run
 # the release bars hold, so that an open item fails
 SIGNOFF_RELEASE ?= --release

@@ -13,7 +13,11 @@ pulse overrun interrupt, made as an ECO), against its specification and the
 released sequencer and registers; the make targets named in their rows are those of release 1.1's commit. B1 to B5 come from the review of the plan
 of release 1.2 (the base revision with spare cells and a metal-programmable
 revision field), against the whole plan, the released floorplan, scan,
-clock-tree and ECO scripts, the registers and the testbench.
+clock-tree and ECO scripts, the registers and the testbench. M1 to M5 come
+from the review of the plan of release 1.3 (the halt on error, made by metal
+alone on release 1.2's spare cells), against the whole plan, the earlier
+findings, the registers, sequencer and loader, the interface document, the
+spare, ECO, revision and rehearsal scripts and sign-off's frozen check.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +294,53 @@ clock-tree and ECO scripts, the registers and the testbench.
        (a moved pin and a changed outline); ``make revision-cells`` and
        ``revision-cells-fails``; the lane budget table of
        ``make top-flat-timing``
+   * - M1
+     - Holding li1 in ``[frozen]`` fails on the first new contact: the spare
+       gates' outputs had no connection, so the patch adds met1-to-li1
+       contacts, and sign-off's frozen check counts each on every layer that
+       it spans, although the li1 mask does not change.
+     - Serious
+     - ``[frozen]`` holds via3, met4, via4 and met5. The project's mask
+       comparison, an XOR of each GDS layer between release 1.2 and 1.3,
+       holds li1 and the base layers and names the layers that changed.
+     - the ECO's sign-off, frozen; ``make eco-mask-compare`` and
+       ``eco-mask-compare-fails`` (one li1 shape added)
+   * - M2
+     - The halt flop could come from the ``apb_clk`` spare group beside the
+       APB logic, whose flop would sample the one-cycle ``CTRL`` write enable
+       on the wrong clock and feed ``RUN`` with no synchronizer.
+     - Serious
+     - The flop comes only from a ``core_clk`` group, and the patch stage
+       checks before any rewiring that its clock pin traces to ``core_clk``
+       through buffers and inverters only.
+     - ``make eco-patch-clock-fails`` (the ``apb_clk`` group's flop);
+       sign-off's crossings on the ECO; ``+test=halt`` (write and read-back
+       of ``HALT_ON_ERROR`` at 50 phases of ``apb_clk``)
+   * - M3
+     - An error that arrives while ``RUN`` is low was forgotten: with only
+       the one-cycle event gating ``RUN``, a resume write after a second
+       malformed line starts its void pulse.
+     - Serious
+     - ``RUN`` is held clear while ``HALT_ON_ERROR`` and either flag are set,
+       so software must clear the flags to resume.
+     - ``+test=halt`` (a second malformed line while ``RUN`` is low, then a
+       resume write; ``HALT_ON_ERROR`` set with a flag already set); the
+       registers' assertion on ``RUN`` held clear
+   * - M4
+     - The halt does not stop the loader, since ``rl_ready`` depends only on
+       the line halves, so the stated purpose was wrong.
+     - Serious
+     - The plan and the interface document state the guarantee as no
+       further pulse start and no further record consumed. The loader fills
+       at most its free halves and then holds ``rl_ready`` low.
+     - ``+test=halt`` (no pulse starts, the queue is not consumed, and
+       ``rl_ready`` falls once both halves are full)
+   * - M5
+     - A goal of exactly the patch's nets left no room for the metal-only
+       repair, whose spare buffer splits a net and leaves a tie net.
+     - Minor
+     - The goal allows three nets for each of at most four such repairs,
+       stated before the first run; a larger repair is a new patch.
+     - the ECO's sign-off, goals (55 nets); ``make eco-metal-eco-exercise``
+       (spares wired in on a copy, frozen check kept by
+       ``eco-metal-eco-exercise-frozen``)

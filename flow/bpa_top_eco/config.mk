@@ -27,7 +27,7 @@ $(BASE_FILES) &: FORCE
 # checks on the ECO's layout, with the top's targets
 # the floorplan targets count cells over the core and are judged on a placement, as the top's are, so the
 # routed layout is read without its fillers and signal wires; sign-off judges the routing
-CHECK_FLOORPLAN_DEF = $(BUILD)/$(FINAL_STAGE).placed.def
+CHECK_FLOORPLAN_DEF = $(BUILD)/16_eco.placed.def
 CHECK_TARGETS = flow/bpa_top/targets.tcl
 
 # equivalence of the ECO's netlist with the patched RTL, scan held off
@@ -38,3 +38,6 @@ export EQUIV_RESETS = core_rst_n=0 apb_rst_n=0
 
 # the metal-only ECO stage's exercises run on a copy of release 1.3's routed top
 METAL_ECO_INPUT = $(BUILD)/16_eco.odb
+# two endpoints of the line banks miss 0.1055 ns of hold at the fast corner; a third misses 0.106 ns, but its
+# net climbs to met4, which a metal-only repair must keep, so it is left out of the passing exercise
+METAL_ECO_HOLD_MARGIN = 0.1055
