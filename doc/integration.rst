@@ -543,3 +543,35 @@ released core reset is 8.5 ns (7.5 ns before), since one 1.2 build of the
 top delivered it at 7.69 ns; the release build delivers it at 5.62 ns. Every
 other lane budget is unchanged, with at least 0.099 ns to spare in the
 assembled design.
+
+Release 1.3
+-----------
+
+Release 1.3 (run release-1.3, ``runs/release_1.3.rst``) is a metal-only
+revision of release 1.2's top. It adds ``CTRL`` bit 1 ``HALT_ON_ERROR`` and
+reads ``ID`` 0x4250_0103. Every cell of the top keeps its master and place,
+and the lane does not change: its views equal release 1.2's by digest
+(``make eco-lane-views-check``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.3
+   * - Top GDS, netlist, Liberty, SPEF, SDCs
+     - New, under ``build/bpa_top_eco/views`` with release 1.2's names
+       (``make eco-views``); chip integration swaps them
+   * - Top abstract LEF
+     - Release 1.2's, byte for byte (``make eco-top-lef-unchanged``)
+   * - Lane views
+     - Release 1.2's
+   * - Masks
+     - mcon, met1, via, met2, via2 and met3 change; li1, via3, met4, via4,
+       met5 and every base layer are release 1.2's (``make
+       eco-mask-compare``)
+
+Software sees ``CTRL`` bit 1 and ``ID`` 0x4250_0103. With ``HALT_ON_ERROR``
+clear the block behaves as release 1.2. The pins, their timing budgets, the
+clock insertion, the supplies and the scan chains, whose flops and order do
+not change, are release 1.2's.
