@@ -26,6 +26,20 @@ bpa_top,setup_slack_ns,1.12427
 bpa_top,synth_cells,10596
 bpa_top,timed_endpoints,18409
 bpa_top,wire_length_um,2.39352e+06
+bpa_top_eco,bench_pulse_cycles,655
+bpa_top_eco,cell_area_um2,253149
+bpa_top_eco,core_area_um2,7.51794e+06
+bpa_top_eco,die_area_um2,7.63772e+06
+bpa_top_eco,excepted_endpoints,344
+bpa_top_eco,exceptions,14
+bpa_top_eco,hold_slack_ns,0.104247
+bpa_top_eco,max_delays_ns,52.5
+bpa_top_eco,period_ns,12.5
+bpa_top_eco,power_mw,157.336
+bpa_top_eco,setup_slack_ns,1.12361
+bpa_top_eco,synth_cells,10637
+bpa_top_eco,timed_endpoints,18413
+bpa_top_eco,wire_length_um,2.39669e+06
 bpa_top_rehearsal,bench_pulse_cycles,655
 bpa_top_rehearsal,cell_area_um2,253149
 bpa_top_rehearsal,core_area_um2,7.51794e+06
