@@ -91,3 +91,9 @@ metal-eco-exercise-frozen: $(METAL_ECO_BUILD)/hold/12_eco_metal.def
 	signoff run signoff/$(LEVEL).toml --only frozen -D layout=$< --out $(METAL_ECO_FROZEN_OUT) \
 	    > $(METAL_ECO_BUILD)/frozen.log 2>&1 || { tail -20 $(METAL_ECO_BUILD)/frozen.log; exit 1; }
 	@grep -E 'frozen|SIGNOFF' $(METAL_ECO_BUILD)/frozen.log | tail -8
+
+# the layout reads none of the patched sources' synthesis, so sign-off and the equivalence checks ask for it and
+# for the sources themselves
+signoff-run: $(ECO_SOURCES) $(ECO_PROBE) $(BUILD)/1_synth.v $(VIEWS)/$(DESIGN_NAME).gds
+$(BUILD)/equivalence.sum: $(BUILD)/1_synth.v
+$(SYNTH_STAGES): $(BUILD)/1_synth.v
