@@ -94,6 +94,6 @@ metal-eco-exercise-frozen: $(METAL_ECO_BUILD)/hold/12_eco_metal.def
 
 # the layout reads none of the patched sources' synthesis, so sign-off and the equivalence checks ask for it and
 # for the sources themselves
-signoff-run: $(ECO_SOURCES) $(ECO_PROBE) $(BUILD)/1_synth.v $(VIEWS)/$(DESIGN_NAME).gds
+signoff-run: $(ECO_SOURCES) $(ECO_PROBE) $(BUILD)/1_synth.v $(BUILD)/views/$(DESIGN_NAME).gds
 $(BUILD)/equivalence.sum: $(BUILD)/1_synth.v
 $(SYNTH_STAGES): $(BUILD)/1_synth.v
