@@ -243,6 +243,76 @@ file named in the last column.
      - 0 router
      - 253,117
      - release_1.2.rst
+   * - eco13-1
+     - (not committed)
+     - patch routed, 42 slew misses
+     - +0.981
+     - 0
+     - +0.105
+     - 0
+     - 0 router
+     - 253,117
+     - release_1.3.rst
+   * - eco13-2
+     - (not committed)
+     - patch routed, 37 slew misses
+     - +0.981
+     - 0
+     - +0.105
+     - 0
+     - 0 router
+     - 253,117
+     - release_1.3.rst
+   * - eco13-3
+     - (not committed)
+     - patch routed, 17 slew misses
+     - +0.981
+     - 0
+     - +0.105
+     - 0
+     - 0 router
+     - 253,117
+     - release_1.3.rst
+   * - eco13-4
+     - (not committed)
+     - patch routed, 9 slew misses
+     - +0.981
+     - 0
+     - +0.105
+     - 0
+     - 0 router
+     - 253,117
+     - release_1.3.rst
+   * - eco13-5
+     - (not committed)
+     - patch routed, 3 slew misses
+     - +0.981
+     - 0
+     - +0.105
+     - 0
+     - 0 router
+     - 253,117
+     - release_1.3.rst
+   * - eco13-6
+     - d53db9c
+     - release 1.3 patch, signed off
+     - +0.128
+     - 0
+     - +0.108
+     - 0
+     - 0 router
+     - 253,117
+     - release_1.3.rst
+   * - top13-1
+     - f9b4a8e
+     - release 1.3 build, signed off (its sign-off step again at 64119dd)
+     - +0.128
+     - 0
+     - +0.108
+     - 0
+     - 0 router
+     - 253,117
+     - release_1.3.rst
 
 The top's WNS and TNS from top-2 on are flat figures across both levels,
 which include the lanes' own trees. The arbitration cycle model's results, beside the RTL's, are in
@@ -255,4 +325,8 @@ lacks. Eco11-7 is the last of seven runs of release 1.1's ECO on top-9
 (release_1.1.rst lists all seven), and top-10 is release 1.1, built by
 ``make signoff`` from a clean clone on a rebuilt top-9. Top12-1 to top12-5 lead to release 1.2, a new base
 of both levels; their WNS is flat across both levels, and top12-5 is the
-layout that ``make signoff`` rebuilt from a clean clone for the release.
+layout that ``make signoff`` rebuilt from a clean clone for the release. Eco13-1 to eco13-6 are
+release 1.3's patch on copies of top12-5's routed top, with the ECO stage's
+own timing in the metal-only mode (the lanes as timing views) up to eco13-5
+and flat timing for eco13-6, whose content the release built again from a
+clean clone (top13-1).
