@@ -143,6 +143,10 @@ Closed at release 1.3:
 
 Open and limits:
 
+- release 1.3's `make signoff` was not run uninterrupted at `64119dd`: the
+  clean-clone run of `f9b4a8e` failed the ECO's sign-off step on a missing
+  make dependency, and only that step was run again, in the same build,
+  after the fix;
 - release 1.2's spare grid meets its distance rule but not the cells that a
   fix must tap: near the registers, release 1.2's small cells (an o21ai_0,
   an or4_1, sdfrtp_1 outputs, an inv_1) cannot drive the 100 to 250 um to
