@@ -233,7 +233,6 @@ SIGNOFF_CORES ?= 8
 # the source checks of CI
 SOURCE_CHECKS_bpa_lane = lock,design,bench,coverage,mutants
 SOURCE_CHECKS_bpa_top = lock,design,bench,coverage,mutants
-SOURCE_CHECKS_bpa_top_eco = lock,design,bench,coverage,mutants
 signoff-sources:
 	$(SIGNOFF) --only $(SOURCE_CHECKS_$(LEVEL))
 
@@ -250,9 +249,6 @@ lane-%:
 top-%:
 	$(MAKE) LEVEL=bpa_top $*
 
-eco-%:
-	$(MAKE) LEVEL=bpa_top_eco $*
-
 clean:
 	rm -rf $(BUILD)
 
@@ -263,7 +259,7 @@ CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-
     xprop xprop-fails bench-all mutant-equivalence model-check model-check-fails top-clock-report-fails \
     lane-handoff-sdc lane-handoff-sdc-fails lane-lef-check lane-lef-check-fails lane-spare-report \
     lane-spare-report-fails revision-cells revision-cells-fails bench-revision-fails overrun-assertion-fails \
-    eco-signoff-sources eco-halt-assertion-fails eco-halt-coincidence eco-halt-coincidence-fails eco-xprop
+    halt-assertion-fails halt-coincidence halt-coincidence-fails
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -288,20 +284,16 @@ include flow/spares.mk
 # simulation checks
 include tests/tests.mk
 include tests/revision.mk
+include tests/halt.mk
 include tests/equiv/equiv.mk
 
 # sign-off of every level, then the project's own checks
 # each level is built from its sources first, the lane before the top; a failing step stops nothing after
 # it, so every miss of one run is known, and the target fails if any step failed
-SIGNOFF_STEPS = lane-views top-views eco-views lane-signoff-run top-signoff-run eco-signoff-run top-flat-timing \
-    eco-flat-timing lane-bench-gates lane-scan-shift top-scan-shift eco-patched-scan-shift xprop eco-xprop \
-    lane-check-floorplan top-check-floorplan eco-check-floorplan lane-equivalence top-equivalence eco-equivalence \
-    eco-patch-equivalence eco-patch-equivalence-fails lane-spare-report top-spare-report eco-spare-use-report \
-    eco-spare-use-report-fails lane-lef-check top-lef-check eco-top-lef-unchanged eco-top-lef-unchanged-fails \
-    eco-lane-views-check eco-lane-views-check-fails revision-cells-all eco-revision-cells-all top-revision-geometry \
-    top-revision-geometry-fails eco-revision-geometry eco-mask-compare eco-mask-compare-fails eco-patch-clock-fails \
-    eco-patch-route-fails eco-metal-eco-exercise eco-metal-eco-exercise-frozen eco-metal-eco-exercise-fails \
-    lane-eco-exercise top-eco-exercise
+SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-timing lane-bench-gates lane-scan-shift \
+    top-scan-shift xprop lane-check-floorplan top-check-floorplan lane-equivalence top-equivalence \
+    lane-spare-report top-spare-report lane-lef-check top-lef-check revision-cells-all top-revision-geometry \
+    top-revision-geometry-fails top-metal-eco-exercise top-metal-eco-exercise-fails lane-eco-exercise top-eco-exercise
 .PHONY: signoff signoff-run
 # the release bars hold, so that an open item fails
 SIGNOFF_RELEASE ?= --release

@@ -26,7 +26,7 @@
     ],
     "inc": [],
     "defines": {
-        "BPA_REVISION": "2"
+        "BPA_REVISION": "4"
     },
     "clocks": [
         {
@@ -61,7 +61,7 @@
         ],
         "inc": [],
         "defines": {
-            "BPA_EXPECTED_REVISION": "2"
+            "BPA_EXPECTED_REVISION": "4"
         },
         "data": [],
         "seconds": 40,
@@ -71,8 +71,8 @@
             "+test=resets",
             "+test=crossing",
             "+test=lines",
-            "+test=pairs",
-            "+test=edges",
+            "+test=halt",
+            "+test=pairs_edges",
             "+test=settings",
             "+test=drain",
             "+test=apb_errors",

@@ -106,6 +106,9 @@ xprop-fails:
 BENCH_BUILD ?= build/bench
 TEST = workload
 SEED = 0
+# the bench runs outside sign-off carry the probe of the registers, which sign-off's bench may not have since it
+# reaches inside the design
+BENCH_PROBES = tb/bpa_tb_halt_probe.sv
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))') $(BENCH_PROBES)
 
 .PHONY: bench

@@ -1,34 +1,10 @@
-# patched sources
-# the patches of eco/ are applied to a copy of release 1.2's sources, which stay as they are
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
-ECO_SOURCE_DIR = $(BUILD)/src
-ECO_ORIGINALS = $(wildcard rtl/*.sv tb/*.sv model/*.sv)
-# the list is read here, since the Makefile sets RTL_FILES only after this file
-ECO_SOURCES := $(filter $(ECO_SOURCE_DIR)/%,$(shell python3 -c 'import json; design = json.load(open("designs/$(LEVEL).json")); print(" ".join(design["files"] + design["bench"]["files"]))'))
-ECO_PROBE = $(ECO_SOURCE_DIR)/tb/bpa_tb_halt_probe.sv
-$(ECO_SOURCES) $(ECO_PROBE) &: $(ECO_PATCHES) $(ECO_ORIGINALS)
-	rm -rf $(ECO_SOURCE_DIR)
-	mkdir -p $(ECO_SOURCE_DIR)
-	cp -r rtl tb model $(ECO_SOURCE_DIR)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE_DIR) < $$patch || exit 1; done
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES) $(ECO_PROBE)
-signoff-sources: $(ECO_SOURCES)
-
-# the simulation checks take the level's design, and the bench runs outside sign-off carry the probe of the
-# registers, which sign-off's bench may not have since it reaches inside the design
-BENCH_DESIGN = designs/$(LEVEL).json
-BENCH_BUILD = build/bench/$(LEVEL)
-XPROP_BUILD = build/xprop/$(LEVEL)
-BENCH_PROBES = $(ECO_PROBE)
-bench xprop: $(ECO_SOURCES) $(ECO_PROBE)
+# halt on error
 
 # the design's assertions on the halt must fail on registers whose gate takes the halt bit's old value, so that a
 # write that sets it with a flag already set lets RUN through for a cycle, and on registers in which both events,
 # or the overrun alone, clear RUN only a cycle after their edge, through the flag
 HALT_BUILD = build/halt
-HALT_BAD_FILE = $(ECO_SOURCE_DIR)/rtl/bpa_registers.sv
+HALT_BAD_FILE = rtl/bpa_registers.sv
 HALT_BAD_CASES = gate_old_value event_late overrun_late
 
 # $(1) case
@@ -55,7 +31,7 @@ define halt_bad_case
 endef
 
 .PHONY: halt-assertion-fails
-halt-assertion-fails: $(ECO_SOURCES) $(ECO_PROBE)
+halt-assertion-fails:
 	$(foreach case,$(HALT_BAD_CASES),$(call halt_bad_case,$(case)))
 	@echo "the design's assertions fail on the broken halt, as they must"
 
@@ -75,18 +51,18 @@ define halt_coincidence
 endef
 
 .PHONY: halt-coincidence halt-coincidence-fails
-halt-coincidence: $(ECO_SOURCES) $(ECO_PROBE)
+halt-coincidence:
 	$(MAKE) --no-print-directory bench TEST=halt SEED=1
 	$(call halt_coincidence,$(BENCH_BUILD)/halt.1.log)
 
 # the check must fail on a bench whose trials start too late to meet the write
 HALT_LATE_BUILD = $(HALT_BUILD)/trials_late
-halt-coincidence-fails: $(ECO_SOURCES) $(ECO_PROBE)
+halt-coincidence-fails:
 	@mkdir -p $(HALT_LATE_BUILD)
-	@sed -f tests/cases/halt_trials_late.sed $(ECO_SOURCE_DIR)/tb/bpa_tb.sv > $(HALT_LATE_BUILD)/bpa_tb.sv
-	@if cmp -s $(ECO_SOURCE_DIR)/tb/bpa_tb.sv $(HALT_LATE_BUILD)/bpa_tb.sv; then echo "halt: the edit changed nothing"; exit 1; fi
+	@sed -f tests/cases/halt_trials_late.sed tb/bpa_tb.sv > $(HALT_LATE_BUILD)/bpa_tb.sv
+	@if cmp -s tb/bpa_tb.sv $(HALT_LATE_BUILD)/bpa_tb.sv; then echo "halt: the edit changed nothing"; exit 1; fi
 	@$(MAKE) --no-print-directory bench TEST=halt SEED=1 BENCH_BUILD=$(HALT_LATE_BUILD) \
-	    BENCH_FILES='$(patsubst $(ECO_SOURCE_DIR)/tb/bpa_tb.sv,$(HALT_LATE_BUILD)/bpa_tb.sv,$(BENCH_FILES))' \
+	    BENCH_FILES='$(patsubst tb/bpa_tb.sv,$(HALT_LATE_BUILD)/bpa_tb.sv,$(BENCH_FILES))' \
 	    > $(HALT_LATE_BUILD).log 2>&1 || true
 	@if $(MAKE) --no-print-directory halt-coincidence-check HALT_LOG=$(HALT_LATE_BUILD)/halt.1.log \
 	    > $(HALT_LATE_BUILD).check.log 2>&1; then echo "halt: the check passed trials that miss the write"; exit 1; fi

@@ -27,6 +27,8 @@ step uses are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
+Main is building release 1.4, a new base at both levels that recovers power (see [doc/plan.rst](doc/plan.rst), Release 1.4). Its `rtl/` and `tb/` are release 1.3's patched sources, merged, with `ID` at 0x4250_0104, and release 1.3's ECO level, its patches and its checks stay at `64119dd`, which rebuilds release 1.3. Nothing of release 1.4 is signed off yet. The rest of this section and the tables below describe release 1.3.
+
 Release 1.3 is commit `64119dd`. One `make signoff` from a clean clone of commit `f9b4a8e`, with `build/` empty, built release 1.2 at both levels from the RTL and then release 1.3's metal-only change of its top (92 minutes). `signoff run --release` ended in **SIGNOFF PASS** at the lane (29 checks passed) and at release 1.2's top (31), and every project check of both releases passed, the lane's and the top's 0.2 ns ECO exercises and the metal-only exercises included. Release 1.3's own sign-off step failed there, because its make rule did not ask for the patched sources and their synthesis, which no layout stage reads; `f20804b` and `64119dd` add those dependencies and nothing else, and the step, run again in the same build, ended in **SIGNOFF PASS (32 checks passed)** with the record check. One uninterrupted `make signoff` of `64119dd` was not run. The figures below come from that build (run release-1.3, [runs/release_1.3.rst](runs/release_1.3.rst)); the lane and release 1.2's top are those of release 1.2, byte for byte. Later commits change only documents and records.
 
 Release 1.3 changes only wiring: every cell of release 1.2's top keeps its master and place (sign-off's frozen check: 0 cells added, removed, resized or moved, 43 nets rerouted against a goal of 55), the lane is untouched, and only mcon, met1, via, met2, via2 and met3 differ from release 1.2 (the project's mask comparison). The patch takes 23 of the top's 1,036 spare cells, in two groups beside the registers.
@@ -81,7 +83,7 @@ that sets its flag, and `RUN` stays clear until the flags are cleared
 ## Hand-off views
 
 `make LEVEL=bpa_top views` writes release 1.2's top views, and builds the
-lane's views before it. `make eco-views` writes release 1.3's top views under
+lane's views before it. At `64119dd`, `make eco-views` writes release 1.3's top views under
 `build/bpa_top_eco/views`, with the same names, and builds release 1.2 first. Each timing view and SPEF is written in a session with only
 its own corner loaded. The SDCs hold plain numbers and commands, with no
 helper, and each is read back on the views alone (`make LEVEL=... handoff-sdc`).
@@ -212,19 +214,15 @@ layout repeats exactly only at a fixed thread count, which is eight unless
 | `make LEVEL=bpa_top handoff-sdc` | the hand-off SDCs and their read-back on the views |
 | `make LEVEL=bpa_top handoff-sdc-fails` | the read-back on two damaged SDCs, which must fail |
 | `make LEVEL=bpa_lane eco-exercise` | the ECO on a copy of the lane with a 0.2 ns hold margin |
-| `make eco-views` | release 1.3: the patched RTL's synthesis, the revision stage, the spare patch, the metal-only route and ECO stage on a copy of release 1.2's top, and its views |
-| `make eco-signoff-run` | release 1.3's sign-off, with its [frozen] table and goals |
-| `make eco-mask-compare` | the XOR of every GDS layer between releases 1.2 and 1.3 (`eco-mask-compare-fails` on one li1 shape added) |
-| `make eco-spare-use-report` | the spares that release 1.3 used, by group, and those left (`eco-spare-use-report-fails`) |
-| `make eco-patch-clock-fails` | the patch stage made to take the `apb_clk` group's flop, which it must refuse |
-| `make eco-metal-eco-exercise` | the metal-only ECO mode on a copy of release 1.3's top with a hold margin that two endpoints miss (`-frozen` for its frozen check, `-fails` for a margin the spares cannot meet) |
-| `make eco-halt-assertion-fails` | the halt runs on three broken register files, where the design's assertions must fire |
 | `make LEVEL=bpa_top eco-exercise` | the full-mask ECO on a copy of the top with a 0.2 ns hold margin |
+| `make LEVEL=bpa_top metal-eco-exercise` | the post-route ECO stage's metal-only mode on a copy of the routed top (`metal-eco-exercise-fails` with a margin that the spares cannot meet) |
 | `make LEVEL=bpa_top revision-geometry` | each revision bit's jumper and slot in the final layout (`revision-geometry-fails` on a bad one) |
 | `make revision-cells NETLIST=...` | the eight tie cells of the revision, by name and load (`revision-cells-all` on the three top netlists) |
 | `make LEVEL=... spare-report` | the spare cells of a level and the farthest cell from a group (`spare-report-fails` on damaged layouts) |
 | `make LEVEL=... lef-check` | the abstract against release 1.0's pin table (`lef-check-fails` on a moved pin and a changed outline) |
-| `make LEVEL=... equivalence` | the stitched netlist of a level proved equal to the RTL (`eco-equivalence`: release 1.3's final netlist against the patched RTL) |
+| `make LEVEL=... equivalence` | the stitched netlist of a level proved equal to the RTL |
+| `make halt-assertion-fails` | the halt runs on three broken register files, where the design's assertions must fire |
+| `make halt-coincidence` | the halt run with the probe of the registers, which confirms that its trials met the cycle of a `CTRL` write (`halt-coincidence-fails` on late trials) |
 | `make bench-revision-fails` | the bench with the other revision's define, which must fail |
 | `make overrun-assertion-fails` | the overrun test on two broken register files, where the design's assertions must fail |
 | `make LEVEL=bpa_top flat-timing` | flat timing, the clock report and the lane budgets across both levels |
@@ -235,7 +233,7 @@ layout repeats exactly only at a fixed thread count, which is eight unless
 | `make model-check` | the cycle model against the RTL's directed geometry runs |
 | `make mutant-equivalence` | the proof of the top's surviving control mutant |
 | `make lane-bench-gates` | the lane's own bench on the routed lane netlist |
-| `make signoff` | both levels of release 1.2 and then release 1.3 from a clean checkout, `signoff run --release` at each configuration, and the project's own checks |
+| `make signoff` | both levels from a clean checkout, `signoff run --release` at each, and the project's own checks |
 | `make ci` | what CI runs (the test command) |
 
 The test command is `bash .ci/run`, which runs `make ci`.
