@@ -445,8 +445,12 @@ Estimates
 
 The SRAM macro has only a typical timing view, which stands in at the slow
 and fast corners with a 10% derate on its arcs. Every timing figure at its
-pins, the arrivals at its clock pins, and the SRAMs' share of the power
-(125.8 mW of 154.5 mW) are estimates. Its address pins are held to the
+pins, the arrivals at its clock pins, and the SRAMs' power are estimates.
+At release 1.3 the SRAMs take 83.6 mW of the top's 157.3 mW on the
+workload: 35.6 mW at their clock pins from the macro's Liberty and the 6 mW
+that sign-off adds for each macro. The power check's macro figure of
+126.3 mW also holds the four lanes' 42.7 mW, so it is not the SRAMs'
+share. Its address pins are held to the
 SDC's 0.5 ns transition limit in place of the macro's own 0.04 ns, which no
 cell of the kit reaches at the slow corner. The routed top gives them 0.062
 to 0.068 ns there (runs/sram_pin_slew.rst).

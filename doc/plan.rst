@@ -964,3 +964,214 @@ A metal-only release cannot change these, so they stand for the next base.
   the wire to them within the 0.5 ns slew limit. Release 1.3 rebuilt two
   terms in spares and tapped strong copies for that reason. The south band
   beside the registers needs a denser grid, or groups with stronger buffers.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new base at both levels, built from the RTL by the full
+flow, that takes less power on the workload. Its function is release 1.3's,
+cycle for cycle at every port, and it is verified by release 1.3's testbench,
+which is held unchanged through this release. ``rtl/`` holds release 1.3's
+patched sources, and ``ID`` reads 0x4250_0104, drawn by the revision
+geometry. Both levels keep release 1.0's die, core, pins and pin order, and no
+port is added, so chip integration swaps every view and keeps its floorplan.
+Every target of the earlier releases holds, and no timing margin is given
+away: flat setup stays at least release 1.3's +0.128 ns at the slow corner,
+and hold, insertion, skew and the hold-buffer share stay within their
+targets, measured at every flop and at the sixteen gated macro pins.
+
+Power at release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+On the workload release 1.3 takes 157.3 mW at the typical corner. The
+sixteen SRAM clock pins take 35.6 mW of it, since the macro's Liberty charges
+13.8 pJ for each edge at each clock pin whatever ``csb`` is, and a cycle in
+which a port is not accessed costs as much as an access. The SRAMs' own 6 mW
+each take 48.0 mW, the four lanes 42.7 mW, and the top's own cells 31.0 mW
+(clock tree 8.2 mW, registers 9.4 mW, combinational cells 13.4 mW, 11.3 mW
+of it in the repair buffers of the long nets). Only the geometry unit and
+the lane stepper have clock gates. The record of release 1.4 gives the
+breakdown (runs/release_1.4.rst).
+
+Clock gates of the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the sixteen macro clock pins gets its own clock gate inside
+``bpa_sram``, placed beside the pin, with the port's registered chip select as
+its enable, so that the gate passes exactly the edges at which the macro
+samples a low ``csb``. The macro registers its controls at the rising edge
+and keeps them while its clock is stopped. A port 0 that rests after a write
+therefore still holds that write, and a port 1 read of the same address would
+be taken for a same-cycle collision. A line bank's port 1 can read that
+address before port 0 is clocked again, because the next pulse reads the half
+that was just filled, so a line bank's port 0 passes one more edge, at which
+the macro samples ``csb0`` high, after the beat that ends a line or a
+discard. An accumulator's port 0 never needs one, because a lane reads its
+pixels in increasing order ahead of its writes and a drain ends on port 0
+reads. Both gates pass the clock while the core reset is asserted, so that
+every macro samples its chip selects high before the first access, and in
+scan shift. Every ``csb`` is a flop output, so each enable is an inverter, or
+an OR with one flop for the extra edge, and has the whole cycle to reach its
+gate.
+
+The estimate counts each pin's edges on the workload run of release 1.3's
+RTL (11,191 core clock edges, 16 of them in reset). A pin that passes ``n``
+of them saves 2.21 mW x (1 - n / 11,191).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 14 22
+
+   * - Pins
+     - Accesses a pin
+     - Extra edges
+     - Edge rate
+     - Estimated saving
+   * - Line banks, port 0 (four)
+     - 3,072
+     - 13
+     - 0.277
+     - 1.60 mW a pin
+   * - Line banks, port 1 (four)
+     - 2,761 to 2,771
+     - 0
+     - 0.249
+     - 1.66 mW a pin
+   * - Accumulators, port 0 (four)
+     - 7,680
+     - 0
+     - 0.688
+     - 0.69 mW a pin
+   * - Accumulators, port 1 (four)
+     - 4,608
+     - 0
+     - 0.413
+     - 1.30 mW a pin
+   * - All sixteen pins
+     -
+     -
+     -
+     - 21.0 mW
+
+The workload spends many cycles between pulses (line loading, setup and the
+three drains), so the saving is larger than a count over one pulse of about
+530 cycles gives. The extra edges are the twelve line ends and the discard
+that follows the reset. Design assertions state that a macro gate passes an
+edge only for an access, the extra edge or a reset, and that no port 1 read
+meets a resting port-0 write to its address. The power record gives each
+macro clock pin's edge rate on the workload against its port's accesses
+(``make sram-toggle-rates``).
+
+Clock gates of idle registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group of at least eight flops that holds its value in at least half of the
+workload's cycles gets a clock gate in place of its hold multiplexer. The
+enable of each gate is a flop output or a short decode of flops, so that no
+gate enable path ends within a few gates of a long path. The estimate of a
+group is its flops' internal power in release 1.3's power check times the
+fraction of the workload's cycles in which its enable is low, less 2.2 uW for
+each gate. The removed multiplexers and the lighter leaf clock nets are not
+counted. The lanes' figures use the top workload's idle fraction, and the
+lane's own workload holds the return buffers slightly longer (0.87 and
+0.95).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 10 8 10 20
+
+   * - Unit
+     - Registers
+     - Flops
+     - Gates
+     - Idle
+     - Estimated saving
+   * - Drain
+     - pixel store, six entries
+     - 390
+     - 6
+     - 0.954
+     - 1.17 mW
+   * - Drain
+     - lane capture registers
+     - 128
+     - 4
+     - 0.863
+     - 0.37 mW
+   * - Drain
+     - pairing word, pixel counters, output register
+     - 129
+     - 6
+     - 0.73 to 0.93
+     - 0.37 mW
+   * - Gather
+     - bank capture flops
+     - 128
+     - 4
+     - 0.752
+     - 0.33 mW
+   * - Geometry
+     - record terms, operand, record output, products
+     - 542
+     - 5
+     - 0.970 to 0.999
+     - 2.00 mW
+   * - Registers and sequencer
+     - request, read data, register fields
+     - 204
+     - 9
+     - 0.983 to 1.000
+     - 0.72 mW
+   * - Lane fetch, each of four
+     - return buffer context and data, four entries
+     - 356
+     - 8
+     - 0.858 and 0.931
+     - 1.22 mW a lane
+   * - All
+     -
+     -
+     -
+     -
+     - 9.9 mW
+
+The geometry unit's staged words and record queue and the lane stepper's
+shadow registers have had clock gates since release 1.0. The stepper's
+recurrences, the sequencer's pulse counters and the gather's bank addresses
+are left with their multiplexers, because their enables come from long paths
+(the window compare, the lanes' done outputs and the arbiter's grant).
+
+Goals
+~~~~~
+
+The power goals on the workload, by sign-off's power check at the typical
+corner, are at most 147.0 mW at the top with the lanes (6.5% under release
+1.3's 157.3 mW) and at most release 1.3's 10.68 mW for a lane. They stand as
+``power_mw`` goals in ``signoff/bpa_top.toml`` and ``signoff/bpa_lane.toml``.
+The estimates above give about 126 mW at the top and about 9.4 mW a lane.
+Every SRAM figure is an estimate, because the kit gives only a typical
+Liberty for the macro.
+
+Core reset tree
+~~~~~~~~~~~~~~~
+
+The synchronized core reset, from the synchronizer's test multiplexer to the
+four lanes' ``core_rst_n`` and the top's core flops, is a designed buffer
+tree. Its own stage of the top's flow builds it from the sinks' places after
+placement, with its trunk along the crossbar band and one branch to each lane
+pin, and the flow's repair leaves it alone afterwards. Its arrival at every
+lane pin is at most 6.5 ns at the slow corner, so the lane's reset budget
+returns to 7.5 ns with 1.0 ns to spare. Recovery and removal are met at every
+core flop at both corners.
+
+Metal-only exercise
+~~~~~~~~~~~~~~~~~~~
+
+The metal-only ECO mode is exercised on a copy of release 1.4's routed top,
+with a hold margin 2 ps above that top's worst hold slack at the fast corner
+in either mode, after the full-mask ECO stage, so that only the worst
+endpoints miss it. The margin follows from the layout by that rule, which
+was set before the first routed build of this release. Its failing case is a
+margin of 0.25 ns, under which about two thousand endpoints lie. The mode
+still refuses an endpoint whose net climbs above met3, and an exercise whose
+worst endpoint is such a net fails and is listed.

@@ -1,6 +1,11 @@
 include = "signoff/bpa_lane.limits.toml"
 design = "designs/bpa_lane.json"
 
+# release 1.4's power goal on the workload at the typical corner, the lane
+[[goal]]
+figure = "power_mw"
+max = 10.68
+
 [files]
 synth = "build/bpa_lane/1_synth.v"
 def = "build/bpa_lane/12_eco.def"

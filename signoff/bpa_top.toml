@@ -1,9 +1,18 @@
 include = "signoff/bpa_top.limits.toml"
 design = "designs/bpa_top.json"
 
+# release 1.4's power goal on the workload at the typical corner, the top, with the lanes
+[[goal]]
+figure = "power_mw"
+max = 147.0
+
+# the layout judged, which the metal-only ECO mode's exercise replaces with its own for its frozen check
+[vars]
+layout = "build/bpa_top/12_eco.def"
+
 [files]
 synth = "build/bpa_top/1_synth.v"
-def = "build/bpa_top/12_eco.def"
+def = "$layout"
 gds = "build/bpa_top/views/bpa_top.gds"
 
 [[mode]]
