@@ -1,6 +1,7 @@
 module bpa_drain (
     input  logic             clock,
     input  logic             reset_n,
+    input  logic             scan_en,
 
     input  logic             start,
     output logic             done,
@@ -62,7 +63,6 @@ module bpa_drain (
             index_q <= 10'd0;
             credit_q <= 3'(DEPTH);
             read_q <= 4'b0;
-            pixel_q <= '0;
         end else begin
             if (start) begin
                 active_q <= 1'b1;
@@ -71,11 +71,30 @@ module bpa_drain (
             end
             if (issue) begin
                 index_q <= index_q + 10'd1;
-                pixel_q[index_q[1:0]] <= index_q[9:2];
             end
             credit_q <= credit_q + 3'(pop) - 3'(issue);
             for (int j = 0; j < 4; j++) begin
                 read_q[j] <= issue && index_q[1:0] == 2'(j);
+            end
+        end
+    end
+
+    // pixel of each lane's next read, one gate a lane
+    for (genvar j = 0; j < 4; j++) begin : g_pixel
+        logic pixel_clock;
+
+        bpa_clock_gate u_gate (
+            .clock       (clock),
+            .enable      ((issue && index_q[1:0] == 2'(j)) || !reset_n),
+            .test_enable (scan_en),
+            .gated_clock (pixel_clock)
+        );
+
+        always_ff @(posedge pixel_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                pixel_q[j] <= 8'd0;
+            end else begin
+                pixel_q[j] <= index_q[9:2];
             end
         end
     end
@@ -97,11 +116,33 @@ module bpa_drain (
     end
 
     // read data leaves the macro after the falling edge, so nothing sits ahead of these flops
-    always_ff @(posedge clock) begin
-        capture_q <= acc_dout;
+    // each lane's capture gate opens for the edges that take its I and Q words
+    for (genvar j = 0; j < 4; j++) begin : g_capture
+        logic capture_clock;
+
+        bpa_clock_gate u_gate (
+            .clock       (clock),
+            .enable      ((stage_valid_q[I_STAGE-1] && stage_lane_q[I_STAGE-1] == 2'(j))
+                          || (stage_valid_q[Q_STAGE-1] && stage_lane_q[Q_STAGE-1] == 2'(j))),
+            .test_enable (scan_en),
+            .gated_clock (capture_clock)
+        );
+
+        always_ff @(posedge capture_clock) begin
+            capture_q[j] <= acc_dout[j];
+        end
     end
 
-    always_ff @(posedge clock) begin
+    logic i_word_clock;
+
+    bpa_clock_gate u_i_word_gate (
+        .clock       (clock),
+        .enable      (stage_valid_q[I_STAGE]),
+        .test_enable (scan_en),
+        .gated_clock (i_word_clock)
+    );
+
+    always_ff @(posedge i_word_clock) begin
         i_word_q <= capture_q[stage_lane_q[I_STAGE]];
     end
 
@@ -152,9 +193,22 @@ module bpa_drain (
         end
     end
 
-    always_ff @(posedge clock) begin
-        if (to_store) begin
-            store_q[store_write_q] <= arrival;
+    // stored pixels, one gate an entry
+    // the gate opens on every arrival at the write entry, whether or not the pixel is stored, so that
+    // img_ready reaches no gate enable; the write entry is free unless the buffer is full, and then the
+    // arrival replaces the head in the edge that moves it to the output register
+    for (genvar e = 0; e < STORED; e++) begin : g_store
+        logic store_clock;
+
+        bpa_clock_gate u_gate (
+            .clock       (clock),
+            .enable      (arrive && store_write_q == 3'(e)),
+            .test_enable (scan_en),
+            .gated_clock (store_clock)
+        );
+
+        always_ff @(posedge store_clock) begin
+            store_q[e] <= arrival;
         end
     end
 
@@ -165,6 +219,9 @@ module bpa_drain (
 
     assert property (@(posedge clock) disable iff (!reset_n)
         to_store |-> store_count_q != 3'(STORED) || from_store);
+    // an arrival at a full buffer only replaces the pixel that leaves it in the same edge
+    assert property (@(posedge clock) disable iff (!reset_n)
+        arrive && store_count_q == 3'(STORED) |-> from_store && store_read_q == store_write_q);
     assert property (@(posedge clock) disable iff (!reset_n)
         32'(credit_q) + 32'(store_count_q) + 32'(valid_q) + 32'(stage_valid_q[0]) + 32'(stage_valid_q[1])
         + 32'(stage_valid_q[2]) + 32'(stage_valid_q[3]) + 32'(stage_valid_q[4]) == DEPTH);

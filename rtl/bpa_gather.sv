@@ -1,6 +1,7 @@
 module bpa_gather (
     input  logic             clock,
     input  logic             reset_n,
+    input  logic             scan_en,
     input  logic             read_half,
 
     input  logic [3:0]       request_valid,
@@ -41,6 +42,7 @@ module bpa_gather (
     logic [3:0][1:0] select_1_q;
     logic [3:0][1:0] select_2_q;
     logic [3:0][1:0] select_3_q;
+    logic [3:0]      bank_read_q;
     logic [3:0][31:0] bank_data_q;
 
     // banks and words named by each request
@@ -151,11 +153,13 @@ module bpa_gather (
     // cycles 1 and 2: steering follows the read
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
+            bank_read_q <= 4'b0;
             valid_2_q <= 4'b0;
             valid_3_q <= 4'b0;
             select_2_q <= '0;
             select_3_q <= '0;
         end else begin
+            bank_read_q <= ~bank_csb_q;
             valid_2_q <= valid_1_q;
             valid_3_q <= valid_2_q;
             select_2_q <= select_1_q;
@@ -164,8 +168,20 @@ module bpa_gather (
     end
 
     // read data leaves the macro after the falling edge, so nothing sits ahead of these flops
-    always_ff @(posedge clock) begin
-        bank_data_q <= bank_dout;
+    // each bank's capture gate opens only in the cycle of its read
+    for (genvar b = 0; b < 4; b++) begin : g_capture
+        logic capture_clock;
+
+        bpa_clock_gate u_gate (
+            .clock       (clock),
+            .enable      (bank_read_q[b]),
+            .test_enable (scan_en),
+            .gated_clock (capture_clock)
+        );
+
+        always_ff @(posedge capture_clock) begin
+            bank_data_q[b] <= bank_dout[b];
+        end
     end
 
     // cycle 3: crossbar
@@ -177,6 +193,12 @@ module bpa_gather (
     end
 
     assign return_valid = valid_3_q;
+
+    // every bin that a lane receives was read in the previous cycle
+    for (genvar j = 0; j < 4; j++) begin : g_check_return
+        assert property (@(posedge clock) disable iff (!reset_n)
+            valid_2_q[j] |-> bank_read_q[select_2_q[j]] || bank_read_q[2'(select_2_q[j] + 2'd1)]);
+    end
 
     // arbitration checks
     for (genvar i = 0; i < 4; i++) begin : g_check_lane

@@ -149,18 +149,8 @@ module bpa_geometry (
             state_q <= IDLE;
             lane_q <= 2'd0;
             slot_q <= 3'd0;
-            range_q <= 32'd0;
-            range_step_q <= 32'd0;
-            slope_q <= 32'd0;
-            ratio_q <= 32'd0;
-            second_q <= 32'd0;
-            range_curve_q <= 32'd0;
-            slope_step_q <= 32'd0;
             ready_q <= 1'b0;
-            operand_q <= 32'd0;
             geo_valid_q <= 4'b0;
-            geo_addr_q <= 3'd0;
-            geo_data_q <= 32'd0;
         end else begin
             geo_valid_q <= 4'b0;
             if (taken) begin
@@ -173,13 +163,6 @@ module bpa_geometry (
                     end
                 end
                 INIT: begin
-                    range_q <= head[R0];
-                    range_step_q <= head[E1];
-                    slope_q <= head[D1];
-                    ratio_q <= head[RATIO];
-                    second_q <= head[D2];
-                    range_curve_q <= head[E2];
-                    slope_step_q <= head[F1];
                     lane_q <= 2'd0;
                     slot_q <= 3'd0;
                     state_q <= RUN;
@@ -189,46 +172,13 @@ module bpa_geometry (
                     if (slot_q != 3'd3) begin
                         geo_valid_q[lane_q] <= 1'b1;
                     end
-                    case (slot_q)
-                        3'd0: begin
-                            operand_q <= range_q;
-                            geo_addr_q <= 3'd0;
-                            geo_data_q <= range_q;
+                    if (slot_q[2:1] == 2'b11) begin
+                        slot_q <= 3'd0;
+                        lane_q <= lane_q + 2'd1;
+                        if (lane_q == 2'd3) begin
+                            state_q <= DONE;
                         end
-                        3'd1: begin
-                            operand_q <= slope_q;
-                            geo_addr_q <= 3'd1;
-                            geo_data_q <= slope_q;
-                        end
-                        3'd2: begin
-                            operand_q <= second_q;
-                            geo_addr_q <= 3'd2;
-                            geo_data_q <= second_q;
-                        end
-                        3'd3: begin
-                            // products in flight
-                        end
-                        3'd4: begin
-                            geo_addr_q <= 3'd3;
-                            geo_data_q <= product_q[31:0];
-                        end
-                        3'd5: begin
-                            geo_addr_q <= 3'd4;
-                            geo_data_q <= product_q[31:0];
-                        end
-                        default: begin
-                            geo_addr_q <= 3'd5;
-                            geo_data_q <= product_q[39:8];
-                            range_q <= range_q + range_step_q;
-                            range_step_q <= range_step_q + range_curve_q;
-                            slope_q <= slope_q + slope_step_q;
-                            slot_q <= 3'd0;
-                            lane_q <= lane_q + 2'd1;
-                            if (lane_q == 2'd3) begin
-                                state_q <= DONE;
-                            end
-                        end
-                    endcase
+                    end
                 end
                 default: begin
                     // one spare cycle after the last geo write before the lanes may copy
@@ -239,8 +189,137 @@ module bpa_geometry (
         end
     end
 
+    // coefficient registers, gated by the sequence step that loads them
+    // every gate also opens in reset, as the staging gates do
+    logic record_enable;
+    logic lane_step_enable;
+    logic operand_enable;
+    logic output_enable;
+    logic record_clock;
+    logic lane_step_clock;
+    logic operand_clock;
+    logic output_clock;
+    logic product_clock;
+
+    assign record_enable = state_q == INIT;
+    assign lane_step_enable = state_q == INIT || (state_q == RUN && slot_q[2:1] == 2'b11);
+    assign operand_enable = state_q == RUN && slot_q <= 3'd2;
+    assign output_enable = state_q == RUN && slot_q != 3'd3;
+
+    bpa_clock_gate u_record_gate (
+        .clock       (clock),
+        .enable      (record_enable || !reset_n),
+        .test_enable (scan_en),
+        .gated_clock (record_clock)
+    );
+
+    bpa_clock_gate u_lane_step_gate (
+        .clock       (clock),
+        .enable      (lane_step_enable || !reset_n),
+        .test_enable (scan_en),
+        .gated_clock (lane_step_clock)
+    );
+
+    bpa_clock_gate u_operand_gate (
+        .clock       (clock),
+        .enable      (operand_enable || !reset_n),
+        .test_enable (scan_en),
+        .gated_clock (operand_clock)
+    );
+
+    bpa_clock_gate u_output_gate (
+        .clock       (clock),
+        .enable      (output_enable || !reset_n),
+        .test_enable (scan_en),
+        .gated_clock (output_clock)
+    );
+
+    // the products are read only in the slots of a run, so the pipeline stops outside it
+    bpa_clock_gate u_product_gate (
+        .clock       (clock),
+        .enable      (state_q == RUN || !reset_n),
+        .test_enable (scan_en),
+        .gated_clock (product_clock)
+    );
+
+    always_ff @(posedge record_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            ratio_q <= 32'd0;
+            second_q <= 32'd0;
+            range_curve_q <= 32'd0;
+            slope_step_q <= 32'd0;
+        end else begin
+            ratio_q <= head[RATIO];
+            second_q <= head[D2];
+            range_curve_q <= head[E2];
+            slope_step_q <= head[F1];
+        end
+    end
+
+    always_ff @(posedge lane_step_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            range_q <= 32'd0;
+            range_step_q <= 32'd0;
+            slope_q <= 32'd0;
+        end else if (state_q == INIT) begin
+            range_q <= head[R0];
+            range_step_q <= head[E1];
+            slope_q <= head[D1];
+        end else begin
+            range_q <= range_q + range_step_q;
+            range_step_q <= range_step_q + range_curve_q;
+            slope_q <= slope_q + slope_step_q;
+        end
+    end
+
+    always_ff @(posedge operand_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            operand_q <= 32'd0;
+        end else begin
+            case (slot_q)
+                3'd0: operand_q <= range_q;
+                3'd1: operand_q <= slope_q;
+                default: operand_q <= second_q;
+            endcase
+        end
+    end
+
+    always_ff @(posedge output_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            geo_addr_q <= 3'd0;
+            geo_data_q <= 32'd0;
+        end else begin
+            case (slot_q)
+                3'd0: begin
+                    geo_addr_q <= 3'd0;
+                    geo_data_q <= range_q;
+                end
+                3'd1: begin
+                    geo_addr_q <= 3'd1;
+                    geo_data_q <= slope_q;
+                end
+                3'd2: begin
+                    geo_addr_q <= 3'd2;
+                    geo_data_q <= second_q;
+                end
+                3'd4: begin
+                    geo_addr_q <= 3'd3;
+                    geo_data_q <= product_q[31:0];
+                end
+                3'd5: begin
+                    geo_addr_q <= 3'd4;
+                    geo_data_q <= product_q[31:0];
+                end
+                default: begin
+                    geo_addr_q <= 3'd5;
+                    geo_data_q <= product_q[39:8];
+                end
+            endcase
+        end
+    end
+
     // phase products: signed coefficient times unsigned ratio, in bytes of the ratio, bits 51:12 kept
-    always_ff @(posedge clock or negedge reset_n) begin
+    always_ff @(posedge product_clock or negedge reset_n) begin
         if (!reset_n) begin
             partial_q <= '0;
             pair_q <= '0;
@@ -267,5 +346,8 @@ module bpa_geometry (
         push |-> push_allowed);
     assert property (@(posedge clock) disable iff (!reset_n)
         taken |-> ready_q && state_q == IDLE);
+    // a coefficient is sent only from a product that the run itself formed
+    assert property (@(posedge clock) disable iff (!reset_n)
+        state_q == RUN && slot_q >= 3'd4 |-> $past(state_q == RUN, 3));
 
 endmodule

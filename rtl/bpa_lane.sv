@@ -81,6 +81,7 @@ module bpa_lane #(
     ) u_fetch (
         .clock           (core_clk),
         .reset_n         (core_rst_n),
+        .scan_en         (scan_en),
         .start           (ctl_start),
         .void_pulse      (ctl_void),
         .pixel_valid     (pixel_valid),

@@ -3,6 +3,7 @@ module bpa_lane_fetch #(
 ) (
     input  logic                    clock,
     input  logic                    reset_n,
+    input  logic                    scan_en,
 
     input  logic                    start,
     input  logic                    void_pulse,
@@ -156,30 +157,82 @@ module bpa_lane_fetch #(
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             for (int i = 0; i < DEPTH; i++) begin
-                entry_low[i]       <= 1'b0;
-                entry_high[i]      <= 1'b0;
-                entry_ready[i]     <= 1'b0;
-                entry_in_range[i]  <= 1'b0;
-                entry_fraction[i]  <= '0;
-                entry_phase[i]     <= '0;
-                entry_low_data[i]  <= '0;
-                entry_high_data[i] <= '0;
+                entry_ready[i] <= 1'b0;
             end
         end else begin
             if (push) begin
-                entry_low[write_pointer]      <= want_low;
-                entry_high[write_pointer]     <= want_high;
-                entry_ready[write_pointer]    <= !needs_request;
-                entry_in_range[write_pointer] <= in_range;
-                entry_fraction[write_pointer] <= pixel_fraction;
-                entry_phase[write_pointer]    <= pixel_phase;
+                entry_ready[write_pointer] <= !needs_request;
             end
             if (gd_valid) begin
-                entry_ready[returning_tag]     <= 1'b1;
-                entry_low_data[returning_tag]  <= gd_lo;
-                entry_high_data[returning_tag] <= gd_hi;
+                entry_ready[returning_tag] <= 1'b1;
             end
         end
+    end
+
+    // entry gates
+    // the context gate opens on the free entry that the next pixel takes, so its enable needs no part of the
+    // admission decision and a free entry is rewritten until it is taken; the data gate opens on the returning
+    // tag, which rises with gd_valid. Both also open in reset, so that a simulator which applies an
+    // asynchronous reset only on its edge still clears the gated registers from any start state
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+        logic context_enable;
+        logic context_clock;
+        logic data_enable;
+        logic data_clock;
+
+        assign context_enable = pixel_valid && write_pointer == 2'(e) && !full;
+        assign data_enable = returning && returning_tag == 2'(e);
+
+        bpa_clock_gate u_context_gate (
+            .clock       (clock),
+            .enable      (context_enable || !reset_n),
+            .test_enable (scan_en),
+            .gated_clock (context_clock)
+        );
+
+        bpa_clock_gate u_data_gate (
+            .clock       (clock),
+            .enable      (data_enable || !reset_n),
+            .test_enable (scan_en),
+            .gated_clock (data_clock)
+        );
+
+        always_ff @(posedge context_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                entry_low[e]      <= 1'b0;
+                entry_high[e]     <= 1'b0;
+                entry_in_range[e] <= 1'b0;
+                entry_fraction[e] <= '0;
+                entry_phase[e]    <= '0;
+            end else begin
+                entry_low[e]      <= want_low;
+                entry_high[e]     <= want_high;
+                entry_in_range[e] <= in_range;
+                entry_fraction[e] <= pixel_fraction;
+                entry_phase[e]    <= pixel_phase;
+            end
+        end
+
+        always_ff @(posedge data_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                entry_low_data[e]  <= '0;
+                entry_high_data[e] <= '0;
+            end else begin
+                entry_low_data[e]  <= gd_lo;
+                entry_high_data[e] <= gd_hi;
+            end
+        end
+
+        // a push takes only the entry whose context gate is open
+        context_gate_open: assert property (
+            @(posedge clock) disable iff (!reset_n) push && write_pointer == 2'(e) |-> context_enable
+        );
+
+        // an occupied entry's context is never rewritten
+        context_entry_held: assert property (
+            @(posedge clock) disable iff (!reset_n)
+            context_enable |-> !full && 3'(2'(2'(e) - read_pointer)) >= count
+        );
     end
 
     // one pixel a slot leaves in order

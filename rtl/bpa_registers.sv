@@ -1,6 +1,7 @@
 module bpa_registers (
     input  logic             clock,
     input  logic             reset_n,
+    input  logic             scan_en,
 
     input  logic             request,
     input  logic [9:0]       request_index,
@@ -164,17 +165,11 @@ module bpa_registers (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             state_q <= IDLE;
-            index_q <= 10'd0;
-            write_q <= 1'b0;
-            wdata_q <= 32'd0;
             acknowledge_q <= 1'b0;
         end else begin
             case (state_q)
                 IDLE: begin
                     if (request_sync && seen_low_q) begin
-                        index_q <= request_index;
-                        write_q <= request_write;
-                        wdata_q <= request_wdata;
                         state_q <= EXECUTE;
                     end
                 end
@@ -192,13 +187,134 @@ module bpa_registers (
         end
     end
 
+    // register gates, one a group of fields
+    // each also opens in reset, so that a simulator which applies an asynchronous reset only on its edge
+    // still clears the gated registers from any start state
+    logic request_clock;
+    logic execute_clock;
+    logic response_clock;
+    logic tile_pulses_clock;
+    logic pulse_limit_clock;
+    logic max_cycles_clock;
+    logic tile_count_clock;
+    logic line_drops_clock;
+
+    bpa_clock_gate u_request_gate (
+        .clock       (clock),
+        .enable      ((state_q == IDLE && request_sync && seen_low_q) || !reset_n),
+        .test_enable (scan_en),
+        .gated_clock (request_clock)
+    );
+
+    bpa_clock_gate u_execute_gate (
+        .clock       (clock),
+        .enable      (state_q == EXECUTE || !reset_n),
+        .test_enable (scan_en),
+        .gated_clock (execute_clock)
+    );
+
+    bpa_clock_gate u_response_gate (
+        .clock       (clock),
+        .enable      (state_q == EXECUTE),
+        .test_enable (scan_en),
+        .gated_clock (response_clock)
+    );
+
+    bpa_clock_gate u_tile_pulses_gate (
+        .clock       (clock),
+        .enable      ((write_access && index_q == TILE_PULSES) || !reset_n),
+        .test_enable (scan_en),
+        .gated_clock (tile_pulses_clock)
+    );
+
+    bpa_clock_gate u_pulse_limit_gate (
+        .clock       (clock),
+        .enable      ((write_access && index_q == PULSE_LIMIT) || !reset_n),
+        .test_enable (scan_en),
+        .gated_clock (pulse_limit_clock)
+    );
+
+    bpa_clock_gate u_max_cycles_gate (
+        .clock       (clock),
+        .enable      ((write_access && index_q == MAX_PULSE_CYCLES) || pulse_end || !reset_n),
+        .test_enable (scan_en),
+        .gated_clock (max_cycles_clock)
+    );
+
+    bpa_clock_gate u_tile_count_gate (
+        .clock       (clock),
+        .enable      (tile_done || !reset_n),
+        .test_enable (scan_en),
+        .gated_clock (tile_count_clock)
+    );
+
+    bpa_clock_gate u_line_drops_gate (
+        .clock       (clock),
+        .enable      (line_error || !reset_n),
+        .test_enable (scan_en),
+        .gated_clock (line_drops_clock)
+    );
+
+    always_ff @(posedge request_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            index_q <= 10'd0;
+            write_q <= 1'b0;
+            wdata_q <= 32'd0;
+        end else begin
+            index_q <= request_index;
+            write_q <= request_write;
+            wdata_q <= request_wdata;
+        end
+    end
+
+    // the staged word follows the write data, which changes only as an access enters EXECUTE
+    always_ff @(posedge execute_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            geo_data_q <= 32'd0;
+        end else begin
+            geo_data_q <= wdata_q;
+        end
+    end
+
+    always_ff @(posedge tile_pulses_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            tile_pulses_q <= 16'd1;
+        end else begin
+            tile_pulses_q <= wdata_q[15:0];
+        end
+    end
+
+    always_ff @(posedge max_cycles_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            max_cycles_q <= 16'd0;
+        end else if (write_access && index_q == MAX_PULSE_CYCLES) begin
+            max_cycles_q <= 16'd0;
+        end else if (last_pulse_cycles > max_cycles_q) begin
+            max_cycles_q <= last_pulse_cycles;
+        end
+    end
+
+    always_ff @(posedge tile_count_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            tile_count_q <= 16'd0;
+        end else begin
+            tile_count_q <= tile_count_q + 16'd1;
+        end
+    end
+
+    always_ff @(posedge line_drops_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            line_drops_q <= 16'd0;
+        end else if (line_drops_q != 16'hffff) begin
+            line_drops_q <= line_drops_q + 16'd1;
+        end
+    end
+
     // the response has no reset, so that an access whose acknowledge is already through the APB side's
     // synchronizer when a core reset falls still completes with its own data
-    always_ff @(posedge clock) begin
-        if (state_q == EXECUTE) begin
-            rdata_q <= write_q ? 32'd0 : read_value;
-            error_q <= !known || push_refused;
-        end
+    always_ff @(posedge response_clock) begin
+        rdata_q <= write_q ? 32'd0 : read_value;
+        error_q <= !known || push_refused;
     end
 
     assign acknowledge = acknowledge_q;
@@ -214,14 +330,18 @@ module bpa_registers (
     // waits for the cycle after it, and fires once a pulse so that a clear during the overrun holds
     assign overrun = pulse_active && !pulse_start && !overrun_seen_q && pulse_cycles > pulse_limit_q;
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    always_ff @(posedge pulse_limit_clock or negedge reset_n) begin
         if (!reset_n) begin
             pulse_limit_q <= PULSE_LIMIT_RESET;
+        end else begin
+            pulse_limit_q <= wdata_q[15:0];
+        end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
             overrun_seen_q <= 1'b0;
         end else begin
-            if (write_access && index_q == PULSE_LIMIT) begin
-                pulse_limit_q <= wdata_q[15:0];
-            end
             if (pulse_start) begin
                 overrun_seen_q <= 1'b0;
             end else if (overrun) begin
@@ -267,12 +387,7 @@ module bpa_registers (
             run_q <= 1'b0;
             irq_status_q <= 4'b0;
             irq_enable_q <= 4'b0;
-            tile_pulses_q <= 16'd1;
-            tile_count_q <= 16'd0;
-            line_drops_q <= 16'd0;
-            max_cycles_q <= 16'd0;
             word_write_q <= 7'b0;
-            geo_data_q <= 32'd0;
             push_q <= 1'b0;
             irq_q <= 1'b0;
         end else begin
@@ -280,29 +395,13 @@ module bpa_registers (
             if (write_access && index_q == IRQ_ENABLE) begin
                 irq_enable_q <= wdata_q[3:0];
             end
-            if (write_access && index_q == TILE_PULSES) begin
-                tile_pulses_q <= wdata_q[15:0];
-            end
             irq_status_q <= (irq_status_q & ~irq_clear) | irq_events;
-
-            if (tile_done) begin
-                tile_count_q <= tile_count_q + 16'd1;
-            end
-            if (line_error && line_drops_q != 16'hffff) begin
-                line_drops_q <= line_drops_q + 16'd1;
-            end
-            if (write_access && index_q == MAX_PULSE_CYCLES) begin
-                max_cycles_q <= 16'd0;
-            end else if (pulse_end && last_pulse_cycles > max_cycles_q) begin
-                max_cycles_q <= last_pulse_cycles;
-            end
 
             // staged words and push, taken by the geometry unit one cycle later
             for (int w = 0; w < 6; w++) begin
                 word_write_q[w] <= write_access && index_q == GEO_R0 + 10'(w);
             end
             word_write_q[6] <= write_access && index_q == WAVE_RATIO;
-            geo_data_q <= wdata_q;
             push_q <= push_write && push_allowed;
 
             irq_q <= |(irq_status_q & irq_enable_q);

@@ -1,6 +1,7 @@
 module bpa_sequencer (
     input  logic        clock,
     input  logic        reset_n,
+    input  logic        scan_en,
 
     input  logic        run,
     input  logic [15:0] tile_pulses,
@@ -93,7 +94,6 @@ module bpa_sequencer (
             start_void_q <= 1'b0;
             read_half_q <= 1'b0;
             tile_active_q <= 1'b0;
-            tile_limit_q <= 16'd1;
             pulse_count_q <= 16'd0;
             done_seen_q <= 4'b0;
             pulse_end_q <= 1'b0;
@@ -115,9 +115,6 @@ module bpa_sequencer (
                         read_half_q <= head_q;
                         done_seen_q <= 4'b0;
                         tile_active_q <= 1'b1;
-                        if (!tile_active_q) begin
-                            tile_limit_q <= tile_pulses == 16'd0 ? 16'd1 : tile_pulses;
-                        end
                     end
                 end
                 PULSE: begin
@@ -143,6 +140,24 @@ module bpa_sequencer (
                     end
                 end
             endcase
+        end
+    end
+
+    // tile length, captured at the tile's first pulse
+    logic tile_limit_clock;
+
+    bpa_clock_gate u_tile_limit_gate (
+        .clock       (clock),
+        .enable      ((start && !tile_active_q) || !reset_n),
+        .test_enable (scan_en),
+        .gated_clock (tile_limit_clock)
+    );
+
+    always_ff @(posedge tile_limit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            tile_limit_q <= 16'd1;
+        end else begin
+            tile_limit_q <= tile_pulses == 16'd0 ? 16'd1 : tile_pulses;
         end
     end
 

@@ -207,6 +207,7 @@ module bpa_top (
     bpa_gather u_gather (
         .clock         (core_clk),
         .reset_n       (core_reset_n),
+        .scan_en       (scan_en),
         .read_half     (read_half),
         .request_valid (gq_valid),
         .request_bin   (gq_bin),
@@ -243,6 +244,7 @@ module bpa_top (
     bpa_sequencer u_sequencer (
         .clock             (core_clk),
         .reset_n           (core_reset_n),
+        .scan_en           (scan_en),
         .run               (run),
         .tile_pulses       (tile_pulses),
         .line_done         (line_done),
@@ -466,6 +468,7 @@ module bpa_top (
     bpa_drain u_drain (
         .clock     (core_clk),
         .reset_n   (core_reset_n),
+        .scan_en   (scan_en),
         .start     (drain_start),
         .done      (drain_done),
         .dr_read   (dr_read),
@@ -481,6 +484,7 @@ module bpa_top (
     bpa_registers u_registers (
         .clock             (core_clk),
         .reset_n           (core_reset_n),
+        .scan_en           (scan_en),
         .request           (request),
         .request_index     (request_index),
         .request_write     (request_write),

@@ -160,11 +160,13 @@ LANE_TEST = pulses
 LANE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpa_lane.json"))["files"]))')
 LANE_BENCH_FILES := $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/bpa_lane.toml", "rb"))["extra_bench"][0]["files"]))')
 LANE_BENCH_LOG = $(BENCH_BUILD)/lane.$(LANE_TEST).$(SEED).log
+LANE_BENCH_PROBES =
 
 .PHONY: lane-bench
 lane-bench:
 	@mkdir -p $(BENCH_BUILD)
-	printf '%s\n' $(XPROP_DEFINES) $(CELL_MODELS) $(LANE_RTL) $(LANE_BENCH_FILES) > $(BENCH_BUILD)/lane_files.f
+	printf '%s\n' $(XPROP_DEFINES) $(CELL_MODELS) $(LANE_RTL) $(LANE_BENCH_FILES) $(LANE_BENCH_PROBES) \
+	    > $(BENCH_BUILD)/lane_files.f
 	$(call SIM_RUN,$(BENCH_BUILD)/lane_files.f,bpa_lane_tb) +test=$(LANE_TEST) +seed=$(SEED) > $(LANE_BENCH_LOG) 2>&1 \
 	    || { grep -E 'rror|FAIL' $(LANE_BENCH_LOG) | head -20; exit 1; }
 	@grep -E 'pulses started|BENCH' $(LANE_BENCH_LOG)
@@ -254,3 +256,26 @@ lane-bench-gates-fails:
 	    echo "lane gates: the bench passed without a netlist"; exit 1; fi
 	@echo "== missing"; grep 'no netlist' $(LANE_GATES_BUILD)/missing.log
 	@echo "the lane bench on gates fails the broken netlists, as it must"
+
+# register activity on the workloads that sign-off's power check uses: the top's workload run and the lane
+# bench's first run, with a probe of each gated or candidate register group bound into its unit
+ACTIVITY_BUILD = build/activity
+ACTIVITY_COUNTER = tests/power/bpa_activity_counter.sv
+ACTIVITY_LANE_PROBES = $(ACTIVITY_COUNTER) tests/power/bpa_lane_fetch_activity_probe.sv \
+    tests/power/bpa_lane_stepper_activity_probe.sv
+ACTIVITY_TOP_PROBES = $(ACTIVITY_LANE_PROBES) tests/power/bpa_drain_activity_probe.sv \
+    tests/power/bpa_gather_activity_probe.sv tests/power/bpa_geometry_activity_probe.sv \
+    tests/power/bpa_registers_activity_probe.sv tests/power/bpa_sequencer_activity_probe.sv
+ACTIVITY_LANE_RUN := $(firstword $(LANE_BENCH_RUNS))
+
+.PHONY: register-activity
+register-activity:
+	@mkdir -p $(ACTIVITY_BUILD)
+	@$(MAKE) --no-print-directory bench TEST=workload SEED=0 BENCH_BUILD=$(ACTIVITY_BUILD)/top \
+	    BENCH_PROBES="$(BENCH_PROBES) $(ACTIVITY_TOP_PROBES)" > $(ACTIVITY_BUILD)/top.log 2>&1 \
+	    || { cat $(ACTIVITY_BUILD)/top.log; exit 1; }
+	@$(MAKE) --no-print-directory lane-bench LANE_TEST=$(firstword $(subst :, ,$(ACTIVITY_LANE_RUN))) \
+	    SEED=$(lastword $(subst :, ,$(ACTIVITY_LANE_RUN))) BENCH_BUILD=$(ACTIVITY_BUILD)/lane \
+	    LANE_BENCH_PROBES="$(ACTIVITY_LANE_PROBES)" > $(ACTIVITY_BUILD)/lane.log 2>&1 \
+	    || { cat $(ACTIVITY_BUILD)/lane.log; exit 1; }
+	@grep -h '^activity:' $(ACTIVITY_BUILD)/top/workload.0.log $(ACTIVITY_BUILD)/lane/lane.*.log
