@@ -293,7 +293,8 @@ include tests/equiv/equiv.mk
 SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-timing lane-bench-gates lane-scan-shift \
     top-scan-shift xprop lane-check-floorplan top-check-floorplan lane-equivalence top-equivalence \
     lane-spare-report top-spare-report lane-lef-check top-lef-check revision-cells-all top-revision-geometry \
-    top-revision-geometry-fails top-metal-eco-exercise top-metal-eco-exercise-fails lane-eco-exercise top-eco-exercise
+    top-revision-geometry-fails top-metal-eco-exercise top-metal-eco-exercise-fails lane-eco-exercise top-eco-exercise \
+    top-sram-gates-fails
 .PHONY: signoff signoff-run
 # the release bars hold, so that an open item fails
 SIGNOFF_RELEASE ?= --release

@@ -53,6 +53,9 @@ set_input_delay {*}$outside -max 7.0 [get_ports {gd_*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {gd_*}]
 
 # accumulator SRAM
+# the chip selects also enable the macros' clock gates at the top, whose setup of about 0.4 ns counts from
+# the gate's clock, some 0.6 ns ahead of the lane's registers; with the top's wire and inverter that is
+# under 2 ns of the 9.0 ns at the slow corner
 set_output_delay {*}$outside -max 9.0 [get_ports {acc_csb0 acc_web0 acc_addr0[*] acc_din0[*] acc_csb1 acc_addr1[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {acc_csb0 acc_web0 acc_addr0[*] acc_din0[*] acc_csb1 acc_addr1[*]}]
 

@@ -1,6 +1,6 @@
 source flow/open.tcl
 source $::env(PDN_TCL)
-if {$::env(POST_PDN_TCL) ne ""} {
-    source $::env(POST_PDN_TCL)
+foreach script $::env(POST_PDN_TCL) {
+    source $script
 }
 source flow/save.tcl

@@ -14,6 +14,7 @@ LANE_FIELDS = ("pin_early", "pin_late", "root_early", "root_late", "root_pins",
                "count", "min", "max", "mean", "spread", "unclocked")
 GROUP_FIELDS = ("count", "min", "max", "mean", "spread")
 DOMAIN_FIELDS = ("insertion", "skew", "count")
+GATE_FIELDS = ("gate_late", "gate_slew", "pin_slew")
 HOLD_FIELDS = ("hold_cells", "hold_area_um2", "cell_area_um2", "hold_pct")
 COUNT_FIELDS = {"root_pins", "count", "unclocked", "hold_cells"}
 MODE_TITLES = {"func": "Functional mode", "shift": "Scan shift mode"}
@@ -63,6 +64,9 @@ class Figures:
                                f"not {MACRO_PINS}")
         return pins
 
+    def gate_figures(self, corner, pin):
+        return [self.get(corner, pin, field) for field in GATE_FIELDS]
+
     def check(self):
         for corner in CORNERS:
             for lane in LANES:
@@ -74,7 +78,8 @@ class Figures:
             self.get(corner, "top", "unclocked")
             for field in DOMAIN_FIELDS:
                 self.get(corner, "all", field)
-            self.macro_pins(corner)
+            for pin in self.macro_pins(corner):
+                self.gate_figures(corner, pin)
         for level in ["top"] + LANES + ["all"]:
             for field in HOLD_FIELDS:
                 self.get("any", level, field)
@@ -148,6 +153,16 @@ def corner_section(figures, corner):
         if set(pins) != {"clk0", "clk1"}:
             figures.errors.append(f"missing figure: {figures.mode} {corner} {instance} has pins {sorted(pins)}")
     out += table("SRAM clock pins, late arrival (ns, estimates)", ["Macro", "``clk0``", "``clk1``"], rows)
+
+    rows = []
+    for pin in figures.macro_pins(corner):
+        gate_late, gate_slew, pin_slew = figures.gate_figures(corner, pin)
+        if None in (gate_late, gate_slew, pin_slew):
+            continue
+        rows.append([f"``{pin}``", f"{gate_late:.3f}", f"{get(pin, 'late'):.3f}", f"{gate_slew:.3f}",
+                     f"{pin_slew:.3f}"])
+    out += table("SRAM clock gates, late arrival and slew (ns, estimates)",
+                 ["Macro pin", "Gate clock", "Macro pin", "Gate output slew", "Macro pin slew"], rows)
     return out
 
 
@@ -184,7 +199,9 @@ def main():
             "copy through its own clock tree. An arrival is that of the rising clock edge, a register's "
             "insertion is its late arrival, and the core-domain skew is the spread of the late arrivals over "
             "every ``core_clk`` sink: the lanes' registers, the sixteen SRAM clock pins and the top's "
-            "registers. The slow corner is ss, 1.60 V, 100 C with maximum RC, and the fast corner ff, 1.95 V, "
+            "registers. Each SRAM clock pin is driven by a clock gate of its own beside the pin, and is "
+            "counted at the pin, past its gate. The slow corner is ss, 1.60 V, 100 C with maximum RC, and the "
+            "fast corner ff, 1.95 V, "
                      "-40 C with minimum RC. The specification allows 6.0 ns of insertion at the slow corner and "
                      "0.7 ns of skew.")
     out += paragraph("The timer gives a lane's clock pin the arrival of the top's buffer that drives it, so each lane "

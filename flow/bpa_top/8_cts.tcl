@@ -6,7 +6,8 @@ set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 
 # clock tree
 # the tree builder takes each lane's insertion from the lane's timing view and drives the lane's clock
-# pin that much earlier; the macro clock pins are balanced with the top's registers
+# pin that much earlier; each macro clock pin hangs behind its own gate, fixed beside the pin, and the
+# builder counts the gate's delay, so the pins land with the lanes' flops and the top's registers
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) {*}$::env(PNR_CTS_ARGS)
 report_cts -out_file $reports/8_cts.tree.txt

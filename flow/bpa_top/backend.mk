@@ -2,7 +2,8 @@ export SDC_MODES = constraints/bpa_top_func.sdc constraints/bpa_top_shift.sdc
 
 # clock tree
 # the tree builder reads each lane's own insertion from its timing view and drives the lane's clock pin that
-# much earlier, and it balances the macro clock pins with the top's registers
+# much earlier, and it balances each gated macro clock pin through its gate with the lanes' flops and the
+# top's registers
 export CLOCK_NAME = core_clk
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
@@ -57,7 +58,7 @@ export FLAT_LANE_SPEF_SLOW = $(LANE_VIEWS)/bpa_lane_ss_100C_1v60.spef
 export FLAT_LANE_SPEF_FAST = $(LANE_VIEWS)/bpa_lane_ff_n40C_1v95.spef
 # the lane's port budgets are read from its functional constraints
 export FLAT_LANE_SDC = constraints/bpa_lane_func.sdc
-FLAT_RUN ?= release-1.2
+FLAT_RUN ?= release-1.4
 FLAT_MODES = $(foreach sdc,$(SDC_MODES),$(lastword $(subst _, ,$(basename $(notdir $(sdc))))))
 FLAT_CLOCK_REPORT = doc/clock_report.rst
 
@@ -83,7 +84,8 @@ flat-timing: $(BUILD)/$(FINAL_STAGE).v $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAS
 	    $(REPORT_DIR)/flat_timing.func.lane_budgets.txt || status=1; \
 	exit $$status
 
-# the clock report must refuse figures with a value cut off and a lane's sinks missing, the budget table
+# the clock report must refuse figures with a value cut off, a lane's sinks missing and SRAM clock pins
+# without a gate of their own (the damaged figures are release 1.2's, whose macro clocks are ungated), the budget table
 # a group that lost its figure, and the budget check the figures of a release 1.2 build whose released core
 # reset reached the lanes 0.191 ns after their budget
 .PHONY: clock-report-fails
@@ -102,6 +104,8 @@ clock-report-fails: tests/cases/clock_figures_bad.txt tests/cases/lane_budgets_b
 	    || { echo "clock report missed the cut value"; cat $(REPORT_DIR)/clock_report_bad.txt; exit 1; }
 	@grep -q 'missing figure.* u_lane2 ' $(REPORT_DIR)/clock_report_bad.txt \
 	    || { echo "clock report missed the lost sinks"; cat $(REPORT_DIR)/clock_report_bad.txt; exit 1; }
+	@grep -q 'missing figure.* u_acc_bank0.u_macro/clk0 gate_late' $(REPORT_DIR)/clock_report_bad.txt \
+	    || { echo "clock report missed the ungated macro pins"; cat $(REPORT_DIR)/clock_report_bad.txt; exit 1; }
 	@grep -q 'missing figure.* margin' $(REPORT_DIR)/lane_budgets_bad.txt \
 	    || { echo "budget table missed the lost margin"; cat $(REPORT_DIR)/lane_budgets_bad.txt; exit 1; }
 	@if python3 scripts/lane_budgets.py --output $(REPORT_DIR)/lane_budgets_late.rst \
@@ -111,6 +115,20 @@ clock-report-fails: tests/cases/clock_figures_bad.txt tests/cases/lane_budgets_b
 	    || { echo "budget check missed the late reset"; cat $(REPORT_DIR)/lane_budgets_late.txt; exit 1; }
 	@cat $(REPORT_DIR)/clock_report_bad.txt $(REPORT_DIR)/lane_budgets_bad.txt $(REPORT_DIR)/lane_budgets_late.txt
 	@echo "both generators refuse the damaged figures, and the budget check a lost margin, as they must"
+
+# flat timing must refuse a top in which one SRAM clock pin takes the clock ahead of its gate
+SRAM_GATE_BAD_BUILD = $(BUILD)/sram_gate_bad
+.PHONY: sram-gates-fails
+sram-gates-fails: $(BUILD)/$(FINAL_STAGE).v tests/cases/sram_gate_bypassed.py flow/bpa_top/flat_timing.tcl
+	@mkdir -p $(SRAM_GATE_BAD_BUILD)
+	python3 tests/cases/sram_gate_bypassed.py $< $(SRAM_GATE_BAD_BUILD)/bad.v
+	@if FLAT_TOP_NETLIST=$(SRAM_GATE_BAD_BUILD)/bad.v FLAT_SDC=$(firstword $(SDC_MODES)) FLAT_MODE=func \
+	    REPORT_DIR=$(SRAM_GATE_BAD_BUILD) $(PNR_RUN) flow/bpa_top/flat_timing.tcl \
+	    > $(SRAM_GATE_BAD_BUILD)/flat_timing.txt 2>&1; then echo "flat timing passed an ungated macro pin"; exit 1; fi
+	@grep -q '^FAIL sram clock gate u_acc_bank0.u_macro/clk0:' $(SRAM_GATE_BAD_BUILD)/flat_timing.txt \
+	    || { echo "flat timing missed the ungated pin"; tail -20 $(SRAM_GATE_BAD_BUILD)/flat_timing.txt; exit 1; }
+	@grep '^FAIL' $(SRAM_GATE_BAD_BUILD)/flat_timing.txt
+	@echo "flat timing fails the ungated macro pin, as it must"
 
 # revision field
 # the landing geometry of its bits is drawn around the detailed route

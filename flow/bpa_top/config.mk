@@ -33,7 +33,7 @@ export CROSSBAR_BAND_SHARE = 0.40
 
 # power grid
 export PDN_TCL = flow/bpa_top/pdn.tcl
-export POST_PDN_TCL = flow/bpa_top/sram_drivers.tcl
+export POST_PDN_TCL = flow/bpa_top/sram_drivers.tcl flow/bpa_top/sram_clock_gates.tcl
 
 # layers
 export MIN_ROUTING_LAYER = met1

@@ -217,6 +217,74 @@ puts $clock_report [format "hold cells %d, %.1f um2 of %.1f um2 of cells (%.2f%%
 verdict "hold cells $mode" [expr {$hold_share < $::env(FLAT_MAX_HOLD_SHARE)}] \
     [format "%.2f%% of cell area, limit %.1f%%" $hold_share $::env(FLAT_MAX_HOLD_SHARE)]
 
+# SRAM clock gates
+# every macro clock pin is driven by a clock gate of its own, whose output net reaches nothing else
+set gate_of {}
+dict for {group pins} $groups {
+    if {$group eq "top" || $group in $lanes} continue
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set gate [expr {[llength $drivers] == 1 ? [get_cells -of_objects $drivers] : ""}]
+    if {$gate eq "" || ![get_property [get_lib_cells -of_objects $gate] is_clock_gate] || [llength $loads] != 1} {
+        verdict "sram clock gate $group" 0 "the pin is not driven by a clock gate of its own"
+        continue
+    }
+    dict set gate_of $group $gate
+}
+if {[dict size $gate_of] != 16} {
+    verdict "sram clock gates $mode" 0 "[dict size $gate_of] of the sixteen SRAM clock pins are gated"
+}
+
+# late slew of a pin in one corner
+proc pin_slew {pin corner} {
+    with_output_to_variable text {report_slews -scenes $corner -digits 4 $pin}
+    if {[regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        return [expr {max($rise, $fall)}]
+    }
+    return ""
+}
+
+# enables, and the data paths of the gated macros
+# without a gated pin none of them can be found, so the run ends failed here
+if {![dict size $gate_of]} {
+    puts "$failures failed"
+    exit 1
+}
+set gate_enables {}
+foreach pin [get_pins -of_objects [dict values $gate_of] -filter "direction == input"] {
+    if {![get_property $pin is_clock]} {
+        lappend gate_enables $pin
+    }
+}
+set macros [get_cells [lmap group [dict keys $gate_of] {file dirname $group}]]
+foreach side {max min} name {setup hold} {
+    foreach corner {slow fast} {
+        foreach {label selection} [list enable [list -to $gate_enables] read [list -from $macros] \
+            write [list -to $macros]] {
+            set paths [find_timing_paths {*}$selection -path_delay $side -scenes $corner]
+            if {![llength $paths]} {
+                verdict "sram gate paths $mode" 0 "no $name path for the macros' $label at the $corner corner"
+                continue
+            }
+            puts $summary [format "%s sram_%s_%s_ns %.3f" $corner $label $name \
+                [get_property [lindex $paths 0] slack]]
+        }
+        report_checks -path_delay $side -scenes $corner -to $gate_enables -group_path_count 16 \
+            -format full_clock_expanded -digits 3 > $reports/flat_timing.$mode.$corner.sram_gates.$name.txt
+    }
+}
+
+# clock slew
+# the largest over every clock pin of either level and the outputs of the macros' gates
+set clock_slew 0.0
+foreach pin [concat [get_pins -hierarchical -filter "is_clock" *] [get_pins -of_objects [dict values $gate_of] \
+    -filter "direction == output"]] {
+    set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+}
+puts $summary [format "clock_pin_slew_max_ns %.4f" $clock_slew]
+puts $clock_report [format "largest slew at a clock pin %.3f ns" $clock_slew]
+
 # clock figures for the clock report
 # the timer gives a lane's hierarchical clock pin the arrival of the top's buffer that drives it, so the
 # inputs of the lane's root buffers on the net inside are written too, past the top's wire
@@ -252,6 +320,18 @@ foreach corner {slow fast} {
         lassign [spread $late] low high mean
         if {$group ni $lanes} {
             puts $figures [format "%s %s late %.4f" $corner $group $high]
+            if {[dict exists $gate_of $group]} {
+                set gate [dict get $gate_of $group]
+                set clock_pin [get_pins -of_objects $gate -filter "direction == input && is_clock"]
+                set gated_pin [get_pins -of_objects $gate -filter "direction == output"]
+                set gate_arrival [pin_arrival $clock_pin $corner]
+                set slews [list [pin_slew $gated_pin $corner] [pin_slew [lindex [dict get $groups $group] 0] $corner]]
+                if {$gate_arrival ne "" && "" ni $slews} {
+                    puts $figures [format "%s %s gate_late %.4f" $corner $group [lindex $gate_arrival 1]]
+                    puts $figures [format "%s %s gate_slew %.4f" $corner $group [lindex $slews 0]]
+                    puts $figures [format "%s %s pin_slew %.4f" $corner $group [lindex $slews 1]]
+                }
+            }
             continue
         }
         puts $figures [format "%s %s count %d" $corner $group [llength $late]]
