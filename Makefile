@@ -259,7 +259,8 @@ CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-
     xprop xprop-fails bench-all mutant-equivalence model-check model-check-fails top-clock-report-fails \
     lane-handoff-sdc lane-handoff-sdc-fails lane-lef-check lane-lef-check-fails lane-spare-report \
     lane-spare-report-fails revision-cells revision-cells-fails bench-revision-fails overrun-assertion-fails \
-    halt-assertion-fails halt-coincidence halt-coincidence-fails
+    halt-assertion-fails halt-coincidence halt-coincidence-fails sram-extra-edge-fails sram-gate-assertion-fails \
+    sram-open-assertion-fails sram-toggle-rates-fails
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -285,6 +286,7 @@ include flow/spares.mk
 include tests/tests.mk
 include tests/revision.mk
 include tests/halt.mk
+include tests/sram_gates.mk
 include tests/equiv/equiv.mk
 
 # sign-off of every level, then the project's own checks

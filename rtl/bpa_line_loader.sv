@@ -17,7 +17,8 @@ module bpa_line_loader (
 
     output logic [3:0]       bank_csb,
     output logic [3:0][8:0]  bank_addr,
-    output logic [3:0][31:0] bank_din
+    output logic [3:0][31:0] bank_din,
+    output logic             extra_edge
 );
 
     typedef enum logic [1:0] {
@@ -47,11 +48,14 @@ module bpa_line_loader (
     logic [3:0]       bank_csb_q;
     logic [3:0][8:0]  bank_addr_q;
     logic [3:0][31:0] bank_din_q;
+    logic        discard_end;
+    logic        extra_edge_q;
 
     assign transfer = rl_valid && ready_q;
     assign write_beat = transfer && state_q == WRITE;
     assign line_end = write_beat && (rl_last || last_beat_q);
     assign line_bad = !(rl_last && last_beat_q);
+    assign discard_end = transfer && rl_last && (state_q == RESYNC || state_q == DISCARD);
 
     // half occupancy, a finished pulse frees its half
     always_comb begin
@@ -132,11 +136,13 @@ module bpa_line_loader (
         if (!reset_n) begin
             bank_csb_q <= 4'hf;
             bank_addr_q <= '0;
+            extra_edge_q <= 1'b0;
         end else begin
             for (int b = 0; b < 4; b++) begin
                 bank_csb_q[b] <= !(write_beat && beat_q[0] == b[1]);
                 bank_addr_q[b] <= {half_q, beat_q[8:1]};
             end
+            extra_edge_q <= done_q || discard_end;
         end
     end
 
@@ -149,6 +155,15 @@ module bpa_line_loader (
     assign bank_csb = bank_csb_q;
     assign bank_addr = bank_addr_q;
     assign bank_din = bank_din_q;
+
+    // every bank's port 0 takes one more edge once each bank has taken the last write of a line, so that
+    // no bank holds a write into the half that the next pulse reads
+    assign extra_edge = extra_edge_q;
+
+    // the discard's last beat is decoded again here, so that the check does not follow a fault of the
+    // decode above
+    extra_edge_timing: assert property (@(posedge clock) disable iff (!reset_n)
+        extra_edge_q == ($past(line_end, 2) || $past(transfer && rl_last && state_q inside {RESYNC, DISCARD})));
 
     assert property (@(posedge clock) disable iff (!reset_n)
         ready_q && state_q == WRITE |-> !full_q[half_q]);

@@ -1,5 +1,8 @@
 module bpa_sram (
     input  logic        clock,
+    input  logic        reset_n,
+    input  logic        scan_en,
+    input  logic        extra_edge,
     input  logic        csb0,
     input  logic        web0,
     input  logic [3:0]  wmask0,
@@ -11,18 +14,83 @@ module bpa_sram (
     output logic [31:0] dout1
 );
 
+    logic port0_enable;
+    logic port1_enable;
+    logic port0_clock;
+    logic port1_clock;
+
+    // port clocks
+    // each gate also opens in reset, so that the macro takes a high chip select before the first access
+    assign port0_enable = !csb0 || extra_edge || !reset_n;
+    assign port1_enable = !csb1 || !reset_n;
+
+    bpa_clock_gate u_port0_gate (
+        .clock       (clock),
+        .enable      (port0_enable),
+        .test_enable (scan_en),
+        .gated_clock (port0_clock)
+    );
+
+    bpa_clock_gate u_port1_gate (
+        .clock       (clock),
+        .enable      (port1_enable),
+        .test_enable (scan_en),
+        .gated_clock (port1_clock)
+    );
+
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-        .clk0   (clock),
+        .clk0   (port0_clock),
         .csb0   (csb0),
         .web0   (web0),
         .wmask0 (wmask0),
         .addr0  (addr0),
         .din0   (din0),
         .dout0  (dout0),
-        .clk1   (clock),
+        .clk1   (port1_clock),
         .csb1   (csb1),
         .addr1  (addr1),
         .dout1  (dout1)
+    );
+
+    // gate checks
+    // a gate passes an edge only for an access, the extra edge, a reset or scan shift
+    port0_edge: assert property (
+        @(posedge port0_clock) !csb0 || extra_edge || !reset_n || scan_en
+    );
+    port1_edge: assert property (
+        @(posedge port1_clock) !csb1 || !reset_n || scan_en
+    );
+
+    // and it passes every such edge, which shows in the high phase after it
+    port0_open: assert property (
+        @(negedge clock) $past(!csb0 || extra_edge || !reset_n || scan_en) |-> port0_clock
+    );
+    port1_open: assert property (
+        @(negedge clock) $past(!csb1 || !reset_n || scan_en) |-> port1_clock
+    );
+
+    // read check
+    // the macro keeps the controls that each port took at its last edge while that port's clock is
+    // stopped, and a port 1 read of the word that port 0 holds a write to returns unknown data; these
+    // copies feed the assertion alone, so synthesis drops them
+    logic       held_write;
+    logic [8:0] held_write_address;
+    logic       held_read;
+    logic [8:0] held_read_address;
+
+    always_ff @(posedge port0_clock) begin
+        held_write <= !csb0 && !web0;
+        held_write_address <= addr0;
+    end
+
+    always_ff @(posedge port1_clock) begin
+        held_read <= !csb1;
+        held_read_address <= addr1;
+    end
+
+    read_meets_held_write: assert property (
+        @(negedge port1_clock) disable iff (!reset_n)
+        held_read |-> !(held_write && held_write_address == held_read_address)
     );
 
 endmodule

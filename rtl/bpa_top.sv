@@ -42,6 +42,7 @@ module bpa_top (
     logic [3:0][8:0]  line_read_addr;
     logic [3:0][31:0] line_read_data;
     logic [3:0][31:0] line_dout0_unused;
+    logic             line_extra_edge;
 
     logic             line_done;
     logic             line_void;
@@ -146,61 +147,74 @@ module bpa_top (
         .resync        (resync),
         .bank_csb      (line_write_csb),
         .bank_addr     (line_write_addr),
-        .bank_din      (line_write_data)
+        .bank_din      (line_write_data),
+        .extra_edge    (line_extra_edge)
     );
 
     // line banks, port 0 written by the loader and port 1 read by the gather
 
     bpa_sram u_line_bank0 (
-        .clock  (core_clk),
-        .csb0   (line_write_csb[0]),
-        .web0   (1'b0),
-        .wmask0 (4'hf),
-        .addr0  (line_write_addr[0]),
-        .din0   (line_write_data[0]),
-        .dout0  (line_dout0_unused[0]),
-        .csb1   (line_read_csb[0]),
-        .addr1  (line_read_addr[0]),
-        .dout1  (line_read_data[0])
+        .clock      (core_clk),
+        .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
+        .extra_edge (line_extra_edge),
+        .csb0       (line_write_csb[0]),
+        .web0       (1'b0),
+        .wmask0     (4'hf),
+        .addr0      (line_write_addr[0]),
+        .din0       (line_write_data[0]),
+        .dout0      (line_dout0_unused[0]),
+        .csb1       (line_read_csb[0]),
+        .addr1      (line_read_addr[0]),
+        .dout1      (line_read_data[0])
     );
 
     bpa_sram u_line_bank1 (
-        .clock  (core_clk),
-        .csb0   (line_write_csb[1]),
-        .web0   (1'b0),
-        .wmask0 (4'hf),
-        .addr0  (line_write_addr[1]),
-        .din0   (line_write_data[1]),
-        .dout0  (line_dout0_unused[1]),
-        .csb1   (line_read_csb[1]),
-        .addr1  (line_read_addr[1]),
-        .dout1  (line_read_data[1])
+        .clock      (core_clk),
+        .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
+        .extra_edge (line_extra_edge),
+        .csb0       (line_write_csb[1]),
+        .web0       (1'b0),
+        .wmask0     (4'hf),
+        .addr0      (line_write_addr[1]),
+        .din0       (line_write_data[1]),
+        .dout0      (line_dout0_unused[1]),
+        .csb1       (line_read_csb[1]),
+        .addr1      (line_read_addr[1]),
+        .dout1      (line_read_data[1])
     );
 
     bpa_sram u_line_bank2 (
-        .clock  (core_clk),
-        .csb0   (line_write_csb[2]),
-        .web0   (1'b0),
-        .wmask0 (4'hf),
-        .addr0  (line_write_addr[2]),
-        .din0   (line_write_data[2]),
-        .dout0  (line_dout0_unused[2]),
-        .csb1   (line_read_csb[2]),
-        .addr1  (line_read_addr[2]),
-        .dout1  (line_read_data[2])
+        .clock      (core_clk),
+        .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
+        .extra_edge (line_extra_edge),
+        .csb0       (line_write_csb[2]),
+        .web0       (1'b0),
+        .wmask0     (4'hf),
+        .addr0      (line_write_addr[2]),
+        .din0       (line_write_data[2]),
+        .dout0      (line_dout0_unused[2]),
+        .csb1       (line_read_csb[2]),
+        .addr1      (line_read_addr[2]),
+        .dout1      (line_read_data[2])
     );
 
     bpa_sram u_line_bank3 (
-        .clock  (core_clk),
-        .csb0   (line_write_csb[3]),
-        .web0   (1'b0),
-        .wmask0 (4'hf),
-        .addr0  (line_write_addr[3]),
-        .din0   (line_write_data[3]),
-        .dout0  (line_dout0_unused[3]),
-        .csb1   (line_read_csb[3]),
-        .addr1  (line_read_addr[3]),
-        .dout1  (line_read_data[3])
+        .clock      (core_clk),
+        .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
+        .extra_edge (line_extra_edge),
+        .csb0       (line_write_csb[3]),
+        .web0       (1'b0),
+        .wmask0     (4'hf),
+        .addr0      (line_write_addr[3]),
+        .din0       (line_write_data[3]),
+        .dout0      (line_dout0_unused[3]),
+        .csb1       (line_read_csb[3]),
+        .addr1      (line_read_addr[3]),
+        .dout1      (line_read_data[3])
     );
 
     // arbiter and crossbar
@@ -409,55 +423,67 @@ module bpa_top (
     // accumulator banks
 
     bpa_sram u_acc_bank0 (
-        .clock  (core_clk),
-        .csb0   (acc_csb0[0]),
-        .web0   (acc_web0[0]),
-        .wmask0 (4'hf),
-        .addr0  (acc_addr0[0]),
-        .din0   (acc_din0[0]),
-        .dout0  (acc_dout0[0]),
-        .csb1   (acc_csb1[0]),
-        .addr1  (acc_addr1[0]),
-        .dout1  (acc_dout1[0])
+        .clock      (core_clk),
+        .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
+        .extra_edge (1'b0),
+        .csb0       (acc_csb0[0]),
+        .web0       (acc_web0[0]),
+        .wmask0     (4'hf),
+        .addr0      (acc_addr0[0]),
+        .din0       (acc_din0[0]),
+        .dout0      (acc_dout0[0]),
+        .csb1       (acc_csb1[0]),
+        .addr1      (acc_addr1[0]),
+        .dout1      (acc_dout1[0])
     );
 
     bpa_sram u_acc_bank1 (
-        .clock  (core_clk),
-        .csb0   (acc_csb0[1]),
-        .web0   (acc_web0[1]),
-        .wmask0 (4'hf),
-        .addr0  (acc_addr0[1]),
-        .din0   (acc_din0[1]),
-        .dout0  (acc_dout0[1]),
-        .csb1   (acc_csb1[1]),
-        .addr1  (acc_addr1[1]),
-        .dout1  (acc_dout1[1])
+        .clock      (core_clk),
+        .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
+        .extra_edge (1'b0),
+        .csb0       (acc_csb0[1]),
+        .web0       (acc_web0[1]),
+        .wmask0     (4'hf),
+        .addr0      (acc_addr0[1]),
+        .din0       (acc_din0[1]),
+        .dout0      (acc_dout0[1]),
+        .csb1       (acc_csb1[1]),
+        .addr1      (acc_addr1[1]),
+        .dout1      (acc_dout1[1])
     );
 
     bpa_sram u_acc_bank2 (
-        .clock  (core_clk),
-        .csb0   (acc_csb0[2]),
-        .web0   (acc_web0[2]),
-        .wmask0 (4'hf),
-        .addr0  (acc_addr0[2]),
-        .din0   (acc_din0[2]),
-        .dout0  (acc_dout0[2]),
-        .csb1   (acc_csb1[2]),
-        .addr1  (acc_addr1[2]),
-        .dout1  (acc_dout1[2])
+        .clock      (core_clk),
+        .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
+        .extra_edge (1'b0),
+        .csb0       (acc_csb0[2]),
+        .web0       (acc_web0[2]),
+        .wmask0     (4'hf),
+        .addr0      (acc_addr0[2]),
+        .din0       (acc_din0[2]),
+        .dout0      (acc_dout0[2]),
+        .csb1       (acc_csb1[2]),
+        .addr1      (acc_addr1[2]),
+        .dout1      (acc_dout1[2])
     );
 
     bpa_sram u_acc_bank3 (
-        .clock  (core_clk),
-        .csb0   (acc_csb0[3]),
-        .web0   (acc_web0[3]),
-        .wmask0 (4'hf),
-        .addr0  (acc_addr0[3]),
-        .din0   (acc_din0[3]),
-        .dout0  (acc_dout0[3]),
-        .csb1   (acc_csb1[3]),
-        .addr1  (acc_addr1[3]),
-        .dout1  (acc_dout1[3])
+        .clock      (core_clk),
+        .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
+        .extra_edge (1'b0),
+        .csb0       (acc_csb0[3]),
+        .web0       (acc_web0[3]),
+        .wmask0     (4'hf),
+        .addr0      (acc_addr0[3]),
+        .din0       (acc_din0[3]),
+        .dout0      (acc_dout0[3]),
+        .csb1       (acc_csb1[3]),
+        .addr1      (acc_addr1[3]),
+        .dout1      (acc_dout1[3])
     );
 
     // the top's own chains are stitched in the layout

@@ -1,0 +1,1 @@
+s/extra_edge_q <= done_q || discard_end;/extra_edge_q <= done_q;/

@@ -1,0 +1,1 @@
+s/\.clk0   (port0_clock)/.clk0   (clock)/
