@@ -17,7 +17,10 @@ clock-tree and ECO scripts, the registers and the testbench. M1 to M5 come
 from the review of the plan of release 1.3 (the halt on error, made by metal
 alone on release 1.2's spare cells), against the whole plan, the earlier
 findings, the registers, sequencer and loader, the interface document, the
-spare, ECO, revision and rehearsal scripts and sign-off's frozen check.
+spare, ECO, revision and rehearsal scripts and sign-off's frozen check. P1
+to P3 come from the review of the plan of release 1.4 (power recovery in a
+new base), against the plan, the memories, the loader, the gather, the
+lanes' accesses, release 1.3's power check and its spare patch.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +347,29 @@ spare, ECO, revision and rehearsal scripts and sign-off's frozen check.
      - the ECO's sign-off, goals (55 nets); ``make eco-metal-eco-exercise``
        (spares wired in on a copy, frozen check kept by
        ``eco-metal-eco-exercise-frozen``)
+   * - P1
+     - Port 0's extra edge after every access run cancelled most of the
+       saving: each line bank is written on alternate beats, so an extra edge
+       after each write clocks port 0 at every edge of a load, and the
+       accumulators' writes pause only for single conflict cycles.
+     - Serious
+     - The extra edge is given only where port 1 can read port 0's resting
+       write, a line bank after the beat that ends a line or a discard; an
+       accumulator never takes one.
+     - design assertion ``read_meets_held_write``, seen to fail with the
+       extra edge removed (``make sram-extra-edge-fails``, run
+       ``pairs_edges``); the power goals in sign-off; the edge rates of
+       ``make sram-toggle-rates``
+   * - P2
+     - A macro gate stuck open is invisible to the testbench: every port
+       behaves as at release 1.3 and only the power moves, by about 2.2 mW
+       a pin.
+     - Serious
+     - Design assertions state when each macro gate may pass an edge (an
+       access, the extra edge or a reset, or scan shift), and the power
+       record gives each pin's edge rate against its port's accesses.
+     - assertions ``port0_edge`` and ``port1_edge``, each of the sixteen
+       seen to fail on a copy with its enable tied high
+       (``make sram-gate-assertion-fails``), ``port0_open`` and
+       ``port1_open`` (``make sram-open-assertion-fails``); sign-off's
+       mutants on the gated design; ``make sram-toggle-rates``

@@ -294,3 +294,24 @@ Not run
 - The metal-only mode's repair of slew and capacitance is not built: no run
   needed it once the patch met the limit.
 - No run tried the metal-only exercise with more than four repairs.
+
+Repeat at the release commit
+----------------------------
+
+One ``make signoff`` of 64119dd was then run from a clean clone with
+``build/`` empty, uninterrupted, beside a copy of the lock as it stood at
+release 1.3 (the two limits files), since the lock now also holds release
+1.4's testbench (run release-1.3-repeat, 71 minutes at eight threads). Every
+one of its 46 steps passed::
+
+    SIGNOFF PASS bpa_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS bpa_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS bpa_top_eco: 32 passed; not applicable: rebuilt, faults
+    PASS eco-signoff-run
+    PASS eco-metal-eco-exercise-frozen
+    PASS top-eco-exercise
+
+The routed DEFs of release 1.2's top and of release 1.3 are byte for byte
+those of run release-1.3, and the clock reports that the run writes differ
+from the committed ones only in the commit that they name. Release 1.3 is
+therefore rebuilt by 64119dd's own ``make signoff``.

@@ -60,7 +60,7 @@ export FLAT_LANE_SPEF_FAST = $(LANE_VIEWS)/bpa_lane_ff_n40C_1v95.spef
 export FLAT_LANE_SDC = constraints/bpa_lane_func.sdc
 FLAT_RUN ?= release-1.4
 FLAT_MODES = $(foreach sdc,$(SDC_MODES),$(lastword $(subst _, ,$(basename $(notdir $(sdc))))))
-FLAT_CLOCK_REPORT = doc/clock_report.rst
+FLAT_CLOCK_REPORT = doc/clock_report_1.4.rst
 
 .PHONY: flat-timing
 $(BUILD)/$(FINAL_STAGE).v: $(BUILD)/$(FINAL_STAGE).odb flow/bpa_top/netlist.tcl

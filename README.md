@@ -20,7 +20,7 @@ step uses are listed in [tools/README.rst](tools/README.rst).
 
 | Release | Commit | Content | Rebuilt by |
 |---|---|---|---|
-| 1.3 | `64119dd` | `CTRL.HALT_ON_ERROR` and `ID` 0x4250_0103, as a metal-only ECO of release 1.2's top on its spare cells | `make signoff` in a clean clone of that commit (rebuilds 1.2 first) |
+| 1.3 | `64119dd` | `CTRL.HALT_ON_ERROR` and `ID` 0x4250_0103, as a metal-only ECO of release 1.2's top on its spare cells | `make signoff` in a clean clone of that commit (rebuilds 1.2 first); one such run passed every step (run release-1.3-repeat) |
 | 1.2 | `b6dbe09` | new base at both levels: release 1.1's change in the RTL, spare cells, a revision field set by metal, release 1.0's outline and pins | `make signoff` in a clean clone of that commit |
 | 1.1 | `b5c3347` | pulse overrun interrupt, as a functional ECO of release 1.0's top | `make signoff` in a clean clone of `b5c3347` (rebuilds 1.0 first) |
 | 1.0 | `7057af7` | first release; RTL frozen at `8006ae8` | `make signoff` in a clean clone of `7057af7` |
@@ -29,7 +29,7 @@ step uses are listed in [tools/README.rst](tools/README.rst).
 
 Main is building release 1.4, a new base at both levels that recovers power (see [doc/plan.rst](doc/plan.rst), Release 1.4). Its `rtl/` and `tb/` are release 1.3's patched sources, merged, with `ID` at 0x4250_0104, and release 1.3's ECO level, its patches and its checks stay at `64119dd`, which rebuilds release 1.3. Nothing of release 1.4 is signed off yet. The rest of this section and the tables below describe release 1.3.
 
-Release 1.3 is commit `64119dd`. One `make signoff` from a clean clone of commit `f9b4a8e`, with `build/` empty, built release 1.2 at both levels from the RTL and then release 1.3's metal-only change of its top (92 minutes). `signoff run --release` ended in **SIGNOFF PASS** at the lane (29 checks passed) and at release 1.2's top (31), and every project check of both releases passed, the lane's and the top's 0.2 ns ECO exercises and the metal-only exercises included. Release 1.3's own sign-off step failed there, because its make rule did not ask for the patched sources and their synthesis, which no layout stage reads; `f20804b` and `64119dd` add those dependencies and nothing else, and the step, run again in the same build, ended in **SIGNOFF PASS (32 checks passed)** with the record check. One uninterrupted `make signoff` of `64119dd` was not run. The figures below come from that build (run release-1.3, [runs/release_1.3.rst](runs/release_1.3.rst)); the lane and release 1.2's top are those of release 1.2, byte for byte. Later commits change only documents and records.
+Release 1.3 is commit `64119dd`. One `make signoff` from a clean clone of commit `f9b4a8e`, with `build/` empty, built release 1.2 at both levels from the RTL and then release 1.3's metal-only change of its top (92 minutes). `signoff run --release` ended in **SIGNOFF PASS** at the lane (29 checks passed) and at release 1.2's top (31), and every project check of both releases passed, the lane's and the top's 0.2 ns ECO exercises and the metal-only exercises included. Release 1.3's own sign-off step failed there, because its make rule did not ask for the patched sources and their synthesis, which no layout stage reads; `f20804b` and `64119dd` add those dependencies and nothing else, and the step, run again in the same build, ended in **SIGNOFF PASS (32 checks passed)** with the record check. One uninterrupted `make signoff` of `64119dd` from a clean clone, run later, passed all 46 of its steps with the same layouts byte for byte (run release-1.3-repeat). The figures below come from that build (run release-1.3, [runs/release_1.3.rst](runs/release_1.3.rst)); the lane and release 1.2's top are those of release 1.2, byte for byte. Later commits change only documents and records.
 
 Release 1.3 changes only wiring: every cell of release 1.2's top keeps its master and place (sign-off's frozen check: 0 cells added, removed, resized or moved, 43 nets rerouted against a goal of 55), the lane is untouched, and only mcon, met1, via, met2, via2 and met3 differ from release 1.2 (the project's mask comparison). The patch takes 23 of the top's 1,036 spare cells, in two groups beside the registers.
 
@@ -145,10 +145,6 @@ Closed at release 1.3:
 
 Open and limits:
 
-- release 1.3's `make signoff` was not run uninterrupted at `64119dd`: the
-  clean-clone run of `f9b4a8e` failed the ECO's sign-off step on a missing
-  make dependency, and only that step was run again, in the same build,
-  after the fix;
 - release 1.2's spare grid meets its distance rule but not the cells that a
   fix must tap: near the registers, release 1.2's small cells (an o21ai_0,
   an or4_1, sdfrtp_1 outputs, an inv_1) cannot drive the 100 to 250 um to
