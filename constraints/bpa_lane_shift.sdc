@@ -24,7 +24,7 @@ set outside [at_mean_arrival core_clk]
 
 # reset and test
 # the reset's budget is the functional mode's
-set_input_delay {*}$outside -max 8.5 [get_ports core_rst_n]
+set_input_delay {*}$outside -max 7.5 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$outside -max 3.0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]

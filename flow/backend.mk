@@ -12,8 +12,10 @@ export CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_
 export LAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
 ADDITIONAL_GDS ?=
 PNR_CTS_ARGS ?=
-# a level may name its own script for the clock tree or the global route
+# a level may name its own script for the clock tree or the global route, and a stage of its own that
+# the clock tree starts from
 CTS_TCL ?= flow/8_cts.tcl
+PRE_CTS_STAGE ?= 7_detail_place
 GLOBAL_ROUTE_TCL ?= flow/9_global_route.tcl
 export ADDITIONAL_GDS PNR_CTS_ARGS
 BACKEND_KIT_VARIABLES = LIB_TYPICAL RC_RULES_SLOW RC_RULES_FAST RC_RULES_TYPICAL DIODE_CELL \
@@ -33,11 +35,11 @@ BACKEND_COMMON = $(FLOW_COMMON) flow/report_stage.tcl $(SDC_MODES)
 .PHONY: cts global_route detail_route route finish eco gds views picture
 
 # clock tree
-$(BUILD)/8_cts.sum: $(BUILD)/7_detail_place.odb $(CTS_TCL) $(BACKEND_COMMON) FORCE
+$(BUILD)/8_cts.sum: $(BUILD)/$(PRE_CTS_STAGE).odb $(CTS_TCL) $(BACKEND_COMMON) FORCE
 	$(call stamp,$(KIT_VARIABLES) $(BACKEND_KIT_VARIABLES) $(call backend_settings,CTS) CLOCK_NAME)
 
 $(BUILD)/8_cts.odb $(BUILD)/8_cts.def &: $(BUILD)/8_cts.sum
-	$(call layout_stage,8_cts,$(BUILD)/7_detail_place.odb,$(CTS_TCL))
+	$(call layout_stage,8_cts,$(BUILD)/$(PRE_CTS_STAGE).odb,$(CTS_TCL))
 
 # global route and antenna repair
 $(BUILD)/9_global_route.sum: $(BUILD)/8_cts.odb $(GLOBAL_ROUTE_TCL) $(BACKEND_COMMON) FORCE

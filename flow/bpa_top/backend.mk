@@ -1,5 +1,28 @@
 export SDC_MODES = constraints/bpa_top_func.sdc constraints/bpa_top_shift.sdc
 
+# reset tree
+# the synchronized core reset gets a tree of its own, built from the placed sinks before the clock tree and
+# kept out of every later repair; the lanes' reset budget of 7.5 ns rests on its arrival target
+PRE_CTS_STAGE = 7_reset_tree
+export RESET_TRUNK_BUFFER = sky130_fd_sc_hd__buf_16
+export RESET_TAP_BUFFER = sky130_fd_sc_hd__buf_12
+export RESET_LEAF_BUFFER = sky130_fd_sc_hd__buf_6
+export RESET_REPEATER_SPACING = 600
+export RESET_BRANCH_SPACING = 300
+export RESET_CLUSTER_SINKS = 24
+export RESET_CLUSTER_SPAN = 150
+export RESET_NODE_FANOUT = 6
+export RESET_MAX_ARRIVAL = 6.5
+
+$(BUILD)/7_reset_tree.sum: $(BUILD)/7_detail_place.odb flow/bpa_top/reset_tree.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(KIT_VARIABLES) $(call backend_settings,RESET))
+
+$(BUILD)/7_reset_tree.odb $(BUILD)/7_reset_tree.def &: $(BUILD)/7_reset_tree.sum
+	$(call layout_stage,7_reset_tree,$(BUILD)/7_detail_place.odb,flow/bpa_top/reset_tree.tcl)
+
+.PHONY: reset_tree
+reset_tree: $(BUILD)/7_reset_tree.odb
+
 # clock tree
 # the tree builder reads each lane's own insertion from its timing view and drives the lane's clock pin that
 # much earlier, and it balances each gated macro clock pin through its gate with the lanes' flops and the
@@ -61,6 +84,7 @@ export FLAT_LANE_SDC = constraints/bpa_lane_func.sdc
 FLAT_RUN ?= release-1.4
 FLAT_MODES = $(foreach sdc,$(SDC_MODES),$(lastword $(subst _, ,$(basename $(notdir $(sdc))))))
 FLAT_CLOCK_REPORT = doc/clock_report_1.4.rst
+FLAT_RESET_REPORT = doc/reset_report.rst
 
 .PHONY: flat-timing
 $(BUILD)/$(FINAL_STAGE).v: $(BUILD)/$(FINAL_STAGE).odb flow/bpa_top/netlist.tcl
@@ -69,7 +93,7 @@ $(BUILD)/$(FINAL_STAGE).v: $(BUILD)/$(FINAL_STAGE).odb flow/bpa_top/netlist.tcl
 
 flat-timing: $(BUILD)/$(FINAL_STAGE).v $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) $(FLAT_LANE_NETLIST) \
     $(FLAT_LANE_SPEF_SLOW) $(FLAT_LANE_SPEF_FAST) $(FLAT_LANE_SDC) flow/bpa_top/flat_timing.tcl \
-    scripts/clock_report.py scripts/lane_budgets.py
+    scripts/clock_report.py scripts/lane_budgets.py scripts/reset_report.py
 	@mkdir -p $(REPORT_DIR)
 	@status=0; for sdc in $(SDC_MODES); do \
 	    mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
@@ -82,7 +106,24 @@ flat-timing: $(BUILD)/$(FINAL_STAGE).v $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAS
 	    || status=1; \
 	python3 scripts/lane_budgets.py --output $(REPORT_DIR)/lane_budgets.rst \
 	    $(REPORT_DIR)/flat_timing.func.lane_budgets.txt || status=1; \
+	python3 scripts/reset_report.py --run $(FLAT_RUN) --limit $(RESET_MAX_ARRIVAL) --output $(FLAT_RESET_REPORT) \
+	    $(REPORT_DIR)/flat_timing.func.reset_figures.txt || status=1; \
 	exit $$status
+
+# the reset report must refuse figures whose reset reaches a lane after the tree's target, and a
+# removal check that fails
+.PHONY: reset-report-fails
+reset-report-fails: tests/cases/reset_figures_late.txt scripts/reset_report.py
+	@mkdir -p $(REPORT_DIR)
+	@if python3 scripts/reset_report.py --run damaged --limit $(RESET_MAX_ARRIVAL) \
+	    --output $(REPORT_DIR)/reset_report_late.rst $< > $(REPORT_DIR)/reset_report_late.txt 2>&1; then \
+	    echo "reset report passed a late reset"; exit 1; fi
+	@grep -q 'FAIL reset arrival u_lane3' $(REPORT_DIR)/reset_report_late.txt \
+	    || { echo "reset report missed the late lane pin"; cat $(REPORT_DIR)/reset_report_late.txt; exit 1; }
+	@grep -q 'FAIL reset removal tree' $(REPORT_DIR)/reset_report_late.txt \
+	    || { echo "reset report missed the failed removal"; cat $(REPORT_DIR)/reset_report_late.txt; exit 1; }
+	@cat $(REPORT_DIR)/reset_report_late.txt
+	@echo "the reset report refuses a late reset and a failed removal, as it must"
 
 # the clock report must refuse figures with a value cut off, a lane's sinks missing and SRAM clock pins
 # without a gate of their own (the damaged figures are release 1.2's, whose macro clocks are ungated), the budget table

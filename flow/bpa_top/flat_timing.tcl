@@ -80,7 +80,8 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 set summary [open $reports/flat_timing.$mode.summary.txt w]
 # an earlier run's clock and budget figures are removed, so that a run which stops short leaves none behind
-file delete -force $reports/flat_timing.$mode.clock_figures.txt $reports/flat_timing.$mode.lane_budgets.txt
+file delete -force $reports/flat_timing.$mode.clock_figures.txt $reports/flat_timing.$mode.lane_budgets.txt \
+    $reports/flat_timing.$mode.reset_figures.txt
 
 # setup and hold
 foreach corner {slow fast} {
@@ -596,6 +597,65 @@ if {$mode eq "func" && $failures == $budget_failures} {
         }
     }
     close $budgets
+
+    # released core reset
+    # its arrival at each lane pin is counted from that lane's mean clock, as the budget is, and every
+    # recovery and removal check is read by the level that holds it, the top's flops on the reset tree apart
+    set reset_figures [open $reports/flat_timing.$mode.reset_figures.txt w]
+    set reset_checks {}
+    foreach lane $lanes {
+        set leaves {}
+        foreach leaf [get_pins -of_objects [get_nets $lane/core_rst_n]] {
+            if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "input"} {
+                lappend leaves $leaf
+            }
+        }
+        foreach corner {slow fast} {
+            if {![info exists mean_arrival($corner,$lane)]} continue
+            set early {}
+            set late {}
+            foreach leaf $leaves {
+                lassign [data_times report_arrival $leaf $corner] leaf_early leaf_late
+                lappend early {*}$leaf_early
+                lappend late {*}$leaf_late
+            }
+            if {![llength $late]} continue
+            set mean $mean_arrival($corner,$lane)
+            puts $reset_figures [format "%s %s late %.4f" $corner $lane [expr {[tcl::mathfunc::max {*}$late] - $mean}]]
+            puts $reset_figures [format "%s %s early %.4f" $corner $lane [expr {[tcl::mathfunc::min {*}$early] - $mean}]]
+        }
+    }
+    foreach corner {slow fast} {
+        foreach side {max min} check {recovery removal} {
+            with_output_to_variable text {
+                report_checks -path_group asynchronous -path_delay $side -scenes $corner -group_path_count 1000000 \
+                    -endpoint_path_count 1 -format end -digits 4
+            }
+            set worst {}
+            foreach {line endpoint slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \(} $text] {
+                set level [level_of $endpoint]
+                if {$level ne "top"} {
+                    set class lanes
+                } elseif {[string match reset_tree_* [get_full_name [get_nets -of_objects [get_pins $endpoint]]]]} {
+                    set class tree
+                } else {
+                    set class other
+                }
+                dict incr reset_checks $corner,$check,$class
+                if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+                    dict set worst $class [list $slack $endpoint]
+                }
+            }
+            foreach class {tree lanes other} {
+                if {![dict exists $worst $class]} continue
+                lassign [dict get $worst $class] slack endpoint
+                puts $reset_figures [format "%s %s %s_slack %.4f" $corner $class $check $slack]
+                puts $reset_figures [format "%s %s %s_checks %d" $corner $class $check [dict get $reset_checks $corner,$check,$class]]
+                puts $reset_figures "$corner $class ${check}_endpoint $endpoint"
+            }
+        }
+    }
+    close $reset_figures
 }
 
 close $clock_report
