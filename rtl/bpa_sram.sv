@@ -70,27 +70,20 @@ module bpa_sram (
     );
 
     // read check
-    // the macro keeps the controls that each port took at its last edge while that port's clock is
-    // stopped, and a port 1 read of the word that port 0 holds a write to returns unknown data; these
-    // copies feed the assertion alone, so synthesis drops them
+    // the macro keeps the controls that port 0 took at its last edge while its clock is stopped, and a port 1
+    // read of the word that port 0 holds a write to returns unknown data; the copy feeds the assertion alone,
+    // so synthesis drops it
     logic       held_write;
     logic [8:0] held_write_address;
-    logic       held_read;
-    logic [8:0] held_read_address;
 
     always_ff @(posedge port0_clock) begin
         held_write <= !csb0 && !web0;
         held_write_address <= addr0;
     end
 
-    always_ff @(posedge port1_clock) begin
-        held_read <= !csb1;
-        held_read_address <= addr1;
-    end
-
     read_meets_held_write: assert property (
-        @(negedge port1_clock) disable iff (!reset_n)
-        held_read |-> !(held_write && held_write_address == held_read_address)
+        @(posedge clock) disable iff (!reset_n)
+        port1_enable && !csb1 && !port0_enable |-> !(held_write && held_write_address == addr1)
     );
 
 endmodule
