@@ -511,12 +511,12 @@ the late side, and the integration notes give each group's measured margins.
      - Half-cycle path: the falling edge at 6.25 ns, the macro's access time
        and the wire to capture flops at the lane's south edge.
    * - ``core_rst_n``
-     - 8.5
+     - 7.5
      -
-     - The released reset leaves the top's synchronizer through the reset
-       buffer tree. A build of release 1.2's top delivered it at 7.69 ns,
-       where the 7.5 ns of releases 1.0 and 1.1 was missed by 0.19 ns; the
-       release build delivers it at 5.62 ns.
+     - The released reset leaves the top's synchronizer through the designed
+       reset tree of release 1.4, which delivers it within 6.5 ns. Releases
+       1.2 and 1.3 left it to the flow's repair and budgeted 8.5 ns, because
+       one build of release 1.2's top delivered it at 7.69 ns.
    * - ``scan_in``, ``scan_out``
      - 8.0
      - 8.0

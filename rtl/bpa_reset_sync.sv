@@ -19,6 +19,13 @@ module bpa_reset_sync (
     end
 
     // test mode hands the reset pin straight to the flops
-    assign reset_out_n = test_mode ? reset_in_n : stage2;
+    // the multiplexer is a kit cell, so that synthesis cannot fold it into its loads and the reset tree
+    // starts at its output
+    sky130_fd_sc_hd__mux2_2 u_test_mux (
+        .A0 (stage2),
+        .A1 (reset_in_n),
+        .S  (test_mode),
+        .X  (reset_out_n)
+    );
 
 endmodule
