@@ -292,11 +292,13 @@ include tests/equiv/equiv.mk
 # sign-off of every level, then the project's own checks
 # each level is built from its sources first, the lane before the top; a failing step stops nothing after
 # it, so every miss of one run is known, and the target fails if any step failed
-SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-timing lane-bench-gates lane-scan-shift \
-    top-scan-shift xprop lane-check-floorplan top-check-floorplan lane-equivalence top-equivalence \
-    lane-spare-report top-spare-report lane-lef-check top-lef-check revision-cells-all top-revision-geometry \
-    top-revision-geometry-fails top-metal-eco-exercise top-metal-eco-exercise-fails lane-eco-exercise top-eco-exercise \
-    top-sram-gates-fails
+SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-timing top-clock-report-fails \
+    top-reset-report-fails top-sram-gates-fails lane-bench-gates lane-scan-shift top-scan-shift xprop \
+    lane-check-floorplan top-check-floorplan lane-equivalence top-equivalence lane-spare-report top-spare-report \
+    lane-spare-report-fails top-spare-report-fails lane-lef-check top-lef-check revision-cells-all \
+    top-revision-geometry top-revision-geometry-fails sram-toggle-rates sram-toggle-rates-fails \
+    sram-extra-edge-fails sram-gate-assertion-fails sram-open-assertion-fails register-activity \
+    top-metal-eco-exercise top-metal-eco-exercise-frozen top-metal-eco-exercise-fails lane-eco-exercise top-eco-exercise
 .PHONY: signoff signoff-run
 # the release bars hold, so that an open item fails
 SIGNOFF_RELEASE ?= --release
