@@ -13,6 +13,13 @@ PNR_RUN = $(PLACER) -no_init -no_splash -threads $(THREADS) -exit
 EQUIV_RUN = tools/eqcheck/run
 EQUIV_INPUTS = $(wildcard tools/eqcheck/*)
 
+# equivalence of a mutant's netlist with the RTL at the level's ports from the reset, its registers free
+EQUIV_MUTANT_RUN = EQUIV_JOB_TEMPLATE=tools/eqcheck/mutant_job.yaml.in $(EQUIV_RUN)
+
+# a difference at an output port in the run log of the folder $(1), as an extended regular expression
+EQUIV_PORT_DIFFERENCE = Found difference for PO: [^ ]+
+EQUIV_LOG = $(1)/run.log
+
 # clock tree limits, which the tree builder takes as its own options
 PNR_CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -clone_clock_gates
 
