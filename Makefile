@@ -260,7 +260,7 @@ CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-
     lane-handoff-sdc lane-handoff-sdc-fails lane-lef-check lane-lef-check-fails lane-spare-report \
     lane-spare-report-fails revision-cells revision-cells-fails bench-revision-fails overrun-assertion-fails \
     halt-assertion-fails halt-coincidence halt-coincidence-fails sram-extra-edge-fails sram-gate-assertion-fails \
-    sram-open-assertion-fails sram-toggle-rates-fails
+    sram-open-assertion-fails sram-toggle-rates-fails register-gate-assertion-fails
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -287,6 +287,7 @@ include tests/tests.mk
 include tests/revision.mk
 include tests/halt.mk
 include tests/sram_gates.mk
+include tests/register_gates.mk
 include tests/equiv/equiv.mk
 
 # sign-off of every level, then the project's own checks
@@ -297,7 +298,8 @@ SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-t
     lane-check-floorplan top-check-floorplan lane-equivalence top-equivalence lane-spare-report top-spare-report \
     lane-spare-report-fails top-spare-report-fails lane-lef-check top-lef-check revision-cells-all \
     top-revision-geometry top-revision-geometry-fails sram-toggle-rates sram-toggle-rates-fails \
-    sram-extra-edge-fails sram-gate-assertion-fails sram-open-assertion-fails register-activity \
+    sram-extra-edge-fails sram-gate-assertion-fails sram-open-assertion-fails register-gate-assertion-fails \
+    register-activity mutant-equivalence \
     top-metal-eco-exercise top-metal-eco-exercise-frozen top-metal-eco-exercise-fails lane-eco-exercise top-eco-exercise
 .PHONY: signoff signoff-run
 # the release bars hold, so that an open item fails

@@ -50,6 +50,7 @@ module sequencer_miter #(
     sequencer_reference u_reference (
         .clock             (clock),
         .reset_n           (reset_n),
+        .scan_en           (1'b0),
         .run               (run),
         .tile_pulses       (tile_pulses),
         .line_done         (line_done),
@@ -80,6 +81,7 @@ module sequencer_miter #(
     sequencer_mutant u_mutant (
         .clock             (clock),
         .reset_n           (reset_n),
+        .scan_en           (1'b0),
         .run               (run),
         .tile_pulses       (tile_pulses),
         .line_done         (line_done),
