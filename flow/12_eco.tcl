@@ -36,6 +36,10 @@ proc read_timing {db stem} {
     # the functional constraints again, so that this session's budgets count from the extracted arrival
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
+    # a level may count slew misses under a limit below its SDC's, where sign-off's extraction reads more slew
+    if {[info exists ::env(ECO_SLEW_LIMIT)]} {
+        set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+    }
     with_test_pins_free {
         dict set timing max_slew_violations [sta::max_slew_violation_count]
         dict set timing max_capacitance_violations [sta::max_capacitance_violation_count]

@@ -77,7 +77,7 @@ export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 $(BUILD)/12_eco.sum: $(BUILD)/11_finish.odb flow/12_eco.tcl $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) \
     $(BACKEND_COMMON) FORCE
 	$(call stamp,$(KIT_VARIABLES) $(BACKEND_KIT_VARIABLES) $(call backend_settings,ROUTE REPAIR) CLOCK_NAME \
-	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN)
+	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_LIMIT)
 
 $(BUILD)/12_eco.odb $(BUILD)/12_eco.def $(BUILD)/12_eco.slow.spef $(BUILD)/12_eco.fast.spef &: $(BUILD)/12_eco.sum
 	$(call layout_stage,12_eco,$(BUILD)/11_finish.odb)

@@ -51,6 +51,9 @@ GLOBAL_ROUTE_TCL = flow/bpa_top/9_global_route.tcl
 # sign-off's extraction put three pins of the scan enable's tree at 0.517 ns where the flow's read under
 # 0.5 ns, so the electrical repair aims a fifth under the limit
 export REPAIR_SLEW_MARGIN = 20
+# sign-off's extraction read 0.509 ns on a net that the ECO stage's own read at 0.499 ns, so the stage counts slew
+# misses against 0.48 ns, 4% under the SDC's limit, and repairs them with the margin above
+export ECO_SLEW_LIMIT = 0.48
 export CTS_SETUP_MARGIN = 0.1
 export CTS_HOLD_MARGIN = 0.1
 
