@@ -51,7 +51,7 @@ all: detail_place
 KIT_VARIABLES = PLATFORM_DIR LIB_SLOW LIB_FAST TECH_LEF SC_LEF RC_FILE TRACKS_FILE SRAM_MASTER SITE \
     TAP_CELL ENDCAP_CELL TAP_DISTANCE DONT_USE_CELLS POWER_NET GROUND_NET DESIGN_NAME SDC_FILE \
     ADDITIONAL_LEFS ADDITIONAL_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PADDED_CELLS
-STAGE_PREFIXES = SYNTH FLOORPLAN PDN SCAN PLACE DETAIL CTS ROUTE FINISH EQUIV
+STAGE_PREFIXES = SYNTH FLOORPLAN PDN SCAN SPARE PLACE DETAIL CTS ROUTE FINISH EQUIV
 level_settings = $(filter $(addsuffix _%,$(1)),$(LEVEL_VARIABLES))
 floorplan_settings = $(call level_settings,FLOORPLAN) \
     $(filter-out $(addsuffix _%,$(STAGE_PREFIXES)) $(KIT_VARIABLES),$(LEVEL_VARIABLES))
@@ -127,7 +127,7 @@ $(BUILD)/5_global_place.odb $(BUILD)/5_global_place.def &: $(BUILD)/5_global_pla
 PLACED_CELL_SCRIPTS ?=
 export PLACED_CELL_SCRIPTS
 $(BUILD)/6_scan_stitch.sum: $(BUILD)/5_global_place.odb flow/6_scan_stitch.tcl $(PLACED_CELL_SCRIPTS) $(FLOW_COMMON) FORCE
-	$(call stamp,$(KIT_VARIABLES) $(call level_settings,SCAN))
+	$(call stamp,$(KIT_VARIABLES) $(call level_settings,SCAN SPARE))
 
 $(BUILD)/6_scan_stitch.odb $(BUILD)/6_scan_stitch.def $(BUILD)/6_scan_stitch.v &: $(BUILD)/6_scan_stitch.sum
 	$(call layout_stage,6_scan_stitch,$(BUILD)/5_global_place.odb)

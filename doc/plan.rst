@@ -1164,6 +1164,72 @@ lane pin is at most 6.5 ns at the slow corner, so the lane's reset budget
 returns to 7.5 ns with 1.0 ns to spare. Recovery and removal are met at every
 core flop at both corners.
 
+The stage (``flow/bpa_top/reset_tree.tcl``, ``7_reset_tree``, between
+detailed placement and the clock tree) starts at the test multiplexer, which
+is a kit cell inside the synchronizer so that synthesis cannot fold it into
+its loads. It removes every buffer that synthesis and repair put on the net
+and builds the tree from buf_16 repeaters at most 600 um apart: a riser from
+the multiplexer, a trunk along the middle of the crossbar band and trunks in
+the south and north bands, one branch down each lane's west channel with a
+repeater every 300 um, and clusters of at most 24 flops within 150 um, each
+on a buf_6, joined to the trunk through buf_12 taps. Loads that use the
+reset as logic (the SRAM gates' enables among them) hang on a buf_2 of their
+own, which repair may size. The tree's cells and nets are kept from every
+later change. The stage fails when its own estimate of a lane pin's arrival
+exceeds 6.5 ns, and flat timing's reset report fails on a late pin or a
+recovery or removal miss.
+
+Clock tree of the gated pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the SRAM pin drivers, each macro clock gate is placed by query in the
+nearest free row within 30 um of its pin and fixed, so that the gated net is
+a few microns of wire. The tree builder then counts each gate's delay, about
+0.4 ns at the slow corner, and balances the gated pin through its gate with
+the lanes' flops and the top's registers. Flat timing and the clock reports
+include the sixteen gated pins in insertion and skew, and fail on a macro
+clock pin that has no gate of its own. The chip selects that enable the
+accumulators' gates leave the lane's flops through its ``acc_*`` outputs,
+whose 9.0 ns budget covers the top's wire, an inverter and the gate's setup,
+which counts from the gate's clock, some 0.6 ns ahead of the lane's
+registers.
+
+Spare cells
+~~~~~~~~~~~
+
+The outputs that release 1.3's patch had to tap were weak gates (an
+o21ai_0, an or4_1) as well as sdfrtp_1 flops. A fix takes a weak control
+term to a spare group through the group's buffer, so the spare input of the
+rule is the buf_4's input, 2.51 fF at the slow corner. With their own loads
+and that input, the weakest gate kinds of the control logic (the register
+file, the sequencer, the APB side and the drain's control) reach the 0.5 ns
+limit within 7 to 21 um (nor3_1, o21ai_0, nor4_2), and some exceed it with
+the largest spare input at no wire at all, so no grid serves them as they
+are. The spare stage therefore sizes every control gate that cannot drive a
+tap of 55 um of met1 (9.48 fF) with its own loads and the buffer input within
+0.5 ns to the smallest drive of its kind that can, and keeps it from later
+resizing. Flops are not sized, since they must stay free for the scan chains
+and the tree. The weakest register output, an sdfrtp_1 at the largest load of
+its kind (18.65 fF), reaches the limit at about 94 um with the buffer input, and at
+55 um with the largest spare input, the xor2_2's 9.06 fF. Every standard cell
+of the control logic therefore lies within 55 um of a group. The control
+logic is found by query from the four units' registers, less the drain's
+pixel data registers, through their fan-in cones back to registers, ports and
+macros and the cells that they drive. Repeaters are passed and not counted,
+and clock, gate, scan and reset pins are not followed.
+
+The control groups hold the gates of a grid group and its buf_4, and no
+flop, since each flop is a clock sink that the tree must balance: 130 added
+flops raised the flat skew from 0.525 to 0.661 ns in one trial. The grid's
+own groups keep a flop within 250 um of every cell. Every group holds a
+buf_8, so that a spare net that must go far needs one cell. The rest of the
+grid keeps release 1.2's rules. The spare report measures the control reach
+from every cell of the control logic, checks that every size that the spare
+stage gave is still there, and gives the tap rule's figure on the final
+layout, where repair has added and changed gates after the spare stage. It
+is seen to fail on a layout without the control group nearest a named
+register and on one with a sized gate put back to its weak drive.
+
 Metal-only exercise
 ~~~~~~~~~~~~~~~~~~~
 

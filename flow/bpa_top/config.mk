@@ -45,6 +45,11 @@ export MAX_ROUTING_LAYER = met5
 export SCAN_CHAINS = 8:core_clk 9:core_clk 10:apb_clk
 export SCAN_BAND_ROWS = 8
 
+# spare cells
+# the units whose control logic has the closer spare grid, less the drain's pixel data registers
+export SPARE_CONTROL_UNITS = u_registers u_sequencer u_apb u_drain
+export SPARE_CONTROL_DATA = u_drain.capture_q u_drain.i_word_q u_drain.store_q u_drain.data_q
+
 # placement
 export PLACE_DENSITY = 0.35
 # the revision field's tie cells are placed and fixed after the first placement

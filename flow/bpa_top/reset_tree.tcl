@@ -128,6 +128,15 @@ if {[llength $lane_sinks] != 4} {
 utl::report [format "reset tree: %d lane pins, %d flop pins, %d logic pins, %d old repeaters" \
     [llength $lane_sinks] [llength $flop_sinks] [llength $logic_sinks] [llength $removed]]
 
+# sinks that the spare stage holds at their size for a tap are rewired here and held again afterwards
+set held_sinks {}
+foreach sink [concat $lane_sinks $flop_sinks $logic_sinks] {
+    set inst [[lindex $sink 2] getInst]
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held_sinks $inst
+    }
+}
 foreach sink [concat $lane_sinks $flop_sinks $logic_sinks] {
     [lindex $sink 2] disconnect
 }
@@ -460,6 +469,9 @@ dict for {net loads} $node_loads {
 # kept out of repair
 # odb refuses a connection to a dont_touch cell or net, so they are marked once the tree is complete
 $root_net setDoNotTouch 1
+foreach inst [lsort -unique $held_sinks] {
+    $inst setDoNotTouch 1
+}
 foreach item $buffers {
     set inst [lindex $item 0]
     $inst setDoNotTouch 1
