@@ -115,6 +115,15 @@ proc remove_unloaded {net} {
     odb::dbNet_destroy $net
 }
 
+proc forbidden_end {inst} {
+    foreach pattern $::env(SCAN_END_FORBIDDEN) {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set report [open $reports/6_scan_stitch.chains.txt w]
 dict for {clock indexes} $chains {
     set order [serpentine [dict get $flops $clock] $band]
@@ -135,7 +144,22 @@ dict for {clock indexes} $chains {
             set previous [odb::dbNet_create $block [$scan_in getName]]
             $scan_in connect $previous
         }
-        foreach inst [lrange $order $first $last] {
+        set members [lrange $order $first $last]
+        # a chain must not begin or end on a synchronizer's first stage, so such a flop at an end trades
+        # places with the nearest flop inside the chain that may stand there
+        foreach end {0 end} step {1 -1} {
+            set position [expr {$end eq "end" ? [llength $members] - 1 : 0}]
+            if {![forbidden_end [lindex $members $position]]} continue
+            for {set other [expr {$position + $step}]} {$other >= 0 && $other < [llength $members]} {incr other $step} {
+                if {![forbidden_end [lindex $members $other]]} {
+                    set inst [lindex $members $other]
+                    lset members $other [lindex $members $position]
+                    lset members $position $inst
+                    break
+                }
+            }
+        }
+        foreach inst $members {
             [$inst findITerm SCD] connect $previous
             set previous [q_net $inst]
         }

@@ -42,3 +42,7 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 # ports that the functional constraints hold at 0, and the layout's electrical repair lifts
 export TEST_PORTS = scan_en test_mode
+
+# flops that no scan chain may begin or end on, by name
+SCAN_END_FORBIDDEN ?=
+export SCAN_END_FORBIDDEN

@@ -44,6 +44,8 @@ export MAX_ROUTING_LAYER = met5
 # chains take indexes 0 to 7 through the RTL
 export SCAN_CHAINS = 8:core_clk 9:core_clk 10:apb_clk
 export SCAN_BAND_ROWS = 8
+# no chain may begin or end on a synchronizer's first stage
+export SCAN_END_FORBIDDEN = *.stage1$$*
 
 # spare cells
 # the units whose control logic has the closer spare grid, less the drain's pixel data registers
