@@ -13,19 +13,19 @@ bpa_lane,synth_cells,8717
 bpa_lane,timed_endpoints,8586
 bpa_lane,wire_length_um,495302
 bpa_top,bench_pulse_cycles,655
-bpa_top,cell_area_um2,269345
+bpa_top,cell_area_um2,270139
 bpa_top,core_area_um2,7.51794e+06
 bpa_top,die_area_um2,7.63772e+06
 bpa_top,excepted_endpoints,344
 bpa_top,exceptions,14
-bpa_top,hold_slack_ns,0.078048
+bpa_top,hold_slack_ns,0.081322
 bpa_top,max_delays_ns,52.5
 bpa_top,period_ns,12.5
-bpa_top,power_mw,123.843
-bpa_top,setup_slack_ns,0.791108
+bpa_top,power_mw,124.079
+bpa_top,setup_slack_ns,0.788593
 bpa_top,synth_cells,9998
 bpa_top,timed_endpoints,18795
-bpa_top,wire_length_um,2.36065e+06
+bpa_top,wire_length_um,2.37079e+06
 bpa_top_eco,bench_pulse_cycles,655
 bpa_top_eco,cell_area_um2,253149
 bpa_top_eco,core_area_um2,7.51794e+06
