@@ -3,7 +3,7 @@ Clock report
 
 This report is written by ``make LEVEL=bpa_top flat-timing`` through
 scripts/clock_report.py from the flat timing of run release-1.4 at commit
-38e893b (modified), and is not edited by hand.
+aaf6351, and is not edited by hand.
 
 Both levels are timed flat on their extracted parasitics with 5% on-chip
 variation, each lane copy through its own clock tree. An arrival is that of
@@ -31,7 +31,7 @@ Functional mode
 Slow corner, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The largest insertion is 4.142 ns and the core-domain skew is 0.430 ns over
+The largest insertion is 4.115 ns and the core-domain skew is 0.416 ns over
 8579 sinks.
 
 .. list-table:: Lane clock pins, rising edge (ns)
@@ -45,23 +45,23 @@ The largest insertion is 4.142 ns and the core-domain skew is 0.430 ns over
    * - ``u_lane0``
      - 2.140
      - 2.365
-     - 2.146
-     - 2.372
+     - 2.145
+     - 2.371
    * - ``u_lane1``
-     - 2.093
-     - 2.313
-     - 2.098
-     - 2.319
+     - 2.082
+     - 2.301
+     - 2.087
+     - 2.307
    * - ``u_lane2``
-     - 2.218
+     - 2.219
      - 2.452
-     - 2.224
+     - 2.225
      - 2.459
    * - ``u_lane3``
-     - 2.120
-     - 2.343
-     - 2.125
-     - 2.349
+     - 2.127
+     - 2.351
+     - 2.133
+     - 2.357
 
 .. list-table:: Register clock pins, late arrival (ns)
    :header-rows: 1
@@ -74,40 +74,40 @@ The largest insertion is 4.142 ns and the core-domain skew is 0.430 ns over
      - Spread
    * - ``u_lane0``
      - 1383
-     - 3.829
-     - 3.970
+     - 3.828
+     - 3.969
      - 3.880
      - 0.141
    * - ``u_lane1``
      - 1383
-     - 3.743
-     - 3.884
-     - 3.794
+     - 3.731
+     - 3.872
+     - 3.782
      - 0.141
    * - ``u_lane2``
      - 1383
-     - 3.884
+     - 3.885
      - 4.025
      - 3.936
      - 0.141
    * - ``u_lane3``
      - 1383
-     - 3.805
-     - 3.946
-     - 3.857
+     - 3.813
+     - 3.954
+     - 3.865
      - 0.141
    * - Top, ``core_clk``
      - 3031
-     - 3.712
-     - 4.142
-     - 3.960
-     - 0.430
+     - 3.700
+     - 4.115
+     - 3.957
+     - 0.416
    * - Top, ``apb_clk``
      - 93
-     - 0.914
-     - 0.926
-     - 0.922
-     - 0.012
+     - 0.918
+     - 0.932
+     - 0.927
+     - 0.014
 
 .. list-table:: SRAM clock pins, late arrival (ns, estimates)
    :header-rows: 1
@@ -116,29 +116,29 @@ The largest insertion is 4.142 ns and the core-domain skew is 0.430 ns over
      - ``clk0``
      - ``clk1``
    * - ``u_acc_bank0.u_macro``
-     - 3.833
-     - 3.820
-   * - ``u_acc_bank1.u_macro``
-     - 3.950
-     - 3.983
-   * - ``u_acc_bank2.u_macro``
-     - 3.966
-     - 3.928
-   * - ``u_acc_bank3.u_macro``
-     - 3.874
      - 3.831
-   * - ``u_line_bank0.u_macro``
-     - 3.850
-     - 3.891
-   * - ``u_line_bank1.u_macro``
+     - 3.791
+   * - ``u_acc_bank1.u_macro``
+     - 3.952
+     - 3.982
+   * - ``u_acc_bank2.u_macro``
+     - 3.979
+     - 3.936
+   * - ``u_acc_bank3.u_macro``
+     - 3.881
      - 3.827
-     - 3.941
+   * - ``u_line_bank0.u_macro``
+     - 3.821
+     - 3.861
+   * - ``u_line_bank1.u_macro``
+     - 3.802
+     - 3.933
    * - ``u_line_bank2.u_macro``
-     - 3.946
-     - 3.844
+     - 3.938
+     - 3.845
    * - ``u_line_bank3.u_macro``
-     - 3.833
-     - 3.852
+     - 3.835
+     - 3.848
 
 .. list-table:: SRAM clock gates, late arrival and slew (ns, estimates)
    :header-rows: 1
@@ -149,90 +149,90 @@ The largest insertion is 4.142 ns and the core-domain skew is 0.430 ns over
      - Gate output slew
      - Macro pin slew
    * - ``u_acc_bank0.u_macro/clk0``
-     - 3.425
-     - 3.833
+     - 3.423
+     - 3.831
      - 0.083
      - 0.110
    * - ``u_acc_bank0.u_macro/clk1``
-     - 3.452
-     - 3.820
-     - 0.086
-     - 0.115
+     - 3.424
+     - 3.791
+     - 0.087
+     - 0.116
    * - ``u_acc_bank1.u_macro/clk0``
-     - 3.571
-     - 3.950
+     - 3.570
+     - 3.952
      - 0.082
      - 0.109
    * - ``u_acc_bank1.u_macro/clk1``
-     - 3.610
-     - 3.983
+     - 3.607
+     - 3.982
      - 0.086
      - 0.114
    * - ``u_acc_bank2.u_macro/clk0``
-     - 3.587
-     - 3.966
-     - 0.082
-     - 0.109
+     - 3.600
+     - 3.979
+     - 0.081
+     - 0.108
    * - ``u_acc_bank2.u_macro/clk1``
-     - 3.558
-     - 3.928
-     - 0.085
-     - 0.113
+     - 3.565
+     - 3.936
+     - 0.084
+     - 0.112
    * - ``u_acc_bank3.u_macro/clk0``
-     - 3.488
-     - 3.874
+     - 3.495
+     - 3.881
      - 0.082
      - 0.110
    * - ``u_acc_bank3.u_macro/clk1``
-     - 3.468
-     - 3.831
+     - 3.464
+     - 3.827
      - 0.084
      - 0.112
    * - ``u_line_bank0.u_macro/clk0``
-     - 3.453
-     - 3.850
+     - 3.425
+     - 3.821
      - 0.083
      - 0.110
    * - ``u_line_bank0.u_macro/clk1``
-     - 3.537
-     - 3.891
+     - 3.507
+     - 3.861
      - 0.086
      - 0.115
    * - ``u_line_bank1.u_macro/clk0``
-     - 3.434
-     - 3.827
+     - 3.409
+     - 3.802
      - 0.083
      - 0.111
    * - ``u_line_bank1.u_macro/clk1``
-     - 3.579
-     - 3.941
+     - 3.572
+     - 3.933
      - 0.085
      - 0.114
    * - ``u_line_bank2.u_macro/clk0``
-     - 3.584
-     - 3.946
+     - 3.577
+     - 3.938
      - 0.082
      - 0.109
    * - ``u_line_bank2.u_macro/clk1``
-     - 3.489
-     - 3.844
+     - 3.488
+     - 3.845
      - 0.086
      - 0.115
    * - ``u_line_bank3.u_macro/clk0``
      - 3.483
-     - 3.833
+     - 3.835
      - 0.082
      - 0.110
    * - ``u_line_bank3.u_macro/clk1``
-     - 3.482
-     - 3.852
+     - 3.477
+     - 3.848
      - 0.085
      - 0.113
 
 Fast corner, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The largest insertion is 1.536 ns and the core-domain skew is 0.169 ns over
+The largest insertion is 1.526 ns and the core-domain skew is 0.158 ns over
 8579 sinks.
 
 .. list-table:: Lane clock pins, rising edge (ns)
@@ -244,25 +244,25 @@ The largest insertion is 1.536 ns and the core-domain skew is 0.169 ns over
      - Root buffer, early
      - Root buffer, late
    * - ``u_lane0``
-     - 0.796
-     - 0.880
-     - 0.799
-     - 0.884
+     - 0.798
+     - 0.882
+     - 0.801
+     - 0.885
    * - ``u_lane1``
-     - 0.782
-     - 0.864
-     - 0.784
-     - 0.867
+     - 0.780
+     - 0.862
+     - 0.783
+     - 0.865
    * - ``u_lane2``
-     - 0.827
-     - 0.914
-     - 0.830
-     - 0.917
+     - 0.829
+     - 0.916
+     - 0.832
+     - 0.920
    * - ``u_lane3``
-     - 0.791
-     - 0.874
-     - 0.794
-     - 0.877
+     - 0.795
+     - 0.879
+     - 0.798
+     - 0.882
 
 .. list-table:: Register clock pins, late arrival (ns)
    :header-rows: 1
@@ -275,40 +275,40 @@ The largest insertion is 1.536 ns and the core-domain skew is 0.169 ns over
      - Spread
    * - ``u_lane0``
      - 1383
-     - 1.413
-     - 1.471
-     - 1.446
+     - 1.415
+     - 1.472
+     - 1.447
      - 0.058
    * - ``u_lane1``
      - 1383
-     - 1.389
-     - 1.447
-     - 1.422
+     - 1.387
+     - 1.445
+     - 1.420
      - 0.058
    * - ``u_lane2``
      - 1383
-     - 1.440
-     - 1.498
-     - 1.473
+     - 1.443
+     - 1.500
+     - 1.475
      - 0.058
    * - ``u_lane3``
      - 1383
-     - 1.407
-     - 1.464
-     - 1.439
+     - 1.411
+     - 1.469
+     - 1.444
      - 0.058
    * - Top, ``core_clk``
      - 3031
-     - 1.367
-     - 1.536
+     - 1.369
+     - 1.526
      - 1.469
-     - 0.169
+     - 0.158
    * - Top, ``apb_clk``
      - 93
-     - 0.338
+     - 0.339
+     - 0.350
      - 0.348
-     - 0.346
-     - 0.010
+     - 0.011
 
 .. list-table:: SRAM clock pins, late arrival (ns, estimates)
    :header-rows: 1
@@ -318,27 +318,27 @@ The largest insertion is 1.536 ns and the core-domain skew is 0.169 ns over
      - ``clk1``
    * - ``u_acc_bank0.u_macro``
      - 1.405
-     - 1.399
+     - 1.392
    * - ``u_acc_bank1.u_macro``
-     - 1.453
-     - 1.455
+     - 1.456
+     - 1.456
    * - ``u_acc_bank2.u_macro``
-     - 1.450
-     - 1.442
+     - 1.455
+     - 1.446
    * - ``u_acc_bank3.u_macro``
-     - 1.412
-     - 1.399
+     - 1.416
+     - 1.400
    * - ``u_line_bank0.u_macro``
-     - 1.407
-     - 1.430
+     - 1.399
+     - 1.421
    * - ``u_line_bank1.u_macro``
-     - 1.396
-     - 1.447
+     - 1.390
+     - 1.444
    * - ``u_line_bank2.u_macro``
-     - 1.441
-     - 1.419
+     - 1.439
+     - 1.420
    * - ``u_line_bank3.u_macro``
-     - 1.414
+     - 1.416
      - 1.417
 
 .. list-table:: SRAM clock gates, late arrival and slew (ns, estimates)
@@ -355,73 +355,73 @@ The largest insertion is 1.536 ns and the core-domain skew is 0.169 ns over
      - 0.032
      - 0.043
    * - ``u_acc_bank0.u_macro/clk1``
-     - 1.292
-     - 1.399
+     - 1.285
+     - 1.392
      - 0.033
      - 0.044
    * - ``u_acc_bank1.u_macro/clk0``
-     - 1.343
-     - 1.453
-     - 0.031
+     - 1.345
+     - 1.456
+     - 0.032
      - 0.042
    * - ``u_acc_bank1.u_macro/clk1``
      - 1.348
-     - 1.455
+     - 1.456
      - 0.033
-     - 0.044
+     - 0.043
    * - ``u_acc_bank2.u_macro/clk0``
-     - 1.343
-     - 1.450
+     - 1.347
+     - 1.455
      - 0.031
      - 0.042
    * - ``u_acc_bank2.u_macro/clk1``
-     - 1.334
-     - 1.442
+     - 1.339
+     - 1.446
      - 0.032
      - 0.043
    * - ``u_acc_bank3.u_macro/clk0``
-     - 1.302
-     - 1.412
+     - 1.306
+     - 1.416
      - 0.032
      - 0.042
    * - ``u_acc_bank3.u_macro/clk1``
      - 1.295
-     - 1.399
+     - 1.400
      - 0.032
      - 0.043
    * - ``u_line_bank0.u_macro/clk0``
-     - 1.294
-     - 1.407
+     - 1.287
+     - 1.399
      - 0.032
      - 0.042
    * - ``u_line_bank0.u_macro/clk1``
-     - 1.326
-     - 1.430
+     - 1.317
+     - 1.421
      - 0.033
      - 0.043
    * - ``u_line_bank1.u_macro/clk0``
-     - 1.283
-     - 1.396
+     - 1.277
+     - 1.390
      - 0.032
      - 0.043
    * - ``u_line_bank1.u_macro/clk1``
-     - 1.341
-     - 1.447
+     - 1.339
+     - 1.444
      - 0.032
      - 0.043
    * - ``u_line_bank2.u_macro/clk0``
-     - 1.337
-     - 1.441
+     - 1.335
+     - 1.439
      - 0.031
      - 0.042
    * - ``u_line_bank2.u_macro/clk1``
-     - 1.314
-     - 1.419
+     - 1.315
+     - 1.420
      - 0.033
      - 0.043
    * - ``u_line_bank3.u_macro/clk0``
-     - 1.311
-     - 1.414
+     - 1.313
+     - 1.416
      - 0.031
      - 0.042
    * - ``u_line_bank3.u_macro/clk1``
@@ -442,10 +442,10 @@ Hold buffers, functional mode
      - Cell area (um2)
      - Share (%)
    * - Top's own cells
-     - 810
-     - 3295.7
-     - 269344.6
-     - 1.22
+     - 878
+     - 3637.2
+     - 270139.1
+     - 1.35
    * - ``u_lane0``
      - 47
      - 201.4
@@ -467,10 +467,10 @@ Hold buffers, functional mode
      - 101866.4
      - 0.20
    * - Both levels
-     - 998
-     - 4101.4
-     - 676810.4
-     - 0.61
+     - 1066
+     - 4443.0
+     - 677604.9
+     - 0.66
 
 Scan shift mode
 ---------------
@@ -478,7 +478,7 @@ Scan shift mode
 Slow corner, scan shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The largest insertion is 4.142 ns and the core-domain skew is 0.430 ns over
+The largest insertion is 4.115 ns and the core-domain skew is 0.416 ns over
 8579 sinks.
 
 .. list-table:: Lane clock pins, rising edge (ns)
@@ -492,23 +492,23 @@ The largest insertion is 4.142 ns and the core-domain skew is 0.430 ns over
    * - ``u_lane0``
      - 2.140
      - 2.365
-     - 2.146
-     - 2.372
+     - 2.145
+     - 2.371
    * - ``u_lane1``
-     - 2.093
-     - 2.313
-     - 2.098
-     - 2.319
+     - 2.082
+     - 2.301
+     - 2.087
+     - 2.307
    * - ``u_lane2``
-     - 2.218
+     - 2.219
      - 2.452
-     - 2.224
+     - 2.225
      - 2.459
    * - ``u_lane3``
-     - 2.120
-     - 2.343
-     - 2.125
-     - 2.349
+     - 2.127
+     - 2.351
+     - 2.133
+     - 2.357
 
 .. list-table:: Register clock pins, late arrival (ns)
    :header-rows: 1
@@ -521,40 +521,40 @@ The largest insertion is 4.142 ns and the core-domain skew is 0.430 ns over
      - Spread
    * - ``u_lane0``
      - 1383
-     - 3.829
-     - 3.970
+     - 3.828
+     - 3.969
      - 3.880
      - 0.141
    * - ``u_lane1``
      - 1383
-     - 3.743
-     - 3.884
-     - 3.794
+     - 3.731
+     - 3.872
+     - 3.782
      - 0.141
    * - ``u_lane2``
      - 1383
-     - 3.884
+     - 3.885
      - 4.025
      - 3.936
      - 0.141
    * - ``u_lane3``
      - 1383
-     - 3.805
-     - 3.946
-     - 3.857
+     - 3.813
+     - 3.954
+     - 3.865
      - 0.141
    * - Top, ``core_clk``
      - 3031
-     - 3.712
-     - 4.142
-     - 3.960
-     - 0.430
+     - 3.700
+     - 4.115
+     - 3.957
+     - 0.416
    * - Top, ``apb_clk``
      - 93
-     - 0.914
-     - 0.926
-     - 0.922
-     - 0.012
+     - 0.918
+     - 0.932
+     - 0.927
+     - 0.014
 
 .. list-table:: SRAM clock pins, late arrival (ns, estimates)
    :header-rows: 1
@@ -563,29 +563,29 @@ The largest insertion is 4.142 ns and the core-domain skew is 0.430 ns over
      - ``clk0``
      - ``clk1``
    * - ``u_acc_bank0.u_macro``
-     - 3.833
-     - 3.820
-   * - ``u_acc_bank1.u_macro``
-     - 3.950
-     - 3.983
-   * - ``u_acc_bank2.u_macro``
-     - 3.966
-     - 3.928
-   * - ``u_acc_bank3.u_macro``
-     - 3.874
      - 3.831
-   * - ``u_line_bank0.u_macro``
-     - 3.850
-     - 3.891
-   * - ``u_line_bank1.u_macro``
+     - 3.791
+   * - ``u_acc_bank1.u_macro``
+     - 3.952
+     - 3.982
+   * - ``u_acc_bank2.u_macro``
+     - 3.979
+     - 3.936
+   * - ``u_acc_bank3.u_macro``
+     - 3.881
      - 3.827
-     - 3.941
+   * - ``u_line_bank0.u_macro``
+     - 3.821
+     - 3.861
+   * - ``u_line_bank1.u_macro``
+     - 3.802
+     - 3.933
    * - ``u_line_bank2.u_macro``
-     - 3.946
-     - 3.844
+     - 3.938
+     - 3.845
    * - ``u_line_bank3.u_macro``
-     - 3.833
-     - 3.852
+     - 3.835
+     - 3.848
 
 .. list-table:: SRAM clock gates, late arrival and slew (ns, estimates)
    :header-rows: 1
@@ -596,90 +596,90 @@ The largest insertion is 4.142 ns and the core-domain skew is 0.430 ns over
      - Gate output slew
      - Macro pin slew
    * - ``u_acc_bank0.u_macro/clk0``
-     - 3.425
-     - 3.833
+     - 3.423
+     - 3.831
      - 0.083
      - 0.110
    * - ``u_acc_bank0.u_macro/clk1``
-     - 3.452
-     - 3.820
-     - 0.086
-     - 0.115
+     - 3.424
+     - 3.791
+     - 0.087
+     - 0.116
    * - ``u_acc_bank1.u_macro/clk0``
-     - 3.571
-     - 3.950
+     - 3.570
+     - 3.952
      - 0.082
      - 0.109
    * - ``u_acc_bank1.u_macro/clk1``
-     - 3.610
-     - 3.983
+     - 3.607
+     - 3.982
      - 0.086
      - 0.114
    * - ``u_acc_bank2.u_macro/clk0``
-     - 3.587
-     - 3.966
-     - 0.082
-     - 0.109
+     - 3.600
+     - 3.979
+     - 0.081
+     - 0.108
    * - ``u_acc_bank2.u_macro/clk1``
-     - 3.558
-     - 3.928
-     - 0.085
-     - 0.113
+     - 3.565
+     - 3.936
+     - 0.084
+     - 0.112
    * - ``u_acc_bank3.u_macro/clk0``
-     - 3.488
-     - 3.874
+     - 3.495
+     - 3.881
      - 0.082
      - 0.110
    * - ``u_acc_bank3.u_macro/clk1``
-     - 3.468
-     - 3.831
+     - 3.464
+     - 3.827
      - 0.084
      - 0.112
    * - ``u_line_bank0.u_macro/clk0``
-     - 3.453
-     - 3.850
+     - 3.425
+     - 3.821
      - 0.083
      - 0.110
    * - ``u_line_bank0.u_macro/clk1``
-     - 3.537
-     - 3.891
+     - 3.507
+     - 3.861
      - 0.086
      - 0.115
    * - ``u_line_bank1.u_macro/clk0``
-     - 3.434
-     - 3.827
+     - 3.409
+     - 3.802
      - 0.083
      - 0.111
    * - ``u_line_bank1.u_macro/clk1``
-     - 3.579
-     - 3.941
+     - 3.572
+     - 3.933
      - 0.085
      - 0.114
    * - ``u_line_bank2.u_macro/clk0``
-     - 3.584
-     - 3.946
+     - 3.577
+     - 3.938
      - 0.082
      - 0.109
    * - ``u_line_bank2.u_macro/clk1``
-     - 3.489
-     - 3.844
+     - 3.488
+     - 3.845
      - 0.086
      - 0.115
    * - ``u_line_bank3.u_macro/clk0``
      - 3.483
-     - 3.833
+     - 3.835
      - 0.082
      - 0.110
    * - ``u_line_bank3.u_macro/clk1``
-     - 3.482
-     - 3.852
+     - 3.477
+     - 3.848
      - 0.085
      - 0.113
 
 Fast corner, scan shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The largest insertion is 1.536 ns and the core-domain skew is 0.169 ns over
+The largest insertion is 1.526 ns and the core-domain skew is 0.158 ns over
 8579 sinks.
 
 .. list-table:: Lane clock pins, rising edge (ns)
@@ -691,25 +691,25 @@ The largest insertion is 1.536 ns and the core-domain skew is 0.169 ns over
      - Root buffer, early
      - Root buffer, late
    * - ``u_lane0``
-     - 0.796
-     - 0.880
-     - 0.799
-     - 0.884
+     - 0.798
+     - 0.882
+     - 0.801
+     - 0.885
    * - ``u_lane1``
-     - 0.782
-     - 0.864
-     - 0.784
-     - 0.867
+     - 0.780
+     - 0.862
+     - 0.783
+     - 0.865
    * - ``u_lane2``
-     - 0.827
-     - 0.914
-     - 0.830
-     - 0.917
+     - 0.829
+     - 0.916
+     - 0.832
+     - 0.920
    * - ``u_lane3``
-     - 0.791
-     - 0.874
-     - 0.794
-     - 0.877
+     - 0.795
+     - 0.879
+     - 0.798
+     - 0.882
 
 .. list-table:: Register clock pins, late arrival (ns)
    :header-rows: 1
@@ -722,40 +722,40 @@ The largest insertion is 1.536 ns and the core-domain skew is 0.169 ns over
      - Spread
    * - ``u_lane0``
      - 1383
-     - 1.413
-     - 1.471
-     - 1.446
+     - 1.415
+     - 1.472
+     - 1.447
      - 0.058
    * - ``u_lane1``
      - 1383
-     - 1.389
-     - 1.447
-     - 1.422
+     - 1.387
+     - 1.445
+     - 1.420
      - 0.058
    * - ``u_lane2``
      - 1383
-     - 1.440
-     - 1.498
-     - 1.473
+     - 1.443
+     - 1.500
+     - 1.475
      - 0.058
    * - ``u_lane3``
      - 1383
-     - 1.407
-     - 1.464
-     - 1.439
+     - 1.411
+     - 1.469
+     - 1.444
      - 0.058
    * - Top, ``core_clk``
      - 3031
-     - 1.367
-     - 1.536
+     - 1.369
+     - 1.526
      - 1.469
-     - 0.169
+     - 0.158
    * - Top, ``apb_clk``
      - 93
-     - 0.338
+     - 0.339
+     - 0.350
      - 0.348
-     - 0.346
-     - 0.010
+     - 0.011
 
 .. list-table:: SRAM clock pins, late arrival (ns, estimates)
    :header-rows: 1
@@ -765,27 +765,27 @@ The largest insertion is 1.536 ns and the core-domain skew is 0.169 ns over
      - ``clk1``
    * - ``u_acc_bank0.u_macro``
      - 1.405
-     - 1.399
+     - 1.392
    * - ``u_acc_bank1.u_macro``
-     - 1.453
-     - 1.455
+     - 1.456
+     - 1.456
    * - ``u_acc_bank2.u_macro``
-     - 1.450
-     - 1.442
+     - 1.455
+     - 1.446
    * - ``u_acc_bank3.u_macro``
-     - 1.412
-     - 1.399
+     - 1.416
+     - 1.400
    * - ``u_line_bank0.u_macro``
-     - 1.407
-     - 1.430
+     - 1.399
+     - 1.421
    * - ``u_line_bank1.u_macro``
-     - 1.396
-     - 1.447
+     - 1.390
+     - 1.444
    * - ``u_line_bank2.u_macro``
-     - 1.441
-     - 1.419
+     - 1.439
+     - 1.420
    * - ``u_line_bank3.u_macro``
-     - 1.414
+     - 1.416
      - 1.417
 
 .. list-table:: SRAM clock gates, late arrival and slew (ns, estimates)
@@ -802,73 +802,73 @@ The largest insertion is 1.536 ns and the core-domain skew is 0.169 ns over
      - 0.032
      - 0.043
    * - ``u_acc_bank0.u_macro/clk1``
-     - 1.292
-     - 1.399
+     - 1.285
+     - 1.392
      - 0.033
      - 0.044
    * - ``u_acc_bank1.u_macro/clk0``
-     - 1.343
-     - 1.453
-     - 0.031
+     - 1.345
+     - 1.456
+     - 0.032
      - 0.042
    * - ``u_acc_bank1.u_macro/clk1``
      - 1.348
-     - 1.455
+     - 1.456
      - 0.033
-     - 0.044
+     - 0.043
    * - ``u_acc_bank2.u_macro/clk0``
-     - 1.343
-     - 1.450
+     - 1.347
+     - 1.455
      - 0.031
      - 0.042
    * - ``u_acc_bank2.u_macro/clk1``
-     - 1.334
-     - 1.442
+     - 1.339
+     - 1.446
      - 0.032
      - 0.043
    * - ``u_acc_bank3.u_macro/clk0``
-     - 1.302
-     - 1.412
+     - 1.306
+     - 1.416
      - 0.032
      - 0.042
    * - ``u_acc_bank3.u_macro/clk1``
      - 1.295
-     - 1.399
+     - 1.400
      - 0.032
      - 0.043
    * - ``u_line_bank0.u_macro/clk0``
-     - 1.294
-     - 1.407
+     - 1.287
+     - 1.399
      - 0.032
      - 0.042
    * - ``u_line_bank0.u_macro/clk1``
-     - 1.326
-     - 1.430
+     - 1.317
+     - 1.421
      - 0.033
      - 0.043
    * - ``u_line_bank1.u_macro/clk0``
-     - 1.283
-     - 1.396
+     - 1.277
+     - 1.390
      - 0.032
      - 0.043
    * - ``u_line_bank1.u_macro/clk1``
-     - 1.341
-     - 1.447
+     - 1.339
+     - 1.444
      - 0.032
      - 0.043
    * - ``u_line_bank2.u_macro/clk0``
-     - 1.337
-     - 1.441
+     - 1.335
+     - 1.439
      - 0.031
      - 0.042
    * - ``u_line_bank2.u_macro/clk1``
-     - 1.314
-     - 1.419
+     - 1.315
+     - 1.420
      - 0.033
      - 0.043
    * - ``u_line_bank3.u_macro/clk0``
-     - 1.311
-     - 1.414
+     - 1.313
+     - 1.416
      - 0.031
      - 0.042
    * - ``u_line_bank3.u_macro/clk1``
@@ -889,10 +889,10 @@ Hold buffers, scan shift mode
      - Cell area (um2)
      - Share (%)
    * - Top's own cells
-     - 810
-     - 3295.7
-     - 269344.6
-     - 1.22
+     - 878
+     - 3637.2
+     - 270139.1
+     - 1.35
    * - ``u_lane0``
      - 47
      - 201.4
@@ -914,7 +914,7 @@ Hold buffers, scan shift mode
      - 101866.4
      - 0.20
    * - Both levels
-     - 998
-     - 4101.4
-     - 676810.4
-     - 0.61
+     - 1066
+     - 4443.0
+     - 677604.9
+     - 0.66

@@ -373,3 +373,21 @@ lanes' accesses, release 1.3's power check and its spare patch.
        (``make sram-gate-assertion-fails``), ``port0_open`` and
        ``port1_open`` (``make sram-open-assertion-fails``); sign-off's
        mutants on the gated design; ``make sram-toggle-rates``
+   * - P3
+     - The new spare distance was derived for the wrong driver: the outputs
+       that failed the slew limit at release 1.3 were an o21ai_0 and an or4_1
+       as well as sdfrtp_1, and a tapped net keeps its own loads, so a
+       distance for an sdfrtp_1 with one spare load is too long, and
+       measuring from flops alone misses the gates.
+     - Serious
+     - The specification derives the distance from the weakest output kinds
+       of the control logic with their own loads and a group buffer's input;
+       the weakest gates reach the limit within 7 to 21 um, so the spare
+       stage sizes every control gate to drive 55 um, and the grid among the
+       control logic lies within 55 um of every cell.
+     - derivation in the specification (Release 1.4, Spare cells);
+       ``make LEVEL=bpa_top spare-report`` measured from every control cell,
+       with the sizes checked, seen to fail without the group most needed by
+       the control logic and with a sized gate put back
+       (``make LEVEL=bpa_top spare-report-fails``)
+

@@ -3,12 +3,12 @@ Integration notes
 
 ``bpa_top`` is delivered as a hard block of 3,488.2 by 2,189.6 um, routed on
 met1 to met5, with four copies of the hardened lane ``bpa_lane`` and eight
-SRAM macros inside. The current release is 1.2, a new base revision built
+SRAM macros inside. The current release is 1.4, a new base revision built
 from the RTL at both levels with release 1.0's outline, pins and pin order,
-with spare cells and a revision field that metal alone can set (see Release
-1.2 below). The figures below come from release 1.0 (commit 7057af7), whose
-record is ``runs/release_1.0.rst``, unless another run is named; the section
-on release 1.2 gives what changed.
+which takes less power than release 1.3 with the same function (see Release
+1.4 below). The figures below come from release 1.0 (commit 7057af7), whose
+record is ``runs/release_1.0.rst``, unless another run is named; the
+sections on releases 1.2 to 1.4 give what changed.
 
 Views
 -----
@@ -579,3 +579,50 @@ Software sees ``CTRL`` bit 1 and ``ID`` 0x4250_0103. With ``HALT_ON_ERROR``
 clear the block behaves as release 1.2. The pins, their timing budgets, the
 clock insertion, the supplies and the scan chains, whose flops and order do
 not change, are release 1.2's.
+
+
+Release 1.4
+-----------
+
+Release 1.4 (commit aaf6351, runs rec14b and release14-2,
+``runs/release_1.4.rst``) is a new base at both levels with release 1.3's
+function at every port. Chip integration swaps every view of both levels.
+The die, core, pins, pin order, clocks and supplies are release 1.0's
+(``make lane-lef-check top-lef-check``), so the chip's floorplan and routes
+to the block stay. Software reads ``ID`` 0x4250_0104.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Power on the workload, top with lanes
+     - 157.3 mW
+     - 124.1 mW
+   * - Power on the workload, a lane
+     - 10.68 mW
+     - 9.17 mW
+   * - Static drop, top
+     - 0.52%
+     - 0.41%
+   * - Lane's ``core_rst_n`` budget
+     - 8.5 ns
+     - 7.5 ns, delivered at 5.108 ns at most
+   * - Clock insertion, slow
+     - 4.317 ns
+     - 4.115 ns
+
+The sixteen SRAM clock pins are gated inside the block, each by its own gate
+beside the pin, and the tree balances them with the lanes' flops, so the
+clock that chip integration delivers is unchanged. The clock gates pass the
+clock in scan shift, and the scan chains follow the 1.4 netlists.
+
+The hand-off SDCs read back on the views within the tolerance except the
+top's functional setup at the slow corner: the open timer gives +0.631 ns
+where the router's timer gives +0.614 ns on the same netlist, parasitics and
+constraints. A chip timed in the open timer therefore sees up to 17 ps more
+setup slack on the top's worst path than the block's own flow did; sign-off
+gives +0.789 ns there.
+

@@ -1227,8 +1227,18 @@ grid keeps release 1.2's rules. The spare report measures the control reach
 from every cell of the control logic, checks that every size that the spare
 stage gave is still there, and gives the tap rule's figure on the final
 layout, where repair has added and changed gates after the spare stage. It
-is seen to fail on a layout without the control group nearest a named
-register and on one with a sized gate put back to its weak drive.
+names the group that the control logic needs most, and is seen to fail on a
+layout without that group and on one with a sized gate put back to its weak
+drive.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched by place, as before, and a synchronizer's first
+stage that falls at either end of a chain trades places with the nearest
+flop inside it, since a chain must not begin or end on one. Release 1.4's
+spare grid moved the ``apb_clk`` spare group, and chain 10 then ended on the
+APB acknowledge synchronizer's first stage.
 
 Metal-only exercise
 ~~~~~~~~~~~~~~~~~~~

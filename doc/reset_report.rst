@@ -15,25 +15,25 @@ arrival at its flops, as the lane's budget is, and the latest at the slow corner
      - Fast, late
      - Fast, early
    * - ``u_lane0``
-     - 4.497
-     - 3.388
-     - 1.616
-     - 1.237
+     - 4.494
+     - 3.400
+     - 1.615
+     - 1.240
    * - ``u_lane1``
-     - 3.127
-     - 2.233
-     - 1.066
-     - 0.770
+     - 3.161
+     - 2.278
+     - 1.080
+     - 0.786
    * - ``u_lane2``
-     - 4.240
-     - 3.229
-     - 1.514
-     - 1.162
+     - 4.250
+     - 3.255
+     - 1.517
+     - 1.170
    * - ``u_lane3``
-     - 5.111
-     - 3.955
+     - 5.108
+     - 3.968
      - 1.853
-     - 1.450
+     - 1.455
 
 .. list-table:: Worst recovery and removal slack (ns)
    :header-rows: 1
@@ -48,71 +48,71 @@ arrival at its flops, as the lane's budget is, and the latest at the slow corner
      - recovery
      - slow
      - 1792
-     - 7.106
+     - 7.093
      - ``u_line_loader.bank_csb_q[3]$_DFF_PN1_/SET_B``
    * - top flops on the reset tree
      - recovery
      - fast
      - 1792
-     - 10.274
+     - 10.271
      - ``u_line_loader.bank_csb_q[3]$_DFF_PN1_/SET_B``
    * - top flops on the reset tree
      - removal
      - slow
      - 1792
-     - 1.875
+     - 1.876
      - ``u_geometry.g_staging[0].word_q[6]$_DFF_PN0_/RESET_B``
    * - top flops on the reset tree
      - removal
      - fast
      - 1792
-     - 0.648
+     - 0.651
      - ``u_geometry.g_entry[1].record_q[86]$_DFF_PN0_/RESET_B``
    * - lane flops
      - recovery
      - slow
      - 5460
-     - 4.166
+     - 4.150
      - ``u_lane3/u_rotator.sum_step$_DFF_PN0_/RESET_B``
    * - lane flops
      - recovery
      - fast
      - 5460
-     - 9.164
+     - 9.159
      - ``u_lane3/u_rotator.sum_step$_DFF_PN0_/RESET_B``
    * - lane flops
      - removal
      - slow
      - 5460
-     - 2.580
+     - 2.625
      - ``u_lane1/u_rotator.rotated_i[3]$_DFFE_PN0P_/RESET_B``
    * - lane flops
      - removal
      - fast
      - 5460
-     - 0.923
+     - 0.938
      - ``u_lane1/u_rotator.rotated_q[9]$_DFFE_PN0P_/RESET_B``
    * - other top flops
      - recovery
      - slow
      - 46
-     - 7.094
+     - 7.129
      - ``u_core_reset_sync.stage2$_DFF_PN0_/RESET_B``
    * - other top flops
      - recovery
      - fast
      - 46
-     - 10.491
+     - 10.499
      - ``u_core_reset_sync.stage2$_DFF_PN0_/RESET_B``
    * - other top flops
      - removal
      - slow
      - 40
-     - 0.434
+     - 0.486
      - ``u_apb.prdata_q[2]$_DFF_PN0_/RESET_B``
    * - other top flops
      - removal
      - fast
      - 40
-     - 0.131
+     - 0.147
      - ``u_apb.prdata_q[2]$_DFF_PN0_/RESET_B``

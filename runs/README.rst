@@ -313,6 +313,56 @@ file named in the last column.
      - 0 router
      - 253,117
      - release_1.3.rst
+   * - top13-2
+     - 64119dd
+     - release 1.3 repeated from a clean clone, signed off
+     - +0.128
+     - 0
+     - +0.108
+     - 0
+     - 0 router
+     - 253,117
+     - release_1.3.rst
+   * - top14-1
+     - b698b0a
+     - release 1.4, SRAM and register gates, routed
+     - +0.133
+     - 0
+     - +0.103
+     - 0
+     - 0 router
+     - 253,980
+     - release_1.4.rst
+   * - top14-2
+     - 17f1193
+     - with the reset tree, routed; sign-off failed one slew
+     - +0.286
+     - 0
+     - +0.111
+     - 0
+     - 0 router
+     - 249,313
+     - release_1.4.rst
+   * - top14-3
+     - 9ed275e
+     - with the spare grid and tap sizing, recorded (rec14); its clean-clone run failed the floorplan check
+     - +0.164
+     - 0
+     - +0.078
+     - 0
+     - 0 router
+     - 269,310
+     - release_1.4.rst
+   * - top14-4
+     - aaf6351
+     - with the chains kept off the synchronizers, recorded (rec14b)
+     - +0.164
+     - 0
+     - +0.091
+     - 0
+     - 0 router
+     - 270,104
+     - release_1.4.rst
 
 The top's WNS and TNS from top-2 on are flat figures across both levels,
 which include the lanes' own trees. The arbitration cycle model's results, beside the RTL's, are in
@@ -329,4 +379,8 @@ layout that ``make signoff`` rebuilt from a clean clone for the release. Eco13-1
 release 1.3's patch on copies of top12-5's routed top, with the ECO stage's
 own timing in the metal-only mode (the lanes as timing views) up to eco13-5
 and flat timing for eco13-6, whose content the release built again from a
-clean clone (top13-1).
+clean clone (top13-1). Top13-2 is that release's
+``make signoff`` repeated uninterrupted at its release commit. Top14-1 to
+top14-4 lead to release 1.4, a new base of both levels; top14-4 is the build
+that recorded ``runs/signoff.csv``, and the release's clean-clone run rebuilt
+the same content.

@@ -8,7 +8,7 @@ accumulate 32-bit I and Q in their own SRAM. The block is a two-level
 hierarchy: the top `bpa_top`, with eight 512 x 32 SRAMs, and four copies of
 the hardened lane `bpa_lane`.
 
-![bpa_top, release 1.3, routed](doc/bpa_top.png)
+![bpa_top, release 1.4, routed](doc/bpa_top.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -20,6 +20,7 @@ step uses are listed in [tools/README.rst](tools/README.rst).
 
 | Release | Commit | Content | Rebuilt by |
 |---|---|---|---|
+| 1.4 | `aaf6351` | new base at both levels that recovers power: clock gates on the SRAM clock pins and idle registers, a designed core reset tree, closer spare cells; `ID` 0x4250_0104, release 1.3's function, pins and outline | `make signoff` in a clean clone of that commit |
 | 1.3 | `64119dd` | `CTRL.HALT_ON_ERROR` and `ID` 0x4250_0103, as a metal-only ECO of release 1.2's top on its spare cells | `make signoff` in a clean clone of that commit (rebuilds 1.2 first); one such run passed every step (run release-1.3-repeat) |
 | 1.2 | `b6dbe09` | new base at both levels: release 1.1's change in the RTL, spare cells, a revision field set by metal, release 1.0's outline and pins | `make signoff` in a clean clone of that commit |
 | 1.1 | `b5c3347` | pulse overrun interrupt, as a functional ECO of release 1.0's top | `make signoff` in a clean clone of `b5c3347` (rebuilds 1.0 first) |
@@ -27,66 +28,40 @@ step uses are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-Main is building release 1.4, a new base at both levels that recovers power (see [doc/plan.rst](doc/plan.rst), Release 1.4). Its `rtl/` and `tb/` are release 1.3's patched sources, merged, with `ID` at 0x4250_0104, and release 1.3's ECO level, its patches and its checks stay at `64119dd`, which rebuilds release 1.3. Nothing of release 1.4 is signed off yet. The rest of this section and the tables below describe release 1.3.
+Release 1.4 is commit `aaf6351`. One `make signoff` from a clean clone of `aaf6351`, with `build/` empty (run release14-2, 41 minutes at eight threads), built both levels from the RTL and ended in **SIGNOFF PASS** with `--release` at the lane (29 checks passed) and at the top (31 checks passed, the power goals and the record included). 37 of its 38 steps passed. The one that failed is the top's hand-off views step: the read-back of the functional SDC at the slow corner gives +0.631 ns of setup in the open timer against +0.614 ns in the router's timer on the routed database, 17 ps apart where 5 ps is allowed, while the router's timer gives +0.614 ns on the same views with the hand-off SDC as well; the other five read-backs pass. That miss stands in `signoff/pending`, so release 1.4 is signed off by `signoff` at both levels but not in full: one of the project's own checks misses. The layouts of that run equal those of the build that recorded `runs/signoff.csv` (rec14b) byte for byte, and the figures below come from it ([runs/release_1.4.rst](runs/release_1.4.rst)). Later commits change only documents and records.
 
-Release 1.3 is commit `64119dd`. One `make signoff` from a clean clone of commit `f9b4a8e`, with `build/` empty, built release 1.2 at both levels from the RTL and then release 1.3's metal-only change of its top (92 minutes). `signoff run --release` ended in **SIGNOFF PASS** at the lane (29 checks passed) and at release 1.2's top (31), and every project check of both releases passed, the lane's and the top's 0.2 ns ECO exercises and the metal-only exercises included. Release 1.3's own sign-off step failed there, because its make rule did not ask for the patched sources and their synthesis, which no layout stage reads; `f20804b` and `64119dd` add those dependencies and nothing else, and the step, run again in the same build, ended in **SIGNOFF PASS (32 checks passed)** with the record check. One uninterrupted `make signoff` of `64119dd` from a clean clone, run later, passed all 46 of its steps with the same layouts byte for byte (run release-1.3-repeat). The figures below come from that build (run release-1.3, [runs/release_1.3.rst](runs/release_1.3.rst)); the lane and release 1.2's top are those of release 1.2, byte for byte. Later commits change only documents and records.
-
-Release 1.3 changes only wiring: every cell of release 1.2's top keeps its master and place (sign-off's frozen check: 0 cells added, removed, resized or moved, 43 nets rerouted against a goal of 55), the lane is untouched, and only mcon, met1, via, met2, via2 and met3 differ from release 1.2 (the project's mask comparison). The patch takes 23 of the top's 1,036 spare cells, in two groups beside the registers.
+Release 1.4 takes 124.08 mW on the workload at the top with its lanes, against 157.34 mW at release 1.3 and a goal of 147.0 mW, and 9.17 mW a lane against 10.68 mW. The sixteen SRAM clock pins save 20.96 mW (each passes an edge only for an access, the line banks' extra edge after a line or a discard, and reset), and 41 clock gates on idle registers save 4.8 mW in the top's registers, with 1.1 mW more in its clock tree, and 1.5 mW a lane. Every SRAM figure is an estimate, since the macro has only a typical Liberty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner | 12.5 ns | +0.128 ns flat; +1.124 ns top, +0.244 ns lane | flat timing; sign-off slack |
-| Hold, fast corner | 0 | +0.108 ns flat; +0.104 ns top, +0.099 ns lane | flat timing; sign-off slack |
-| Scan shift at 20 MHz | 50 ns | +13.4 ns setup, +0.108 ns hold | flat timing, shift |
+| Core clock, setup, slow corner | 12.5 ns, at least release 1.3's +0.128 ns flat | +0.164 ns flat; +0.789 ns top, +0.312 ns lane | flat timing; sign-off slack |
+| Hold, fast corner | 0 | +0.091 ns flat; +0.081 ns top, +0.085 ns lane | flat timing; sign-off slack |
+| Scan shift at 20 MHz | 50 ns | +14.80 ns setup, +0.091 ns hold | flat timing, shift |
 | Pulse length on the workload | at most 700 cycles | 655 cycles | testbench `+test=workload` |
-| Clock insertion, slow corner | at most 6.0 ns | 4.317 ns | flat timing |
-| Core-domain skew, both levels | at most 0.7 ns | 0.483 ns slow, 0.170 ns fast | flat timing |
-| Hold buffers | under 8% of cell area | 0.20% | flat timing |
-| Clock-pin slew, typical corner | at most 150 ps | 136.6 ps top, 123.6 ps lane | sign-off clocks |
-| Outline | about 1.6:1, release 1.0's | 1.593 (3,488.18 x 2,189.6 um), lane 745.2 x 280.16 um | sign-off figures, `make eco-top-lef-unchanged` |
+| Clock insertion, slow corner | at most 6.0 ns | 4.115 ns, gated SRAM pins included | flat timing |
+| Core-domain skew, both levels | at most 0.7 ns | 0.416 ns slow, 0.158 ns fast, at every flop and the sixteen gated macro pins | flat timing |
+| Hold buffers | under 8% of cell area | 0.66% | flat timing |
+| Clock-pin slew | 0.5 ns slow (SDC), 150 ps typical (sign-off) | 0.412 ns slow at every register and macro clock pin; 135.6 ps top, 140.6 ps lane typical | flat timing; sign-off clocks |
+| Power on the workload (goals) | 147.0 mW top, 10.68 mW lane | 124.08 mW, 9.17 mW | sign-off power |
+| Core reset at the lane pins | at most 6.5 ns slow; lane budget 7.5 ns | 5.108 ns latest (lane 3); recovery and removal met at every core flop | `make LEVEL=bpa_top flat-timing`, [doc/reset_report.rst](doc/reset_report.rst) |
+| Outline | about 1.6:1, release 1.0's | 1.593 (3,488.18 x 2,189.6 um), lane 745.2 x 280.16 um, pins as release 1.0 | sign-off figures, `make lane-lef-check top-lef-check` |
 | Die area (goal) | 7,720,000 um2 top, 211,000 um2 lane | 7,637,719 um2, 208,775 um2 | sign-off goals |
-| Utilization | 44% top, 50% lane at the start | 45.7% top, 54.0% lane routed | sign-off figures |
 | Channels between lanes | at most 30 um | 29.9 um | top floorplan |
 | Layers | lane met1-met4, top met1-met5 | as required | sign-off routing |
-| Static IR drop | 2.0% top, 1.0% lane | 0.52% top, 0.016% lane | sign-off ir |
+| Static IR drop | 2.0% top, 1.0% lane | 0.41% top, 0.012% lane | sign-off ir |
 | Coverage | 90% of lines and branches | top 100% and 99.7%, lane 100% and 100% | sign-off coverage |
-| Mutants caught, all and control draws | 85% and 70% | top 100% and 95%, lane 100% and 100% | sign-off mutants |
-| Size of the change (goals) | 0 cells added, removed, resized, moved; 55 nets rerouted | 0, 0, 0, 0; 43 nets | release 1.3 sign-off, frozen |
-| Masks changed | mcon to met3 only | mcon, met1, via, met2, via2, met3 | `make eco-mask-compare` |
-| Spare cells, farthest cell from a group | 250 um top, 120 um lane | 240.3 um (74 groups, 4.5% of cell area; 23 cells used), 116.3 um (9 groups, 1.34%) | `make eco-spare-use-report`, `make lane-spare-report` |
-| Lane cells | at most 18,200 (planned 9,125; estimate 16,000) | 9,146 (synthesis), phasor width 14 | sign-off figures |
-| Top cells | at most 21,000 (planned 10,549; estimate 13,000) | 10,637 (synthesis of release 1.3's RTL) | sign-off figures |
-| Placed cells in all | about 77,000 estimated | 63,304 (23,252 top, 10,013 a lane) | sign-off figures |
+| Mutants caught, all and control draws | 85% and 70% | top 100% and 90%, lane 100% and 100% | sign-off mutants |
+| Spare cells, farthest cell from a group | 55 um in the control logic, 250 um top, 120 um lane | 32.6 um, 248.8 um (207 groups, 9.67% of cell area), 113.8 um (9 groups, 1.49%) | `make LEVEL=bpa_top spare-report`, `make LEVEL=bpa_lane spare-report` |
+| Lane cells | at most 18,200 | 8,717 (synthesis) | sign-off figures |
+| Top cells | at most 21,000 | 9,998 (synthesis) | sign-off figures |
 
-The top's control survivor is mutant 90, as at earlier releases: its pulse
-counter counts outside a pulse, which no output shows under the lanes' port
-contract (`make mutant-equivalence`). The lane's draws are judged by the
-top's bench with the lane in place, since the lane's own bench is an extra
-bench that does not count at a release.
+The top's control survivors are mutant 91, the pulse counter counting outside a pulse (mutant 90 of releases 1.0 to 1.3), which `make mutant-equivalence` proves invisible under the lanes' port contract, and mutant 95, a return-buffer context gate of a lane opened without a pixel on offer, a power-only change whose port proof (`make lane-fetch-mutant-equivalence`) the checker leaves undecided. The lane's draws are judged by the top's bench with the lane in place.
 
-Power on the workload is 157.3 mW at the top, of which the SRAMs and the
-lanes take 126.3 mW, and 10.68 mW a lane. DRC and LVS are clean at both
-levels and at release 1.3, gate-level runs pass, the scan shift passes
-through all eleven chains of release 1.3's netlist, the four-state reset
-check of the patched RTL leaves no control output unknown, and the project's
-equivalence proves release 1.3's final netlist equal to the patched RTL from
-a reset of both domains. The lane's port budgets hold in the assembled
-design with at least 0.099 ns to spare on every group. The clock reports
-are [doc/clock_report.rst](doc/clock_report.rst) (release 1.2) and
-[doc/clock_report_1.3.rst](doc/clock_report_1.3.rst).
-
-`ID` reads 0x4250_0103, set by redrawing revision bit 0's met3 jumper. With
-`HALT_ON_ERROR` set, a malformed line or an overrun clears `RUN` at the edge
-that sets its flag, and `RUN` stays clear until the flags are cleared
-([doc/interface.rst](doc/interface.rst), Halt on error).
+`ID` reads 0x4250_0104, drawn by the revision geometry. The clock report of release 1.4 is [doc/clock_report_1.4.rst](doc/clock_report_1.4.rst), with the gated macro pins, and the edge rates of the macro clock pins are in [runs/sram_toggle_rates.rst](runs/sram_toggle_rates.rst).
 
 ## Hand-off views
 
-`make LEVEL=bpa_top views` writes release 1.2's top views, and builds the
-lane's views before it. At `64119dd`, `make eco-views` writes release 1.3's top views under
-`build/bpa_top_eco/views`, with the same names, and builds release 1.2 first. Each timing view and SPEF is written in a session with only
-its own corner loaded. The SDCs hold plain numbers and commands, with no
-helper, and each is read back on the views alone (`make LEVEL=... handoff-sdc`).
+`make LEVEL=bpa_top views` writes the top's views, and builds the lane's views before it. Each timing view and SPEF is written in a session with only its own corner loaded. The SDCs hold plain numbers and commands, with no helper, and each is read back on the views alone (`make LEVEL=... handoff-sdc`).
 
 | View | Top | Lane |
 |---|---|---|
@@ -98,101 +73,38 @@ helper, and each is read back on the views alone (`make LEVEL=... handoff-sdc`).
 | SDC, functional, slow, typical and fast | `build/bpa_top/views/bpa_top_func_{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.sdc` | `build/bpa_lane/views/bpa_lane_func_{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.sdc` |
 | SDC, scan shift, slow, typical and fast | `build/bpa_top/views/bpa_top_shift_{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.sdc` | `build/bpa_lane/views/bpa_lane_shift_{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.sdc` |
 
-To move from release 1.2 to 1.3, chip integration swaps the top's GDS,
-netlist, Liberty, SPEF and SDCs for those of `build/bpa_top_eco/views`. The
-top's abstract is release 1.2's byte for byte (`make eco-top-lef-unchanged`),
-the lane's views are release 1.2's by digest (`make eco-lane-views-check`),
-and the masks that change are mcon, met1, via, met2, via2 and met3
-(`make eco-mask-compare`). Software gets `CTRL` bit 1 `HALT_ON_ERROR` and
-reads `ID` 0x4250_0103. The pins, budgets, clocks, supplies and scan chains
-are release 1.2's.
-
-To move from release 1.0 or 1.1 to 1.2, chip integration swaps every view of
-both levels. The outline, the pins and their order are release 1.0's
-(`make lane-lef-check top-lef-check` compares the abstracts with the pin
-tables taken from release 1.0's layout), so the chip's floorplan and routes
-to the block stay. The antenna values of the abstracts differ from release
-1.0's. The scan chains are longer by the spare flops (chains 8 to 10 hold
-1,515, 1,516 and 93 flops, and each lane's chains 690 and 691), so the
-shift patterns must follow the 1.2 netlists.
+To move from release 1.3 to 1.4, chip integration swaps every view of both levels. The outline, the pins and their order, the clocks and the supplies are release 1.0's (`make lane-lef-check top-lef-check`), so the chip's floorplan and routes to the block stay. Software reads `ID` 0x4250_0104; the function is release 1.3's at every port. The scan chains follow the 1.4 netlists. [doc/integration.rst](doc/integration.rst) gives the power, the reset budget and what else changed.
 
 ## Closed and open
 
-Closed at release 1.3:
+Closed at release 1.4:
 
-- `CTRL.HALT_ON_ERROR` in the specification and its contention table, the
-  RTL and bench patches in `eco/`, with the design's assertions on the
-  same-edge clear and on `RUN` held clear (seen to fire on three broken
-  copies) and a probe in make's bench runs that confirms the trials met the
-  cycle of a `CTRL` write;
-- the patch on release 1.2's spare cells found by query, with the flop's
-  clock traced to `core_clk` (seen to refuse the `apb_clk` group's flop),
-  nothing added, removed, moved or resized, and its nets routed on met1 to
-  met3 with every other wire held, a joined net keeping its wiring and
-  gaining a branch;
-- the post-route ECO stage's metal-only mode, with its exercise on a copy of
-  release 1.3's top (two spare units wired in, 0 cells changed, sign-off's
-  frozen check kept) and a margin that the spares cannot meet, which fails
-  naming the endpoint;
-- the full-mask mode's hold repair with every mode loaded at once, so that
-  the 0.2 ns exercises pass at the lane (+0.126 ns setup) and the top;
-- release 1.3 signed off with the release bars as a metal-only change, with
-  flat timing, the clock report and the lane budgets, scan shift, the
-  four-state reset check, equivalence, the floorplan, LEF, lane view,
-  revision, mask and spare checks; release 1.2 signed off again at both
-  levels by the same run;
-- findings M1 to M5 of the design review, each with its test or run.
+- release 1.3's patched sources merged into `rtl/` and `tb/`, with `tb/` held equal to the locked bench, and release 1.3's ECO level left at `64119dd`, whose own `make signoff` was repeated uninterrupted from a clean clone (all 46 steps passed, run release-1.3-repeat);
+- the sixteen SRAM clock gates with the line banks' extra edge only after a line or a discard, their design assertions on every edge and on the read of a resting write, each seen to fail (`make sram-extra-edge-fails sram-gate-assertion-fails sram-open-assertion-fails`), and the edge rates against the accesses (`make sram-toggle-rates`);
+- clock gates on 21 groups of idle registers, their design assertions seen to fail (`make register-gate-assertion-fails`), and their activity (`make register-activity`);
+- the power goals in both configurations, met with 22.9 mW and 1.5 mW to spare;
+- the designed core reset tree with the lanes' reset budget back at 7.5 ns, its reset report and its failing case (`make LEVEL=bpa_top reset-report-fails`);
+- the spare grid among the control logic at 55 um, the tap sizing of its gates, a buf_8 in every group, and the spare report's failing cases;
+- the post-route ECO stage's slew count under the limit that sign-off's extraction needs;
+- findings P1 to P3 of the design review, each with its test or run.
 
 Open and limits:
 
-- release 1.2's spare grid meets its distance rule but not the cells that a
-  fix must tap: near the registers, release 1.2's small cells (an o21ai_0,
-  an or4_1, sdfrtp_1 outputs, an inv_1) cannot drive the 100 to 250 um to
-  the groups within the 0.5 ns slew limit, so the patch builds the write
-  enable and `RUN`'s next state again in spares and taps strong copies; this
-  is listed against release 1.2 and is work for the next base;
-- the top's core reset distribution is left to the flow's repair, so its
-  arrival at the lanes moves from build to build (7.69 ns in one build of
-  release 1.2, 5.62 ns in the released one), and the lane's reset budget was
-  raised to 8.5 ns on the first figure; a metal-only release cannot redesign
-  it, and it is work for the next base revision;
-- the metal-only mode repairs hold only; a slew or capacitance miss fails it,
-  and it refuses an endpoint whose net climbs above met3 (one line-bank
-  endpoint of the exercise at 0.106 ns, so the passing exercise uses
-  0.1055 ns);
-- the router step gives an extended net one branch from one tap, and routes
-  the core reset net whole, since letting its flops' reset pins go in the
-  scratch session left slivers of met1 (30 router violations in one run);
-- the project's equivalence of a routed top's netlist holds from a reset of
-  both domains only; without one the checker gives no answer, release 1.2's
-  routed top included;
-- the trials of `+test=halt` that make an event meet a `CTRL` write are
-  confirmed only in make's runs (`make eco-halt-coincidence`), since
-  sign-off's bench may not reach inside the design;
-- the spare grid needs 74 groups at the top (4.5% of its cell area) and 9 in
-  the lane, where the plan estimated about 60 and 8; the lane's farthest
-  cell is 116.3 um from a group against 120 um; only one spare group, two
-  flops, is on `apb_clk`;
-- the top's routing blockages over the revision slots are streamed into the
-  GDS on the blockage datatypes of met3 and via2 (DRC passes with them);
-- the SRAM has only a typical Liberty, so every figure at its pins is an
-  estimate (its arcs carry a 10% derate), and its address pins are held to
-  the SDC's slew limit in place of their own 0.04 ns (0.067 ns at most);
-- steps above 1.25 bins a pixel are not supported: at 1.5 one geometry takes
-  784 cycles, and the overrun flag reports it;
-- the top's control mutant 90 is proved equivalent only under the lanes'
-  port contract, and sign-off lists it as a survivor;
-- the lane's own bench is an extra bench of the sign-off, so it doesn't count
-  at a release, and sign-off's gate-level runs don't run it
-  (`make lane-bench-gates` does);
-- sign-off's RTL comparison settles 120 compare points at each level by
-  20,000 random cycles rather than by proof;
-- a hand-off SDC's port delay holds the clock path that the port's worst path
-  shares with the reference register, so another path through the same port
-  can read a few ps more pessimistic than with the project's constraints;
-- the lane budgets are compared in the functional mode only, and
-  `ctl_busy` is unconstrained at the top, which reads it only in a testbench
-  assertion.
+- the top's hand-off read-back misses by 17 ps at the functional slow corner: the router's timer gives +0.614 ns of setup and the open timer +0.631 ns on the same views, with either SDC, so the SDC is faithful and the timers differ (`signoff/pending`, runs/release_1.4.rst); sign-off's timing gives +0.789 ns;
+- 55 of the 1,392 control-logic outputs miss the tap rule on the final layout, since repair adds and resizes gates after the spare stage; a fix that taps one of them takes the signal at the gate that it drives;
+- the lane fetch survivor 95 has no decided proof;
+- the metal-only mode repairs hold only and refuses an endpoint whose net climbs above met3; its exercise on release 1.4's top takes the margin 2 ps above the routed top's worst hold slack, a rule set before the first build;
+- the router step gives an extended net one branch from one tap;
+- the project's equivalence of a routed netlist holds from a reset of both domains;
+- the halt coincidence probe runs only in make's bench runs;
+- the top's routing blockages over the revision slots are streamed into the GDS on the blockage datatypes of met3 and via2;
+- the SRAM has only a typical Liberty, so every figure at its pins is an estimate, and its address pins are held to the SDC's slew limit in place of their own 0.04 ns;
+- steps above 1.25 bins a pixel are not supported;
+- the lane's own bench is an extra bench of the sign-off and doesn't count at a release (`make lane-bench-gates` runs it on the routed lane);
+- sign-off's RTL comparison settles some compare points at each level by random cycles rather than by proof;
+- a hand-off SDC's port delay holds the clock path that the port's worst path shares with the reference register, so another path through the same port can read a few ps more pessimistic than with the project's constraints;
+- the lane budgets are compared in the functional mode only, and `ctl_busy` is unconstrained at the top, which reads it only in a testbench assertion;
+- only one spare group, two flops, is on `apb_clk`.
 
 ## Building
 
@@ -219,6 +131,12 @@ layout repeats exactly only at a fixed thread count, which is eight unless
 | `make LEVEL=... equivalence` | the stitched netlist of a level proved equal to the RTL |
 | `make halt-assertion-fails` | the halt runs on three broken register files, where the design's assertions must fire |
 | `make halt-coincidence` | the halt run with the probe of the registers, which confirms that its trials met the cycle of a `CTRL` write (`halt-coincidence-fails` on late trials) |
+| `make sram-toggle-rates` | each SRAM clock pin's edges on the workload against its port's accesses (`sram-toggle-rates-fails` on a lost count and an ungated pin) |
+| `make sram-extra-edge-fails sram-gate-assertion-fails sram-open-assertion-fails` | the SRAM gates' design assertions on broken copies (extra edge removed, each enable tied high, gates shut in reset), where they must fire |
+| `make register-gate-assertion-fails` | the register gates' design assertions on five broken copies, where they must fire |
+| `make register-activity` | each gated register group's idle share on the top's and the lane's workloads |
+| `make LEVEL=bpa_top reset-report-fails` | the reset report on a late lane pin and a failed removal, which it must refuse |
+| `make lane-fetch-mutant-equivalence` | the port proof of the lane fetch survivor, with its failing case (undecided) |
 | `make bench-revision-fails` | the bench with the other revision's define, which must fail |
 | `make overrun-assertion-fails` | the overrun test on two broken register files, where the design's assertions must fail |
 | `make LEVEL=bpa_top flat-timing` | flat timing, the clock report and the lane budgets across both levels |
