@@ -1,10 +1,14 @@
 include = "signoff/bpa_lane.limits.toml"
 design = "designs/bpa_lane.json"
 
-# release 1.4's power goal on the workload at the typical corner, the lane
+# release 1.5's goals: the 100 MHz grade, and its power on the workload at the typical corner, the lane
+[[goal]]
+figure = "period_ns"
+max = 10.0
+
 [[goal]]
 figure = "power_mw"
-max = 10.68
+max = 12.0
 
 [files]
 synth = "build/bpa_lane/1_synth.v"

@@ -1,10 +1,14 @@
 include = "signoff/bpa_top.limits.toml"
 design = "designs/bpa_top.json"
 
-# release 1.4's power goal on the workload at the typical corner, the top, with the lanes
+# release 1.5's goals: the 100 MHz grade, and its power on the workload at the typical corner with the lanes
+[[goal]]
+figure = "period_ns"
+max = 10.0
+
 [[goal]]
 figure = "power_mw"
-max = 147.0
+max = 148.0
 
 # the layout judged, which the metal-only ECO mode's exercise replaces with its own for its frozen check
 [vars]

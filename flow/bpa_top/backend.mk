@@ -70,11 +70,13 @@ export ROUTE_DETAIL_ITERATIONS = 64
 ADDITIONAL_GDS = $(LANE_VIEWS)/bpa_lane.gds $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
 
 # flat timing of both levels
-# the specification's limits on clock insertion, skew and the share of hold cells
+# the specification's limits on clock insertion, skew and the share of hold cells, and release 1.5's goal
+# on setup, which leaves a later ECO room
 FLAT_MAX_INSERTION ?= 6.0
 FLAT_MAX_SKEW ?= 0.7
 FLAT_MAX_HOLD_SHARE ?= 8
-export FLAT_MAX_INSERTION FLAT_MAX_SKEW FLAT_MAX_HOLD_SHARE
+FLAT_MIN_SETUP ?= 0.10
+export FLAT_MAX_INSERTION FLAT_MAX_SKEW FLAT_MAX_HOLD_SHARE FLAT_MIN_SETUP
 export FLAT_SRAM_PINS = *u_macro/addr0* *u_macro/addr1* *u_macro/wmask0*
 export FLAT_TOP_NETLIST = $(BUILD)/$(FINAL_STAGE).v
 export FLAT_TOP_SPEF_SLOW = $(BUILD)/$(FINAL_STAGE).slow.spef

@@ -94,7 +94,8 @@ foreach corner {slow fast} {
     puts $summary [format "%s setup_tns_ns %.3f" $corner $setup_tns]
     puts $summary [format "%s hold_wns_ns %.3f" $corner $hold]
     puts $summary [format "%s hold_tns_ns %.3f" $corner $hold_tns]
-    verdict "setup $mode $corner" [expr {$setup >= 0}] [format "worst %.3f ns, total %.3f ns" $setup $setup_tns]
+    verdict "setup $mode $corner" [expr {$setup >= $::env(FLAT_MIN_SETUP)}] \
+        [format "worst %.3f ns, total %.3f ns, at least %.2f ns" $setup $setup_tns $::env(FLAT_MIN_SETUP)]
     verdict "hold $mode $corner" [expr {$hold >= 0}] [format "worst %.3f ns, total %.3f ns" $hold $hold_tns]
     report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
         -digits 3 > $reports/flat_timing.$mode.$corner.setup.txt
