@@ -31,16 +31,16 @@ name = "core_clk"
 driver = "sky130_fd_sc_hd__clkbuf_8"
 
 # The released core reset leaves the top's reset synchronizer and reaches the lanes through the top's designed
-# reset tree, which delivers it within 6.5 ns of the lanes' mean arrival; the budget keeps 1.0 ns above that.
+# reset tree, which delivers it within 5.5 ns of the lanes' mean arrival; the budget keeps 1.0 ns above that.
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 7.5]
+input_ns = [0.0, 6.5]
 driver = "sky130_fd_sc_hd__buf_4"
 
 # Test controls are held by case analysis in both modes; their delay is that of a flop-to-flop crossing.
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 2.4]
 driver = "sky130_fd_sc_hd__buf_4"
 
 # In shift the chains run straight through the top to its test pins with no flop between, so each side
@@ -57,30 +57,30 @@ load_ff = 20
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 8.0]
-output_ns = [0.0, 8.0]
+input_ns = [0.0, 6.4]
+output_ns = [0.0, 6.4]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 # The arbiter needs most of cycle 0 at the top, and the lane drives its request flops straight out.
 [[timing.port]]
 name = "gq_*"
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 10.5]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 8.4]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 # The crossbar's mux and the wire from the bank capture flops.
 [[timing.port]]
 name = "gd_*"
-input_ns = [0.0, 7.0]
+input_ns = [0.0, 5.6]
 driver = "sky130_fd_sc_hd__buf_4"
 
 # The geometry unit and the pulse sequencer sit in the top's south band, up to 2 mm of repeated wire away.
 [[timing.port]]
 name = ["geo_*", "ctl_*", "dr_*"]
-input_ns = [0.0, 6.5]
-output_ns = [0.0, 8.5]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 6.8]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
@@ -90,7 +90,7 @@ load_ff = 20
 [[timing.port]]
 name = "acc_dout1*"
 modes = ["func"]
-input_ns = [5.5, 8.0]
+input_ns = [4.25, 6.75]
 driver = "sky130_fd_sc_hd__buf_4"
 
 # In shift the falling edge is at 25 ns, with the same access and wire times.
@@ -103,7 +103,7 @@ driver = "sky130_fd_sc_hd__buf_4"
 # The wire to the macro, its pin driver and the macro's setup time.
 [[timing.port]]
 name = "acc_*"
-output_ns = [0.0, 9.0]
+output_ns = [0.0, 7.2]
 load_ff = 20
 
 # Scan flops and chains are added by the layout and are compared in functional mode.
@@ -117,4 +117,7 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 [[extra_bench]]
 top = "bpa_lane_tb"
 files = ["model/bpa_model_pkg.sv", "tb/bpa_lane_tb.sv"]
-plusargs = ["+test=pulses +seed=1", "+test=pulses +seed=2", "+test=resets +seed=1", "+test=resets +seed=2"]
+# its runs keep the 12.5 ns clock, since the bench samples the outputs 5.5 ns after each falling edge and places its
+# power-up and reset draws against that period; the top's bench gives the lane its function at 10.0 ns
+plusargs = ["+test=pulses +seed=1 +period_ns=12.5", "+test=pulses +seed=2 +period_ns=12.5",
+    "+test=resets +seed=1 +period_ns=12.5", "+test=resets +seed=2 +period_ns=12.5"]

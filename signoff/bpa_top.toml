@@ -63,8 +63,8 @@ driver = "sky130_fd_sc_hd__buf_2"
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 6.25]
-output_ns = [0.0, 6.25]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
