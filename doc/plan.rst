@@ -1251,3 +1251,130 @@ was set before the first routed build of this release. Its failing case is a
 margin of 0.25 ns, under which about two thousand endpoints lie. The mode
 still refuses an endpoint whose net climbs above met3, and an exercise whose
 worst endpoint is such a net fails and is listed.
+
+Release 1.5
+-----------
+
+Release 1.5 is a 100 MHz speed grade in a new base at both levels, built
+from the RTL by the full flow, with ``core_clk`` at 10.0 ns in functional
+mode. ``apb_clk`` stays at 40 ns and scan shift at 50 ns. The function is
+release 1.4's, cycle for cycle at every port, and release 1.4's testbench,
+held unchanged, judges it: an uncontended pulse takes 525 cycles, the
+workload's longest 655, a gather seven cycles and the pass-through bus two.
+Both levels keep release 1.0's die, core, pins and pin order, and ``ID``
+reads 0x4250_0105. The same views serve an 80 MHz chip, which times the
+layout at 12.5 ns.
+
+Placed trial
+~~~~~~~~~~~~
+
+Release 1.4's RTL was placed at 10.0 ns at both levels, with scan flops,
+clock gates, on-chip variation and uncertainty in, the lane with port budgets
+at four fifths of release 1.4's and the top with release 1.4's lane views.
+Its table of path classes is in the record of release 1.5
+(runs/release_1.5.rst). At global route three classes miss or come close.
+The image drain's port paths miss by 0.914 ns, from ``img_ready`` to the
+drain's output registers (78 endpoints). The geometry unit misses by
+0.537 ns, from its operand register through the 32 x 8 products into the
+partial registers (62 endpoints). The lane's interpolation and rotation keep
++0.126 ns, from the sine table's address register through the lookup and
+from the table's magnitude into the rotator's products, and the lane's whole
+flow from that RTL ends 0.004 ns short on the lookup. Every other class
+holds at global route: the lane recurrences with +0.308 ns, the arbitration
+cycle with +0.061 ns on the lane side and +0.348 ns on the top's, the
+crossbar into ``gd_*`` with +2.531 ns, the half-cycle reads with +2.265 ns
+at the top and +1.464 ns in the lane, the SRAM gates' enables with
++1.747 ns and the reset, once the designed tree is in, with +0.620 ns at a
+lane pin. The lane recurrences need no change at 10 ns, because synthesis
+at the shorter clock builds their adders from faster structures itself.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+No port sees a cycle change, so no stage is added, and nothing is added to
+the constraints inside ``core_clk``. The three short classes are fixed in
+the RTL, each inside its own unit and keeping every register of the unit
+with its next-state function, so that the unit is proved equal to its
+release 1.4 version by equivalence checking:
+
+* Image drain. Everything that does not depend on ``img_ready`` is computed
+  from registered state, so that ``img_ready`` only selects between two
+  values at each output register, and its fanout is driven by a buffer tree
+  of its own.
+* Geometry unit. The 32 x 8 signed products and the sums after them are
+  built as carry-save reductions with parallel-prefix final adders, in place
+  of the ripple carry chains of full-adder cells that synthesis gave.
+* Interpolation and rotation. The sine table's lookup and the rotator's
+  products get shallower structures, a table split by address bits with a
+  final selection, and carry-save products with a parallel-prefix adder.
+
+Each class has at least 0.4 ns at global route, since routing and the
+assembled design take some of it and flat setup must keep +0.10 ns. A
+class that then still misses is fixed in its unit by the same means, or
+its driver is duplicated, and the record gives the slack before and after
+each change.
+
+Lane budgets, arbitration and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's port budgets are derived again for 10.0 ns from what the
+assembled top delivers in flat timing, with at least 0.3 ns to spare on the
+late side, and the budget check fails on a lost margin. Until the assembled
+top gives them, they stand at four fifths of release 1.4's. The arbitration
+cycle, from a lane's request flop to the top's registered grant, is split so
+that the lane keeps 1.6 ns from its clock to its ``gq_*`` pins for its
+request flops' clock-to-output and pin drivers, and the top keeps 8.4 ns
+for the wire, the arbiter and the grant register's setup. Both sides meet it
+in one cycle at the trial. The designed reset tree delivers the released
+core reset to every lane pin within 5.5 ns at the slow corner, which its
+stage and the reset report now hold, and the lane's reset budget is 6.5 ns,
+which leaves the lane 3.1 ns for its own distribution and recovery.
+Recovery and removal are met at every core flop at both corners.
+
+Testbenches
+~~~~~~~~~~~
+
+Sign-off runs the top's testbench at 10.0 ns at both levels, so it judges
+the 100 MHz function and gives the power activity at the constraints'
+period. The lane's own testbench is a zero-delay, cycle-level bench that
+checks that no output moves between 0.5 and 5.5 ns after the falling edge,
+and places its power-up and reset draws against a 12.5 ns clock, so its runs
+carry their own 12.5 ns period in the lane's configuration and no bench file
+changes. ``make bench-all`` runs both benches at 12.5 ns as well, for the
+80 MHz grade.
+
+Goals
+~~~~~
+
+The goals stand in the project's configurations, committed after the
+placed trial and before any run of release 1.5's RTL: ``period_ns`` at most
+10.0 at the top and the lane, and power on the workload at 100 MHz, by
+sign-off's power check at the typical corner, at most 148.0 mW at the top
+with the lanes and 12.0 mW a lane. These allow 5% more energy a cycle than
+release 1.4 for the faster logic, whose dynamic power at 100 MHz would be
+1.25 x (124.08 - 48.0) = 95.1 mW at the top beside the eight macros' fixed
+48.0 mW, and 1.25 x 9.17 = 11.46 mW a lane. Flat setup across both levels
+is at least +0.10 ns at the slow corner, 1% of the period, which flat
+timing judges, so that a later ECO has room. The same layout timed flat at
+12.5 ns passes every check that release 1.4 passed at 80 MHz, and its power
+at 80 MHz comes from a power-only sign-off run at 12.5 ns.
+
+Hand-off read-back and tap rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off read-back keeps its 5 ps tolerance. Release 1.4's miss on the
+geometry unit's full-adder carry arcs is checked against the kit's own table
+by hand, on release 1.4's routed top, before the adders change, and the
+record gives which timer matches it and why the other differs. The tap rule
+of the spare cells holds on the final layout: control gates that repair
+adds or resizes after the spare stage are sized again before routing, and
+the spare report fails on a miss.
+
+Metal-only exercise
+~~~~~~~~~~~~~~~~~~~
+
+The metal-only ECO mode is exercised on a copy of release 1.5's routed top
+by release 1.4's rule, set before the first routed build of this release: a
+hold margin 2 ps above that top's worst hold slack at the fast corner in
+either mode, after the full-mask ECO stage. Its failing case stays a margin
+of 0.25 ns.

@@ -25,7 +25,7 @@ proc path_class {start end} {
     if {[regexp {_bank[0-9]\.u_port[01]_gate} $end]} {
         return sram_gate_enables
     }
-    if {[regexp {_bank[0-9]\.u_sram/dout1} $start] || [regexp {^acc_dout1} $start]} {
+    if {[regexp {_bank[0-9]\.u_macro/dout} $start] || [regexp {^acc_dout1} $start]} {
         return half_cycle_reads
     }
     if {[regexp {^u_lane[0-3]/gq_} $start] || [regexp {^gq_} $start] || [regexp {^gq_} $end]} {
@@ -37,7 +37,7 @@ proc path_class {start end} {
     if {[regexp {^u_lane[0-3]/} $start] || [regexp {^u_lane[0-3]/} $end]} {
         return lane_ports
     }
-    if {[regexp {^[a-z_]+(\[[0-9]+\])?$} $start] || [regexp {^[a-z_]+(\[[0-9]+\])?$} $end]} {
+    if {[regexp {^[a-z_0-9]+(\[[0-9]+\])?$} $start] || [regexp {^[a-z_0-9]+(\[[0-9]+\])?$} $end]} {
         return port_paths
     }
     if {[regexp {u_geometry\.} $either]} {
@@ -55,8 +55,9 @@ proc path_class {start end} {
     return other
 }
 
-set near_ns 0.5
-foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
+# endpoints within this slack are listed, 0.5 ns unless PATH_CLASS_SLACK is given
+set near_ns [expr {[info exists ::env(PATH_CLASS_SLACK)] ? $::env(PATH_CLASS_SLACK) : 0.5}]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $near_ns -sort_by_slack] {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]

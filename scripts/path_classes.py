@@ -1,0 +1,62 @@
+"""Table of path classes from the PATH lines of flow/path_classes.tcl.
+
+usage: path_classes.py LEVEL=LOG [LEVEL=LOG ...]
+
+Each class gives its endpoints listed, the failing ones, the worst slack and the worst path. A log
+without PATH lines or without its worst slack line fails.
+"""
+import re
+import sys
+
+ORDER = [
+    "lane_recurrences", "interpolation_rotation", "geometry_unit", "arbitration_cycle", "crossbar_into_gd",
+    "port_paths", "lane_ports", "half_cycle_reads", "sram_gate_enables", "reset",
+]
+
+
+def read(path):
+    classes = {}
+    worst = None
+    for line in open(path):
+        match = re.match(r"^PATH (\S+) (-?[0-9.]+) (\S+) (\S+)$", line)
+        if match:
+            name, slack, start, end = match.group(1), float(match.group(2)), match.group(3), match.group(4)
+            entry = classes.setdefault(name, {"count": 0, "failing": 0, "worst": None})
+            entry["count"] += 1
+            if slack < 0:
+                entry["failing"] += 1
+            if entry["worst"] is None or slack < entry["worst"][0]:
+                entry["worst"] = (slack, start, end)
+            continue
+        if line.startswith("PATH"):
+            sys.exit(f"path_classes: unread line in {path}: {line.strip()}")
+        match = re.match(r"^worst slack max (-?[0-9.]+)", line)
+        if match:
+            worst = float(match.group(1))
+    if not classes or worst is None:
+        sys.exit(f"path_classes: {path} has no paths or no worst slack")
+    return classes, worst
+
+
+def main():
+    if len(sys.argv) < 2:
+        sys.exit(__doc__)
+    print("| Level | Class | Endpoints | Failing | Worst slack (ns) | Worst path |")
+    print("|---|---|---|---|---|---|")
+    for argument in sys.argv[1:]:
+        level, path = argument.split("=", 1)
+        classes, worst = read(path)
+        names = [name for name in ORDER if name in classes] + sorted(set(classes) - set(ORDER))
+        for name in names:
+            entry = classes[name]
+            slack, start, end = entry["worst"]
+            print(f"| {level} | {name.replace('_', ' ')} | {entry['count']} | {entry['failing']} | {slack:+.3f} "
+                  f"| `{start}` to `{end}` |")
+        absent = [name for name in ORDER if name not in classes]
+        if absent:
+            print(f"| {level} | no endpoint within the listed slack | | | | {', '.join(absent)} |")
+        print(f"| {level} | worst of the level | | | {worst:+.3f} | |")
+
+
+if __name__ == "__main__":
+    main()
