@@ -13,6 +13,9 @@ PNR_RUN = $(PLACER) -no_init -no_splash -threads $(THREADS) -exit
 EQUIV_RUN = tools/eqcheck/run
 EQUIV_INPUTS = $(wildcard tools/eqcheck/*)
 
+# equivalence of one unit's synthesis with its release 1.4 source, registers paired by name
+EQUIV_UNIT_RUN = tools/eqcheck/unit_run
+
 # equivalence of a mutant's netlist with the RTL at the level's ports from the reset, its registers free
 EQUIV_MUTANT_RUN = EQUIV_JOB_TEMPLATE=tools/eqcheck/mutant_job.yaml.in $(EQUIV_RUN)
 
