@@ -289,6 +289,7 @@ include tests/halt.mk
 include tests/sram_gates.mk
 include tests/register_gates.mk
 include tests/equiv/equiv.mk
+include tests/equiv/units.mk
 
 # sign-off of every level, then the project's own checks
 # each level is built from its sources first, the lane before the top; a failing step stops nothing after
