@@ -26,7 +26,7 @@
     ],
     "inc": [],
     "defines": {
-        "BPA_REVISION": "4"
+        "BPA_REVISION": "5"
     },
     "clocks": [
         {
@@ -61,7 +61,7 @@
         ],
         "inc": [],
         "defines": {
-            "BPA_EXPECTED_REVISION": "4"
+            "BPA_EXPECTED_REVISION": "5"
         },
         "data": [],
         "seconds": 40,

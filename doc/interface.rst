@@ -210,8 +210,8 @@ releases.
      - ``ID``
      - RO
      - 0x4250_01RR, where RR (bits 7:0) is the release's minor number:
-       0x4250_0104 in release 1.4, 0x4250_0103 in release 1.3, 0x4250_0102 in
-       release 1.2, 0x4250_0101 in release 1.1 and 0x4250_0100 in release
+       0x4250_0105 in release 1.5, 0x4250_0104 in release 1.4, 0x4250_0103 in
+       release 1.3, 0x4250_0102 in release 1.2, 0x4250_0101 in release 1.1 and 0x4250_0100 in release
        1.0. From release 1.2 each bit of RR is set by
        metal alone, so a later metal-only revision can change it.
    * - 0x004

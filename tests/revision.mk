@@ -4,7 +4,7 @@
 
 REVISION_BUILD = build/revision
 REVISION_RELEASED := $(shell python3 -c 'import json; print(json.load(open("designs/bpa_top.json"))["defines"]["BPA_REVISION"])')
-REVISION_NEXT = 5
+REVISION_NEXT = 6
 
 # the bench against the RTL with each pairing of the released and the next revision; any run reads ID
 # in its check of the reset values
