@@ -21,7 +21,8 @@ Top-level ports
    * - ``core_clk``
      - in
      - south
-     - Core clock, 80 MHz in functional mode, 20 MHz in scan shift.
+     - Core clock, up to 100 MHz in functional mode from release 1.5 (80 MHz
+       before), 20 MHz in scan shift.
    * - ``apb_clk``
      - in
      - south
