@@ -2,7 +2,7 @@ export SDC_MODES = constraints/bpa_top_func.sdc constraints/bpa_top_shift.sdc
 
 # reset tree
 # the synchronized core reset gets a tree of its own, built from the placed sinks before the clock tree and
-# kept out of every later repair; the lanes' reset budget of 7.5 ns rests on its arrival target
+# kept out of every later repair; the lanes' reset budget of 6.5 ns rests on its arrival target
 PRE_CTS_STAGE = 7_reset_tree
 export RESET_TRUNK_BUFFER = sky130_fd_sc_hd__buf_16
 export RESET_TAP_BUFFER = sky130_fd_sc_hd__buf_12
@@ -12,7 +12,7 @@ export RESET_BRANCH_SPACING = 300
 export RESET_CLUSTER_SINKS = 24
 export RESET_CLUSTER_SPAN = 150
 export RESET_NODE_FANOUT = 6
-export RESET_MAX_ARRIVAL = 6.5
+export RESET_MAX_ARRIVAL = 5.5
 
 $(BUILD)/7_reset_tree.sum: $(BUILD)/7_detail_place.odb flow/bpa_top/reset_tree.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(KIT_VARIABLES) $(call backend_settings,RESET))
