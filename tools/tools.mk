@@ -9,6 +9,9 @@ SYNTH_RUN = $(SYNTHESIZER) tools/synth.tcl
 # one layout stage: a plain OpenROAD script, with the thread count of the flow
 PNR_RUN = $(PLACER) -no_init -no_splash -threads $(THREADS) -exit
 
+# the router's timer with the kit's cell delays alone, for figures that another timer must give again
+export PNR_KIT_DELAYS = tools/kit_delays.tcl
+
 # equivalence of the last netlist of the placement flow against the RTL
 EQUIV_RUN = tools/eqcheck/run
 EQUIV_INPUTS = $(wildcard tools/eqcheck/*)
