@@ -292,6 +292,9 @@ foreach corner {slow fast} {
         }
     }
 }
+# the stage's report takes the kit's cell delays alone, as the hand-off read-back's timer and
+# sign-off give them
+source $::env(PNR_KIT_DELAYS)
 set after [read_timing $stage_output.odb $stage_output]
 set router_violations [drc_count $reports/12_eco.drc.rpt]
 report_stage 12_eco router_violations $router_violations \

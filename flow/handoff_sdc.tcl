@@ -26,6 +26,9 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)
 set_propagated_clock [all_clocks]
+# the reference figures are timed on the kit's cell delays alone, as the read-back's timer times them, since
+# the router's term for inputs that switch together made the geometry unit's carry arcs 46 ps slower there
+source $::env(PNR_KIT_DELAYS)
 
 proc scene_of {corner} {
     lindex [lmap scene [sta::scenes] {expr {[$scene name] eq $corner ? $scene : [continue]}}] 0
