@@ -5,6 +5,8 @@ LEVEL ?= bpa_lane
 BUILD = build/$(LEVEL)
 LEVEL_DIR = flow/$(LEVEL)
 
+# the 80 MHz grade's period is given only to the steps that time that grade
+unexport CORE_PERIOD
 include tools/tools.mk
 include flow/config.mk
 include $(LEVEL_DIR)/config.mk
@@ -260,7 +262,7 @@ CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-
     lane-handoff-sdc lane-handoff-sdc-fails lane-lef-check lane-lef-check-fails lane-spare-report \
     lane-spare-report-fails revision-cells revision-cells-fails bench-revision-fails overrun-assertion-fails \
     halt-assertion-fails halt-coincidence halt-coincidence-fails sram-extra-edge-fails sram-gate-assertion-fails \
-    sram-open-assertion-fails sram-toggle-rates-fails register-gate-assertion-fails
+    sram-open-assertion-fails sram-toggle-rates-fails register-gate-assertion-fails unit-equivalence unit-equivalence-fails
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -300,13 +302,18 @@ SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-t
     lane-spare-report-fails top-spare-report-fails lane-lef-check top-lef-check revision-cells-all \
     top-revision-geometry top-revision-geometry-fails sram-toggle-rates sram-toggle-rates-fails \
     sram-extra-edge-fails sram-gate-assertion-fails sram-open-assertion-fails register-gate-assertion-fails \
-    register-activity mutant-equivalence \
+    register-activity mutant-equivalence unit-equivalence unit-equivalence-fails top-flat-timing-80 top-power-80 \
     top-metal-eco-exercise top-metal-eco-exercise-frozen top-metal-eco-exercise-fails lane-eco-exercise top-eco-exercise
 .PHONY: signoff signoff-run
 # the release bars hold, so that an open item fails
 SIGNOFF_RELEASE ?= --release
 signoff-run:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE)
+
+# the top's power on the workload at 80 MHz, from sign-off's power check alone on the same layout at 12.5 ns
+.PHONY: power-80
+power-80:
+	$(SIGNOFF) -D grade=80mhz -j $(SIGNOFF_CORES) --only power --out build/signoff/$(LEVEL)_80mhz
 
 signoff:
 	@mkdir -p build/logs

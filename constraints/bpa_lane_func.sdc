@@ -1,5 +1,7 @@
 # core clock
-create_clock -name core_clk -period 10.0 [get_ports core_clk]
+# the 100 MHz grade; the same layout serves the 80 MHz grade, timed with CORE_PERIOD at 12.5
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 10.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.375 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 

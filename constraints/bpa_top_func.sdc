@@ -1,5 +1,7 @@
 # clocks
-create_clock -name core_clk -period 10.0 [get_ports core_clk]
+# the 100 MHz grade; the same layout serves the 80 MHz grade, timed with CORE_PERIOD at 12.5
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 10.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period 40.0 [get_ports apb_clk]
 set_clock_uncertainty -setup 0.375 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -71,9 +73,9 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 # they carry nothing in functional use; half a period keeps their few paths short without tying up repair
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_input_delay {*}$core_outside -max 5.0 $core_scan_inputs
+set_input_delay {*}$core_outside -max [expr {$core_period / 2}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 5.0 $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {$core_period / 2}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 set_input_delay {*}$apb_outside -max 20.0 [get_ports {scan_in[10]}]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[10]}]
@@ -86,16 +88,16 @@ set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0.0 [get_ports apb_rst_n]
 # both resets assert asynchronously and reach only the clears of their synchronizers and of the APB side's core reset
 # flag, so they are bounded to one core period instead of being timed against a clock
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # the release is synchronized, so removal at the raw reset needs no check
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # APB crossing
 # the request passes a two-flop synchronizer, and the address, direction and write data stay in their flops until the
 # acknowledge falls, so one core period bounds every path into the core
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # acknowledge and interrupt pass two-flop synchronizers, and the read data is held while the acknowledge is high
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # the clocks are asynchronous, so hold between them has no meaning
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # the clocks are asynchronous, so hold between them has no meaning

@@ -1,31 +1,17 @@
-include = "signoff/bpa_top.limits.toml"
+# the speed grade's modes and goals come from a file of their own
+include = ["signoff/bpa_top.limits.toml", "signoff/bpa_top_$grade.toml"]
 design = "designs/bpa_top.json"
 
-# release 1.5's goals: the 100 MHz grade, and its power on the workload at the typical corner with the lanes
-[[goal]]
-figure = "period_ns"
-max = 10.0
-
-[[goal]]
-figure = "power_mw"
-max = 148.0
-
-# the layout judged, which the metal-only ECO mode's exercise replaces with its own for its frozen check
+# the layout judged, which the metal-only ECO mode's exercise replaces with its own for its frozen check, and
+# the speed grade, 100mhz for the release and 80mhz for the power of the same layout at 12.5 ns
 [vars]
 layout = "build/bpa_top/12_eco.def"
+grade = "100mhz"
 
 [files]
 synth = "build/bpa_top/1_synth.v"
 def = "$layout"
 gds = "build/bpa_top/views/bpa_top.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bpa_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bpa_top_shift.sdc"]
 
 # the kit's macro, with antenna gate areas added to its inputs in a run-time copy of the LEF
 [[macro]]

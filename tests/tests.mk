@@ -109,6 +109,9 @@ SEED = 0
 # the bench runs outside sign-off carry the probe of the registers, which sign-off's bench may not have since it
 # reaches inside the design
 BENCH_PROBES = tb/bpa_tb_halt_probe.sv
+# the first clock's period of the design, as sign-off runs the bench
+BENCH_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
+BENCH_LOG = $(BENCH_BUILD)/$(TEST).$(SEED).log
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))') $(BENCH_PROBES)
 
 .PHONY: bench
@@ -116,10 +119,10 @@ bench:
 	@mkdir -p $(BENCH_BUILD)
 	printf '%s\n' $(XPROP_DEFINES) $(BENCH_DEFINES) $(CELL_MODELS) $(XPROP_RTL) tb/sram_model.sv $(BENCH_FILES) \
 	    > $(BENCH_BUILD)/files.f
-	$(call SIM_RUN,$(BENCH_BUILD)/files.f,bpa_tb) +test=$(TEST) +seed=$(SEED) > $(BENCH_BUILD)/$(TEST).$(SEED).log 2>&1 \
-	    || { grep -E 'rror|FAIL' $(BENCH_BUILD)/$(TEST).$(SEED).log | head -20; exit 1; }
-	@grep -E 'pixels checked|BENCH' $(BENCH_BUILD)/$(TEST).$(SEED).log
-	@grep -q 'BENCH PASS' $(BENCH_BUILD)/$(TEST).$(SEED).log
+	$(call SIM_RUN,$(BENCH_BUILD)/files.f,bpa_tb) +test=$(TEST) +seed=$(SEED) +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_LOG) 2>&1 || { grep -E 'rror|FAIL' $(BENCH_LOG) | head -20; exit 1; }
+	@grep -E 'pixels checked|BENCH' $(BENCH_LOG)
+	@grep -q 'BENCH PASS' $(BENCH_LOG)
 
 # the design's assertions on the overrun flag must fail on registers that compare in a pulse's start cycle, and
 # on registers that set the flag one cycle late, which the bench's own timing windows allow
@@ -160,6 +163,7 @@ LANE_TEST = pulses
 LANE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpa_lane.json"))["files"]))')
 LANE_BENCH_FILES := $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/bpa_lane.toml", "rb"))["extra_bench"][0]["files"]))')
 LANE_BENCH_LOG = $(BENCH_BUILD)/lane.$(LANE_TEST).$(SEED).log
+LANE_BENCH_PERIOD = 12.5
 LANE_BENCH_PROBES =
 
 .PHONY: lane-bench
@@ -167,24 +171,28 @@ lane-bench:
 	@mkdir -p $(BENCH_BUILD)
 	printf '%s\n' $(XPROP_DEFINES) $(CELL_MODELS) $(LANE_RTL) $(LANE_BENCH_FILES) $(LANE_BENCH_PROBES) \
 	    > $(BENCH_BUILD)/lane_files.f
-	$(call SIM_RUN,$(BENCH_BUILD)/lane_files.f,bpa_lane_tb) +test=$(LANE_TEST) +seed=$(SEED) > $(LANE_BENCH_LOG) 2>&1 \
+	$(call SIM_RUN,$(BENCH_BUILD)/lane_files.f,bpa_lane_tb) +test=$(LANE_TEST) +seed=$(SEED) +period_ns=$(LANE_BENCH_PERIOD) \
+	    > $(LANE_BENCH_LOG) 2>&1 \
 	    || { grep -E 'rror|FAIL' $(LANE_BENCH_LOG) | head -20; exit 1; }
 	@grep -E 'pulses started|BENCH' $(LANE_BENCH_LOG)
 	@grep -q 'BENCH PASS' $(LANE_BENCH_LOG)
 
 # every run of both benches in four states
-BENCH_RUNS := $(shell python3 -c 'import json, re; print(" ".join(re.sub(r"\+test=(\S+)(?: \+seed=(\d+))?", lambda m: m.group(1) + ":" + (m.group(2) or "0"), a) for a in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
-LANE_BENCH_RUNS := $(shell python3 -c 'import tomllib, re; print(" ".join(re.sub(r"\+test=(\S+)(?: \+seed=(\d+))?", lambda m: m.group(1) + ":" + (m.group(2) or "0"), a) for a in tomllib.load(open("signoff/bpa_lane.toml", "rb"))["extra_bench"][0]["plusargs"]))')
+BENCH_RUNS := $(shell python3 -c 'import json, re; print(" ".join((lambda m: m.group(1) + ":" + (m.group(2) or "0"))(re.search(r"\+test=(\S+)(?: \+seed=(\d+))?", a)) for a in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
+LANE_BENCH_RUNS := $(shell python3 -c 'import tomllib, re; print(" ".join((lambda m: m.group(1) + ":" + (m.group(2) or "0"))(re.search(r"\+test=(\S+)(?: \+seed=(\d+))?", a)) for a in tomllib.load(open("signoff/bpa_lane.toml", "rb"))["extra_bench"][0]["plusargs"]))')
+# the top's bench runs at the design's period and at 12.5 ns for the 80 MHz grade, the lane's own at its
+# runs' 12.5 ns
+BENCH_GRADES = $(BENCH_PERIOD) 12.5
 
 .PHONY: bench-all
 bench-all:
 	@test -n "$(BENCH_RUNS)" || { echo "bench: no runs in $(BENCH_DESIGN)"; exit 1; }
 	@mkdir -p $(BENCH_BUILD)
-	@for run in $(BENCH_RUNS); do \
-	    $(MAKE) --no-print-directory bench TEST=$${run%%:*} SEED=$${run##*:} > $(BENCH_BUILD)/bench-all.log 2>&1 \
-	        || { cat $(BENCH_BUILD)/bench-all.log; exit 1; }; \
-	    grep 'pixels checked' $(BENCH_BUILD)/bench-all.log; \
-	done
+	@for period in $(BENCH_GRADES); do for run in $(BENCH_RUNS); do \
+	    $(MAKE) --no-print-directory bench TEST=$${run%%:*} SEED=$${run##*:} BENCH_PERIOD=$$period \
+	        > $(BENCH_BUILD)/bench-all.log 2>&1 || { cat $(BENCH_BUILD)/bench-all.log; exit 1; }; \
+	    echo "$$period ns: $$(grep 'pixels checked' $(BENCH_BUILD)/bench-all.log)"; \
+	done; done
 	@test -n "$(LANE_BENCH_RUNS)" || { echo "bench: no lane runs in signoff/bpa_lane.toml"; exit 1; }
 	@for run in $(LANE_BENCH_RUNS); do \
 	    $(MAKE) --no-print-directory lane-bench LANE_TEST=$${run%%:*} SEED=$${run##*:} > $(BENCH_BUILD)/bench-all.log 2>&1 \

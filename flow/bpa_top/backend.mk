@@ -86,12 +86,21 @@ export FLAT_LANE_SPEF_SLOW = $(LANE_VIEWS)/bpa_lane_ss_100C_1v60.spef
 export FLAT_LANE_SPEF_FAST = $(LANE_VIEWS)/bpa_lane_ff_n40C_1v95.spef
 # the lane's port budgets are read from its functional constraints
 export FLAT_LANE_SDC = constraints/bpa_lane_func.sdc
-FLAT_RUN ?= release-1.4
+FLAT_RUN ?= release-1.5
+FLAT_ENVIRONMENT ?=
 FLAT_MODES = $(foreach sdc,$(SDC_MODES),$(lastword $(subst _, ,$(basename $(notdir $(sdc))))))
-FLAT_CLOCK_REPORT = doc/clock_report_1.4.rst
-FLAT_RESET_REPORT = doc/reset_report.rst
+FLAT_CLOCK_REPORT ?= doc/clock_report_1.5.rst
+FLAT_RESET_REPORT ?= doc/reset_report.rst
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-80
+# the 80 MHz grade: flat timing of the same layout at 12.5 ns, every check as at 10.0 ns, its reports apart
+FLAT_80_REPORTS = $(REPORT_DIR)/grade_80
+flat-timing-80:
+	@mkdir -p $(FLAT_80_REPORTS)
+	$(MAKE) --no-print-directory flat-timing FLAT_ENVIRONMENT=CORE_PERIOD=12.5 REPORT_DIR=$(FLAT_80_REPORTS) \
+	    FLAT_RUN=$(FLAT_RUN)-80mhz FLAT_CLOCK_REPORT=$(FLAT_80_REPORTS)/clock_report.rst \
+	    FLAT_RESET_REPORT=$(FLAT_80_REPORTS)/reset_report.rst
+
 $(BUILD)/$(FINAL_STAGE).v: $(BUILD)/$(FINAL_STAGE).odb flow/bpa_top/netlist.tcl
 	STAGE_INPUT=$< STAGE_OUTPUT=$(BUILD)/$(FINAL_STAGE) $(CORNER_LIBS) $(PNR_RUN) flow/bpa_top/netlist.tcl \
 	    > $(BUILD)/logs/netlist.log 2>&1 || { tail -20 $(BUILD)/logs/netlist.log; exit 1; }
@@ -102,7 +111,7 @@ flat-timing: $(BUILD)/$(FINAL_STAGE).v $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAS
 	@mkdir -p $(REPORT_DIR)
 	@status=0; for sdc in $(SDC_MODES); do \
 	    mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
-	    FLAT_SDC=$$sdc FLAT_MODE=$$mode $(PNR_RUN) flow/bpa_top/flat_timing.tcl \
+	    $(FLAT_ENVIRONMENT) FLAT_SDC=$$sdc FLAT_MODE=$$mode $(PNR_RUN) flow/bpa_top/flat_timing.tcl \
 	        > $(REPORT_DIR)/flat_timing.$$mode.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|[0-9]+ failed)|ERROR|Error' $(REPORT_DIR)/flat_timing.$$mode.log; \
 	done; \
