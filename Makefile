@@ -262,7 +262,8 @@ CI_STEPS = lane-signoff-sources top-signoff-sources lane-scan_stitch lane-check-
     lane-handoff-sdc lane-handoff-sdc-fails lane-lef-check lane-lef-check-fails lane-spare-report \
     lane-spare-report-fails revision-cells revision-cells-fails bench-revision-fails overrun-assertion-fails \
     halt-assertion-fails halt-coincidence halt-coincidence-fails sram-extra-edge-fails sram-gate-assertion-fails \
-    sram-open-assertion-fails sram-toggle-rates-fails register-gate-assertion-fails unit-equivalence unit-equivalence-fails
+    sram-open-assertion-fails sram-toggle-rates-fails register-gate-assertion-fails unit-equivalence unit-equivalence-fails \
+    path-classes-fails
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -2,8 +2,8 @@
 
 usage: path_classes.py LEVEL=LOG [LEVEL=LOG ...]
 
-Each class gives its endpoints listed, the failing ones, the worst slack and the worst path. A log
-without PATH lines or without its worst slack line fails.
+Each class gives its endpoints listed, the failing ones, the worst slack and the worst path, as a table of
+reStructuredText. A log without PATH lines or without its worst slack line fails.
 """
 import re
 import sys
@@ -41,8 +41,11 @@ def read(path):
 def main():
     if len(sys.argv) < 2:
         sys.exit(__doc__)
-    print("| Level | Class | Endpoints | Failing | Worst slack (ns) | Worst path |")
-    print("|---|---|---|---|---|---|")
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print("   :widths: 14 18 9 8 9 42")
+    print()
+    rows = [("Level and stage", "Class", "Endpoints", "Failing", "Worst (ns)", "Worst path")]
     for argument in sys.argv[1:]:
         level, path = argument.split("=", 1)
         classes, worst = read(path)
@@ -50,13 +53,16 @@ def main():
         for name in names:
             entry = classes[name]
             slack, start, end = entry["worst"]
-            print(f"| {level} | {name.replace('_', ' ')} | {entry['count']} | {entry['failing']} | {slack:+.3f} "
-                  f"| `{start}` to `{end}` |")
-        absent = [name for name in ORDER if name not in classes]
+            rows.append((level, name.replace("_", " "), str(entry["count"]), str(entry["failing"]), f"{slack:+.3f}",
+                         f"``{start}`` to ``{end}``"))
+        absent = [name.replace("_", " ") for name in ORDER if name not in classes]
         if absent:
-            print(f"| {level} | no endpoint within the listed slack | | | | {', '.join(absent)} |")
-        print(f"| {level} | worst of the level | | | {worst:+.3f} | |")
-
+            rows.append((level, "none listed", "", "", "", ", ".join(absent)))
+        rows.append((level, "worst of the level", "", "", f"{worst:+.3f}", ""))
+    for row in rows:
+        print(f"   * - {row[0]}")
+        for cell in row[1:]:
+            print(f"     - {cell}" if cell else "     -")
 
 if __name__ == "__main__":
     main()

@@ -287,3 +287,13 @@ register-activity:
 	    LANE_BENCH_PROBES="$(ACTIVITY_LANE_PROBES)" > $(ACTIVITY_BUILD)/lane.log 2>&1 \
 	    || { cat $(ACTIVITY_BUILD)/lane.log; exit 1; }
 	@grep -h '^activity:' $(ACTIVITY_BUILD)/top/workload.0.log $(ACTIVITY_BUILD)/lane/lane.*.log
+
+# the table of path classes must refuse a report with a line that it cannot read
+.PHONY: path-classes-fails
+path-classes-fails: tests/cases/path_classes_bad.log scripts/path_classes.py
+	@mkdir -p build
+	@if python3 scripts/path_classes.py bad=$< > /dev/null 2> build/path_classes_bad.txt; then \
+	    echo "path classes: the table passed an unread line"; exit 1; fi
+	@grep -q 'unread line' build/path_classes_bad.txt || { cat build/path_classes_bad.txt; exit 1; }
+	@cat build/path_classes_bad.txt
+	@echo "the table of path classes refuses an unread line, as it must"
