@@ -391,3 +391,17 @@ lanes' accesses, release 1.3's power check and its spare patch.
        the control logic and with a sized gate put back
        (``make LEVEL=bpa_top spare-report-fails``)
 
+   * - S1
+     - The lane's own testbench fails every run at 10.0 ns: it samples the
+       outputs 0.5 ns after each falling edge and 5 ns later, which at
+       10.0 ns falls after the rising edge, so ``acc_addr1`` moves between
+       the samples; its power-up and reset draws are placed against a
+       12.5 ns clock.
+     - Serious
+     - The lane bench's runs carry their own 12.5 ns period in the lane's
+       configuration, since that bench is zero-delay and cycle-level; the
+       top's bench runs at 10.0 ns at both levels and gives the 100 MHz
+       function and the power activity; no bench file changes.
+     - ``signoff run signoff/bpa_lane.toml --only mutants`` at 10.0 ns on
+       release 1.4's RTL, seen to fail with that message before the runs
+       carried their period and to pass after (runs/release_1.5.rst)
