@@ -2,6 +2,8 @@ set ::clock_tree_built 1
 source flow/open.tcl
 source flow/report_stage.tcl
 set_propagated_clock [all_clocks]
+# an earlier run's tap lists go, since this run writes only those of the sizing that it does
+file delete -force $reports/12_eco.extracted.taps.txt $reports/12_eco.repair.taps.txt
 
 # worst slacks and limit violations on the saved database and its parasitics
 # each mode is timed in a session of its own, since a mode read over another's constraints keeps the
@@ -74,44 +76,6 @@ with_test_pins_free {
     report_check_types -max_slew -max_capacitance -violators > $reports/12_eco.electrical_before.txt
 }
 
-# what is to fix
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
-set to_fix {}
-if {[worst_of $before setup] < $setup_margin} {
-    lappend to_fix setup
-}
-if {[worst_of $before hold] < $hold_margin} {
-    lappend to_fix hold
-}
-if {[dict get $before max_slew_violations] || [dict get $before max_capacitance_violations]} {
-    lappend to_fix electrical
-}
-
-set changes [open $reports/12_eco.changes.txt w]
-puts $changes "to_fix [expr {[llength $to_fix] ? $to_fix : "none"}]"
-puts $changes [format "setup_margin_ns %.3f" $setup_margin]
-puts $changes [format "hold_margin_ns %.3f" $hold_margin]
-write_timing $changes before $before
-
-# nothing to fix
-# the inputs are copied byte for byte and dated now, so that make counts the outputs as new
-if {![llength $to_fix]} {
-    set stem [file rootname $::env(STAGE_INPUT)]
-    foreach suffix [list odb def {*}[lmap scene [sta::scenes] {string cat [$scene name] .spef}]] {
-        file copy -force $stem.$suffix $stage_output.$suffix
-        file mtime $stage_output.$suffix [clock seconds]
-    }
-    foreach key {instances_added instances_removed instances_resized instances_moved nets_rerouted} {
-        puts $changes "$key 0"
-    }
-    close $changes
-    drt::check_drc -output_file $reports/12_eco.drc.rpt
-    report_stage 12_eco router_violations [drc_count $reports/12_eco.drc.rpt] \
-        antenna_violations [check_antennas -report_file $reports/12_eco.antenna.txt]
-    exit
-}
-
 # layout before the repair
 # fillers are left out, since they are removed and placed anew
 proc is_filler {master} {
@@ -161,6 +125,58 @@ foreach net [$block getNets] {
     }
 }
 
+# tap rule on the extracted wires
+# some control nets carry more wire here than the global route's estimate, so a control gate that misses
+# the rule is sized before the repair and the stage then has work; the metal-only mode resizes nothing
+set tap_resized 0
+if {!([info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "metal")} {
+    set tap_stage 12_eco.extracted
+    source flow/tap_sizing.tcl
+    set tap_resized [dict size $upsized]
+}
+
+# what is to fix
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+set to_fix {}
+if {[worst_of $before setup] < $setup_margin} {
+    lappend to_fix setup
+}
+if {[worst_of $before hold] < $hold_margin} {
+    lappend to_fix hold
+}
+if {[dict get $before max_slew_violations] || [dict get $before max_capacitance_violations]} {
+    lappend to_fix electrical
+}
+if {$tap_resized} {
+    lappend to_fix tap
+}
+
+set changes [open $reports/12_eco.changes.txt w]
+puts $changes "to_fix [expr {[llength $to_fix] ? $to_fix : "none"}]"
+puts $changes [format "setup_margin_ns %.3f" $setup_margin]
+puts $changes [format "hold_margin_ns %.3f" $hold_margin]
+write_timing $changes before $before
+
+# nothing to fix
+# the inputs are copied byte for byte and dated now, so that make counts the outputs as new
+if {![llength $to_fix]} {
+    set stem [file rootname $::env(STAGE_INPUT)]
+    foreach suffix [list odb def {*}[lmap scene [sta::scenes] {string cat [$scene name] .spef}]] {
+        file copy -force $stem.$suffix $stage_output.$suffix
+        file mtime $stage_output.$suffix [clock seconds]
+    }
+    foreach key {instances_added instances_removed instances_resized instances_moved nets_rerouted} {
+        puts $changes "$key 0"
+    }
+    close $changes
+    drt::check_drc -output_file $reports/12_eco.drc.rpt
+    source $::env(PNR_KIT_DELAYS)
+    report_stage 12_eco router_violations [drc_count $reports/12_eco.drc.rpt] \
+        antenna_violations [check_antennas -report_file $reports/12_eco.antenna.txt]
+    exit
+}
+
 # modes
 # every mode is timed at both corners in this session, so that hold repair spends no setup that another
 # mode's paths lack. The functional mode keeps the scenes slow and fast, and each other mode gets scenes
@@ -204,6 +220,10 @@ if {"setup" in $to_fix} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -few_cells -skip_cell_moves
 }
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+
+# tap sizing of the control gates that the repair added or resized, whose nets are routed again below
+set tap_stage 12_eco.repair
+source flow/tap_sizing.tcl
 
 # legalization of the new and resized cells
 # every other cell is locked meanwhile, so that only the repair's own cells move

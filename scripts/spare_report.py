@@ -245,12 +245,26 @@ def tap_check(cells, nets, masters, control, liberty, wires, limit, length, wire
         for pin, net in pins_of[name]:
             if pin not in outputs:
                 continue
+            # an output that drives a tap buffer of the flow alone is tapped at the buffer's output
+            sinks = [(inst, sink) for inst, sink in nets[net]
+                     if inst in cells and sink in masters[cells[inst]["master"]]["inputs"]]
+            if len(sinks) == 1 and sinks[0][0].startswith("tap_buffer"):
+                buffered = sinks[0][0]
+                buffered_outputs = [(other, other_net) for other, other_net in pins_of[buffered]
+                                    if other in masters[cells[buffered]["master"]]["outputs"]]
+                if len(buffered_outputs) != 1:
+                    fail(f"tap buffer {buffered} has {len(buffered_outputs)} outputs")
+                name_judged, master_judged = buffered, cells[buffered]["master"]
+                pin, net = buffered_outputs[0]
+                judged_slews = input_slews(buffered)
+            else:
+                name_judged, master_judged, judged_slews = name, master, slews
             own = net_load(net)
 
             def slew_at(reach):
                 wire_load = capacitance * reach
                 delay = 2.2 * resistance * reach * (wire_load / 2 + spare_load) * 1e-3
-                return math.hypot(output_slew(master, pin, own + spare_load + wire_load, slews), delay)
+                return math.hypot(output_slew(master_judged, pin, own + spare_load + wire_load, judged_slews), delay)
 
             slew = slew_at(length)
             low, high = 0.0, 1000.0
@@ -260,8 +274,8 @@ def tap_check(cells, nets, masters, control, liberty, wires, limit, length, wire
                 middle = (low + high) / 2
                 low, high = (middle, high) if slew_at(middle) <= limit else (low, middle)
             exempt = slew > limit and all(
-                output_slew(other, pin, own + spare_load, slews) > limit for other in drives_of(master))
-            results.append((slew, low, name, master, pin, own, exempt))
+                output_slew(other, pin, own + spare_load, judged_slews) > limit for other in drives_of(master_judged))
+            results.append((slew, low, name_judged, master_judged, pin, own, exempt))
     return results
 
 
@@ -343,7 +357,8 @@ def main():
     parser.add_argument("--spef", help="slow corner parasitics of the layout, for the tap rule")
     parser.add_argument("--rc-file", help="the flow's wire RC settings, for the tap rule")
     parser.add_argument("--tap-slew", type=float, help="slew limit in ns of a control output with a tap")
-    parser.add_argument("--taps", help="the spare stage's sizes for a tap, one cell, old and new master a line")
+    parser.add_argument("--taps", action="append", default=[],
+                        help="the flow's sizes for a tap, one cell, old and new master a line, the spare stage's first")
     parser.add_argument("--dont-use", default="", help="masters that the flow does not use, left out of the drives")
     args = parser.parse_args()
 
@@ -571,29 +586,59 @@ def main():
               + " ".join(f"{kind} {count}" for kind, count in sorted(exempt_kinds.items())))
         for slew, reach, name, master, pin, own, _ in exempt:
             print(f"exempt {name}/{pin} ({master}) {slew:.3f} ns, own {1e3 * own:.2f} fF")
-        # the stage sizes on placement estimates, so the final layout's own figure is reported and not judged;
-        # what is judged is that every size the stage gave is still there
+        # the flow sizes again after the repairs of global route and the post-route ECO, so the rule is judged on
+        # the layout given
+        # the flow lists the gates that meet the rule at no drive of their kind, which sizing cannot mend
+        unmet = set()
+        for path in args.taps:
+            for line in open(path):
+                fields = line.split()
+                if len(fields) == 3 and fields[1].startswith("sky130"):
+                    unmet.discard(fields[0])
+                elif fields and fields[0] == "unmet":
+                    unmet.add(fields[1])
+        # flops are not sized, since the scan chains and the tree need them free
+        flops = [r for r in over if "CLK" in masters[r[3]]["inputs"]]
+        unmet_gates = [r for r in over if r[2] in unmet and r not in flops]
+        unsized = [r for r in over if r not in flops and r not in unmet_gates]
         for slew, reach, name, master, pin, own, _ in over:
-            print(f"over {name}/{pin} ({master}) {slew:.3f} ns, own {1e3 * own:.2f} fF, reach {reach:.1f} um")
-        print(f"tap rule on the final layout: {len(results) - len(over) - len(exempt)} of {len(results)} control "
-              f"outputs within {args.tap_slew:g} ns, {len(exempt)} exempt, {len(over)} over")
+            note = ", a flop" if "CLK" in masters[master]["inputs"] else ", no drive of its kind meets it" \
+                if name in unmet else ""
+            print(f"over {name}/{pin} ({master}) {slew:.3f} ns, own {1e3 * own:.2f} fF, reach {reach:.1f} um{note}")
+        print(f"{'FAIL' if over else 'PASS'} tap rule on the final layout: {len(results) - len(over) - len(exempt)} "
+              f"of {len(results)} control outputs within {args.tap_slew:g} ns, {len(exempt)} exempt, {len(over)} over")
+        for label, entries in (("gates that the flow left unsized", unsized),
+                               ("gates that no drive of their kind meets", unmet_gates), ("flops", flops)):
+            if entries:
+                print(f"FAIL tap rule, {label}: {len(entries)}")
+        if over:
+            problems.append(f"tap rule {len(over)} control outputs over {args.tap_slew:g} ns")
         if args.taps:
             sizes = {}
-            for line in open(args.taps):
+            for line in open(args.taps[0]):
                 fields = line.split()
                 if len(fields) == 3 and fields[1].startswith("sky130"):
                     sizes[fields[0]] = fields[2]
             if not sizes:
-                fail(f"{args.taps}: no sizes of the spare stage")
+                fail(f"{args.taps[0]}: no sizes of the spare stage")
+            # a later stage may size a cell further for the same rule, so a cell keeps at least its drive
+            def kind_and_drive(master):
+                match = re.match(r"(.*)_(\d+)$", master)
+                return (match[1], int(match[2])) if match else (master, 0)
+
+            def kept(layout, sized):
+                (kind, drive), (sized_kind, sized_drive) = kind_and_drive(layout), kind_and_drive(sized)
+                return kind == sized_kind and drive >= sized_drive
+
             lost = [(name, master) for name, master in sorted(sizes.items())
-                    if name in cells and cells[name]["master"] != master]
+                    if name in cells and not kept(cells[name]["master"], master)]
             missing = [name for name in sizes if name not in cells]
             for name, master in lost:
                 print(f"FAIL tap size {name}: {cells[name]['master']} in the layout, {master} from the spare stage")
             for name in missing:
                 print(f"FAIL tap size {name}: not in the layout")
             print(f"{'FAIL' if lost or missing else 'PASS'} tap sizes: {len(sizes) - len(lost) - len(missing)} "
-                  f"of {len(sizes)} cells keep the drive that the spare stage gave them")
+                  f"of {len(sizes)} cells keep at least the drive that the spare stage gave them")
             if lost or missing:
                 problems.append(f"tap sizes {len(lost) + len(missing)} cells changed")
 

@@ -36,6 +36,12 @@ global_route -start_incremental
 with_test_pins_free {repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)}
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+
+# tap sizing again
+# repair since the spare stage has added and resized control gates, and this is the last placement before
+# the detailed route
+set tap_stage 9_global_route
+source flow/tap_sizing.tcl
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/9_global_route.congestion.rpt

@@ -46,6 +46,8 @@ export CTS_LANE_BUFFER =
 # the top's tree and global route repair each mode with its own constraints
 CTS_TCL = flow/bpa_top/8_cts.tcl
 GLOBAL_ROUTE_TCL = flow/bpa_top/9_global_route.tcl
+# its repair ends with the control logic sized for a tap again
+$(BUILD)/9_global_route.sum: flow/tap_sizing.tcl
 
 # repair after the tree
 # sign-off's extraction put three pins of the scan enable's tree at 0.517 ns where the flow's read under
