@@ -48,13 +48,38 @@ module bpa_drain (
     logic             from_store;
     logic             to_store;
     logic             valid_q;
+    // copy of valid_q for the drain's own logic, so that valid_q drives little but img_valid
+    (* keep *) logic  valid_copy_q;
     logic [63:0]      data_q;
     logic             last_q;
     logic             done_q;
 
+    logic             store_empty;
+    logic [2:0]       store_read_next;
+    logic [2:0]       store_write_next;
+    logic             free_from_store;
+    logic             free_to_store;
+    logic             held_from_store;
+    logic             held_to_store;
+    // kept, so that synthesis does not merge img_ready back into the logic behind them
+    (* keep *) logic [2:0]  credit_popped;
+    (* keep *) logic [2:0]  credit_kept;
+    (* keep *) logic [64:0] output_next;
+    (* keep *) logic [64:0] output_held;
+    (* keep *) logic        free_valid;
+    (* keep *) logic        held_valid;
+    (* keep *) logic [2:0]  free_store_count;
+    (* keep *) logic [2:0]  held_store_count;
+    (* keep *) logic [2:0]  free_store_read;
+    (* keep *) logic [2:0]  held_store_read;
+    (* keep *) logic [2:0]  free_store_write;
+    (* keep *) logic [2:0]  held_store_write;
+
     assign pop = valid_q && img_ready;
     // a credit returns one cycle after its pop, so that img_ready reaches no read logic
     assign issue = active_q && credit_q != 3'd0;
+    assign credit_popped = credit_q + 3'(valid_copy_q) - 3'(issue);
+    assign credit_kept = credit_q - 3'(issue);
 
     // read issue in output order, pixel p of lanes 0 to 3 then pixel p + 1
     always_ff @(posedge clock or negedge reset_n) begin
@@ -72,7 +97,7 @@ module bpa_drain (
             if (issue) begin
                 index_q <= index_q + 10'd1;
             end
-            credit_q <= credit_q + 3'(pop) - 3'(issue);
+            credit_q <= img_ready ? credit_popped : credit_kept;
             for (int j = 0; j < 4; j++) begin
                 read_q[j] <= issue && index_q[1:0] == 2'(j);
             end
@@ -163,33 +188,47 @@ module bpa_drain (
     assign from_store = output_free && store_count_q != 3'd0;
     assign to_store = arrive && !(output_free && store_count_q == 3'd0);
 
+    // next state of the output side for img_ready high and for img_ready low, from registered state
+    // alone, so that img_ready only chooses between the two at each register
+    assign store_empty = store_count_q == 3'd0;
+    assign store_read_next = store_read_q == 3'(STORED - 1) ? 3'd0 : store_read_q + 3'd1;
+    assign store_write_next = store_write_q == 3'(STORED - 1) ? 3'd0 : store_write_q + 3'd1;
+    assign output_next = !store_empty ? store_head : arrive ? arrival : {last_q, data_q};
+    assign output_held = valid_copy_q ? {last_q, data_q} : output_next;
+
+    assign free_valid = !store_empty || arrive;
+    assign held_valid = valid_copy_q || free_valid;
+
+    assign free_from_store = !store_empty;
+    assign free_to_store = arrive && !store_empty;
+    assign held_from_store = !valid_copy_q && !store_empty;
+    assign held_to_store = arrive && (valid_copy_q || !store_empty);
+
+    assign free_store_count = store_count_q + 3'(free_to_store) - 3'(free_from_store);
+    assign held_store_count = store_count_q + 3'(held_to_store) - 3'(held_from_store);
+    assign free_store_read = free_from_store ? store_read_next : store_read_q;
+    assign held_store_read = held_from_store ? store_read_next : store_read_q;
+    assign free_store_write = free_to_store ? store_write_next : store_write_q;
+    assign held_store_write = held_to_store ? store_write_next : store_write_q;
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             store_count_q <= 3'd0;
             store_read_q <= 3'd0;
             store_write_q <= 3'd0;
             valid_q <= 1'b0;
+            valid_copy_q <= 1'b0;
             data_q <= 64'd0;
             last_q <= 1'b0;
             done_q <= 1'b0;
         end else begin
-            done_q <= pop && last_q;
-            store_count_q <= store_count_q + 3'(to_store) - 3'(from_store);
-            if (to_store) begin
-                store_write_q <= store_write_q == 3'(STORED - 1) ? 3'd0 : store_write_q + 3'd1;
-            end
-            if (from_store) begin
-                store_read_q <= store_read_q == 3'(STORED - 1) ? 3'd0 : store_read_q + 3'd1;
-            end
-            if (from_store) begin
-                valid_q <= 1'b1;
-                {last_q, data_q} <= store_head;
-            end else if (output_free && arrive) begin
-                valid_q <= 1'b1;
-                {last_q, data_q} <= arrival;
-            end else if (pop) begin
-                valid_q <= 1'b0;
-            end
+            done_q <= img_ready && valid_copy_q && last_q;
+            store_count_q <= img_ready ? free_store_count : held_store_count;
+            store_read_q <= img_ready ? free_store_read : held_store_read;
+            store_write_q <= img_ready ? free_store_write : held_store_write;
+            valid_q <= img_ready ? free_valid : held_valid;
+            valid_copy_q <= img_ready ? free_valid : held_valid;
+            {last_q, data_q} <= img_ready ? output_next : output_held;
         end
     end
 

@@ -12,6 +12,8 @@ UNIT_CONSTANTS_bpa_geometry = scan_en=0
 UNIT_FILES_bpa_drain = rtl/bpa_clock_gate.sv rtl/bpa_drain.sv
 UNIT_BASE_FILES_bpa_drain = rtl/bpa_clock_gate.sv rtl/bpa_drain.sv
 UNIT_CONSTANTS_bpa_drain = scan_en=0
+# the drain's copy of its output valid flag is proved from the reset
+UNIT_RESET_bpa_drain = reset_n=0
 
 # the failing case: one unit with one bit of one operand inverted
 UNIT_EQUIV_BAD_UNIT = bpa_geometry
@@ -27,7 +29,7 @@ define unit_equivalence_run
 	        || { echo "equivalence: $$file is not in release 1.4"; exit 1; }; \
 	    echo $(UNIT_EQUIV_BUILD)/$(1)/release14/$$(basename $$file); done > $(UNIT_EQUIV_BUILD)/$(1)/reference.f
 	@printf '%s\n' $(3) > $(UNIT_EQUIV_BUILD)/$(1)/sources.f
-	@status=0; UNIT_CLOCK=clock UNIT_CONSTANTS='$(UNIT_CONSTANTS_$(2))' EQUIV_WALL_S=$(UNIT_EQUIV_WALL_S) \
+	@status=0; UNIT_CLOCK=clock UNIT_CONSTANTS='$(UNIT_CONSTANTS_$(2))' UNIT_RESET='$(UNIT_RESET_$(2))' EQUIV_WALL_S=$(UNIT_EQUIV_WALL_S) \
 	    $(EQUIV_UNIT_RUN) $(2) $(UNIT_EQUIV_BUILD)/$(1)/check $(UNIT_EQUIV_BUILD)/$(1)/reference.f \
 	    $(UNIT_EQUIV_BUILD)/$(1)/sources.f || status=$$?; \
 	echo "== $(1): $(2) exit $$status, expected $(4)"; test $$status -eq $(4)
