@@ -108,6 +108,8 @@ def main():
     parser = argparse.ArgumentParser(description="lane port budgets from the flat timing's figures")
     parser.add_argument("budgets")
     parser.add_argument("--output")
+    parser.add_argument("--spare", type=float, default=0.0,
+                        help="the least margin in ns on the late side, which the budgets keep above what is delivered")
     arguments = parser.parse_args()
 
     errors = []
@@ -166,11 +168,15 @@ def main():
         sys.stdout.write(text)
 
     # the table is written with a lost margin too, so that the miss can be read, and the check fails
+    def least(side):
+        return arguments.spare if side == "max" else 0.0
+
     missed = [(corner, direction, side, ports, result["margin"])
               for (corner, direction, side, ports), result in results.items()
-              if (side, corner) in SIDES and result["timed"] and result["margin"] < 0]
+              if (side, corner) in SIDES and result["timed"] and result["margin"] < least(side)]
     for corner, direction, side, ports, margin in missed:
-        print(f"FAIL lane budget {direction} {side} {ports}: margin {margin:.3f} ns at the {corner} corner")
+        print(f"FAIL lane budget {direction} {side} {ports}: margin {margin:.3f} ns at the {corner} corner, "
+              f"at least {least(side):.3f} ns")
     if missed:
         sys.exit(1)
 

@@ -56,16 +56,21 @@ export REPAIR_SLEW_MARGIN = 20
 # sign-off's extraction read 0.509 ns on a net that the ECO stage's own read at 0.499 ns, so the stage counts slew
 # misses against 0.48 ns, 4% under the SDC's limit, and repairs them with the margin above
 export ECO_SLEW_LIMIT = 0.48
-export CTS_SETUP_MARGIN = 0.1
+# at 10.0 ns repair keeps setup margin in hand at each stage, since routing takes some of it and flat setup
+# must keep 0.10 ns
+export CTS_SETUP_MARGIN = 0.4
 export CTS_HOLD_MARGIN = 0.1
 
 # routing
 export ROUTE_LAYER_ADJUSTMENTS = met1 0.15 met2 0.05 met3 0.05 met4 0 met5 0
-export ROUTE_SETUP_MARGIN = 0.05
+export ROUTE_SETUP_MARGIN = 0.3
 export ROUTE_HOLD_MARGIN = 0.1
 export ROUTE_ANTENNA_MARGIN = 30
 export ROUTE_CONGESTION_ITERATIONS = 100
 export ROUTE_DETAIL_ITERATIONS = 64
+
+# the post-route ECO repairs setup to this margin
+ECO_SETUP_MARGIN = 0.15
 
 # layout
 # the lane's layout and the kit's SRAM are merged into the top's GDS
@@ -78,6 +83,8 @@ FLAT_MAX_INSERTION ?= 6.0
 FLAT_MAX_SKEW ?= 0.7
 FLAT_MAX_HOLD_SHARE ?= 8
 FLAT_MIN_SETUP ?= 0.10
+# the lane's budgets keep this much above what the assembled top delivers, on the late side
+LANE_BUDGET_SPARE = 0.3
 export FLAT_MAX_INSERTION FLAT_MAX_SKEW FLAT_MAX_HOLD_SHARE FLAT_MIN_SETUP
 export FLAT_SRAM_PINS = *u_macro/addr0* *u_macro/addr1* *u_macro/wmask0*
 export FLAT_TOP_NETLIST = $(BUILD)/$(FINAL_STAGE).v
@@ -120,7 +127,7 @@ flat-timing: $(BUILD)/$(FINAL_STAGE).v $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAS
 	python3 scripts/clock_report.py --run $(FLAT_RUN) --level $(LEVEL) --output $(FLAT_CLOCK_REPORT) \
 	    $(foreach mode,$(FLAT_MODES),--figures $(mode) $(REPORT_DIR)/flat_timing.$(mode).clock_figures.txt) \
 	    || status=1; \
-	python3 scripts/lane_budgets.py --output $(REPORT_DIR)/lane_budgets.rst \
+	python3 scripts/lane_budgets.py --spare $(LANE_BUDGET_SPARE) --output $(REPORT_DIR)/lane_budgets.rst \
 	    $(REPORT_DIR)/flat_timing.func.lane_budgets.txt || status=1; \
 	python3 scripts/reset_report.py --run $(FLAT_RUN) --limit $(RESET_MAX_ARRIVAL) --output $(FLAT_RESET_REPORT) \
 	    $(REPORT_DIR)/flat_timing.func.reset_figures.txt || status=1; \
@@ -144,9 +151,11 @@ reset-report-fails: tests/cases/reset_figures_late.txt scripts/reset_report.py
 # the clock report must refuse figures with a value cut off, a lane's sinks missing and SRAM clock pins
 # without a gate of their own (the damaged figures are release 1.2's, whose macro clocks are ungated), the budget table
 # a group that lost its figure, and the budget check the figures of a release 1.2 build whose released core
-# reset reached the lanes 0.191 ns after their budget
+# reset reached the lanes 0.191 ns after their budget, and those of a release 1.5 build whose request outputs
+# kept 0.271 ns above what the top needed
 .PHONY: clock-report-fails
-clock-report-fails: tests/cases/clock_figures_bad.txt tests/cases/lane_budgets_bad.txt
+clock-report-fails: tests/cases/clock_figures_bad.txt tests/cases/lane_budgets_bad.txt \
+    tests/cases/lane_budgets_spare_short.txt
 	@mkdir -p $(REPORT_DIR)
 	@rm -f $(REPORT_DIR)/clock_report_bad.rst $(REPORT_DIR)/lane_budgets_bad.rst
 	@if python3 scripts/clock_report.py --run damaged --output $(REPORT_DIR)/clock_report_bad.rst \
@@ -170,8 +179,14 @@ clock-report-fails: tests/cases/clock_figures_bad.txt tests/cases/lane_budgets_b
 	    echo "budget check passed a lost margin"; exit 1; fi
 	@grep -q 'FAIL lane budget input max core_rst_n' $(REPORT_DIR)/lane_budgets_late.txt \
 	    || { echo "budget check missed the late reset"; cat $(REPORT_DIR)/lane_budgets_late.txt; exit 1; }
-	@cat $(REPORT_DIR)/clock_report_bad.txt $(REPORT_DIR)/lane_budgets_bad.txt $(REPORT_DIR)/lane_budgets_late.txt
-	@echo "both generators refuse the damaged figures, and the budget check a lost margin, as they must"
+	@if python3 scripts/lane_budgets.py --spare $(LANE_BUDGET_SPARE) --output $(REPORT_DIR)/lane_budgets_short.rst \
+	    tests/cases/lane_budgets_spare_short.txt > $(REPORT_DIR)/lane_budgets_short.txt 2>&1; then \
+	    echo "budget check passed a margin under the spare"; exit 1; fi
+	@grep -q 'FAIL lane budget output max gq_valid,gq_bin\[\*\],gq_lo,gq_hi: margin 0.271' $(REPORT_DIR)/lane_budgets_short.txt \
+	    || { echo "budget check missed the short request margin"; cat $(REPORT_DIR)/lane_budgets_short.txt; exit 1; }
+	@cat $(REPORT_DIR)/clock_report_bad.txt $(REPORT_DIR)/lane_budgets_bad.txt $(REPORT_DIR)/lane_budgets_late.txt \
+	    $(REPORT_DIR)/lane_budgets_short.txt
+	@echo "both generators refuse the damaged figures, and the budget check a lost margin and a short spare, as they must"
 
 # flat timing must refuse a top in which one SRAM clock pin takes the clock ahead of its gate
 SRAM_GATE_BAD_BUILD = $(BUILD)/sram_gate_bad

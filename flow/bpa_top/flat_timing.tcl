@@ -424,6 +424,10 @@ if {$mode eq "func"} {
     set source [open $::env(FLAT_LANE_SDC)]
     foreach line [split [read $source] \n] {
         regexp {^create_clock .*-period ([0-9.]+)} $line -> lane_period
+        # a period given by the grade's variable is the core clock's of this session, which sets it alike
+        if {[regexp {^create_clock .*-period \$core_period\M} $line]} {
+            set lane_period [expr {[get_property [get_clocks core_clk] period]}]
+        }
         if {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+)} $line -> side value]} {
             set lane_uncertainty($side) $value
         }
