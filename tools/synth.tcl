@@ -35,7 +35,9 @@ foreach define $::env(RTL_DEFINES) {
 read_rtl -top $::env(DESIGN_NAME) {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
-synthesize -stages $reports.stages
+# a level may ask for more effort than the default
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $reports.stages
 
 report_results > $reports.results.txt
 report_cell_usage > $reports.cells.txt

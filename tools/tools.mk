@@ -26,8 +26,10 @@ EQUIV_MUTANT_RUN = EQUIV_JOB_TEMPLATE=tools/eqcheck/mutant_job.yaml.in $(EQUIV_R
 EQUIV_PORT_DIFFERENCE = Found difference for PO: [^ ]+
 EQUIV_LOG = $(1)/run.log
 
-# clock tree limits, which the tree builder takes as its own options
-PNR_CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -clone_clock_gates
+# clock tree limits, and where a level gives one the longest wire between two of the tree's cells, which the
+# tree builder takes as its own options
+PNR_CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -clone_clock_gates \
+    $(if $(CTS_BUFFER_DISTANCE),-distance_between_buffers $(CTS_BUFFER_DISTANCE))
 
 # four-state simulation of the file list $(1) with the bench $(2)
 SIM_RUN = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
