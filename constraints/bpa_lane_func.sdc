@@ -33,26 +33,26 @@ set_input_delay {*}$outside -max 2.4 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 # in functional use the chains run to the top's test pins, whose own budget is half the period; the lane's
 # budgets keep 0.3 ns above what the assembled top delivers, as the other ports' do
-set_input_delay {*}$outside -max 6.7 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 7.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 6.7 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 7.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # geometry load, pulse control and drain pacing
 # the geometry unit and the pulse sequencer sit in the top's south band, up to 2 mm of repeated wire away
-set_input_delay {*}$outside -max 6.1 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
+set_input_delay {*}$outside -max 6.6 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
-set_output_delay {*}$outside -max 6.8 [get_ports {ctl_busy ctl_done}]
+set_output_delay {*}$outside -max 7.2 [get_ports {ctl_busy ctl_done}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ctl_busy ctl_done}]
 
 # gather request and grant
 set_input_delay {*}$outside -max 2.4 [get_ports gq_grant]
 set_input_delay {*}$outside -min 0.0 [get_ports gq_grant]
-set_output_delay {*}$outside -max 8.1 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
+set_output_delay {*}$outside -max 8.2 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
 set_output_delay {*}$outside -min 0.0 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
 
 # gather return
-set_input_delay {*}$outside -max 6.1 [get_ports {gd_*}]
+set_input_delay {*}$outside -max 7.3 [get_ports {gd_*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {gd_*}]
 
 # accumulator SRAM

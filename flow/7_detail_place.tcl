@@ -1,9 +1,15 @@
 source flow/open.tcl
 
 # ports and electrical repair
-# every port gets a buffer of its own, so the top sees one pin load and one driver
+# every port gets a buffer of its own, so the top sees one pin load and one driver; a level may name a
+# stronger buffer for its outputs
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+buffer_ports -inputs
+if {[info exists ::env(DETAIL_OUTPUT_BUFFER)] && $::env(DETAIL_OUTPUT_BUFFER) ne ""} {
+    buffer_ports -outputs -buffer_cell $::env(DETAIL_OUTPUT_BUFFER)
+} else {
+    buffer_ports -outputs
+}
 with_test_pins_free {repair_design -max_wire_length $::env(DETAIL_MAX_WIRE)}
 
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1

@@ -57,8 +57,8 @@ load_ff = 20
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 6.7]
-output_ns = [0.0, 6.7]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
@@ -66,21 +66,21 @@ load_ff = 20
 [[timing.port]]
 name = "gq_*"
 input_ns = [0.0, 2.4]
-output_ns = [0.0, 8.1]
+output_ns = [0.0, 8.2]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 # The crossbar's mux and the wire from the bank capture flops.
 [[timing.port]]
 name = "gd_*"
-input_ns = [0.0, 6.1]
+input_ns = [0.0, 7.3]
 driver = "sky130_fd_sc_hd__buf_4"
 
 # The geometry unit and the pulse sequencer sit in the top's south band, up to 2 mm of repeated wire away.
 [[timing.port]]
 name = ["geo_*", "ctl_*", "dr_*"]
-input_ns = [0.0, 6.1]
-output_ns = [0.0, 6.8]
+input_ns = [0.0, 6.6]
+output_ns = [0.0, 7.2]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 

@@ -12,16 +12,16 @@ export CTS_MAX_SLEW = 0.23
 # repair after the tree
 # at 10.0 ns repair keeps setup margin in hand at each stage, since routing takes about 0.15 ns of it and
 # flat setup must keep 0.10 ns
-export CTS_SETUP_MARGIN = 0.4
+export CTS_SETUP_MARGIN = 0.5
 export CTS_HOLD_MARGIN = 0.1
 
 # routing
 export ROUTE_LAYER_ADJUSTMENTS = met1 0.3 met2 0.25 met3 0.1 met4 0.1
-export ROUTE_SETUP_MARGIN = 0.3
+export ROUTE_SETUP_MARGIN = 0.5
 export ROUTE_HOLD_MARGIN = 0.1
 export ROUTE_ANTENNA_MARGIN = 30
 export ROUTE_CONGESTION_ITERATIONS = 100
 export ROUTE_DETAIL_ITERATIONS = 64
 
 # the post-route ECO repairs setup to this margin
-ECO_SETUP_MARGIN = 0.12
+ECO_SETUP_MARGIN = 0.15

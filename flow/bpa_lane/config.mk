@@ -31,6 +31,8 @@ export SCAN_BAND_ROWS = 4
 # repair
 # long port nets to the pins are the only ones that reach across the lane
 export DETAIL_MAX_WIRE = 800
+# the request outputs leave their flops through a buf_4, which gives them 0.1 ns more than the smallest buffer
+export DETAIL_OUTPUT_BUFFER = sky130_fd_sc_hd__buf_4
 
 # clocks of the level, for the equivalence check
 export EQUIV_CLOCKS = core_clk

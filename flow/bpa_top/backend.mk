@@ -37,6 +37,9 @@ export CTS_MAX_SKEW = 0.4
 # sign-off holds clock pins to 150 ps at the typical corner; a bound of 0.25 ns at the slow corner gave
 # 158 ps there on leaf nets, and 0.22 ns held every pin
 export CTS_MAX_SLEW = 0.22
+# at 10.0 ns one build joined the root to its two branches by 800 um of wire, at 0.59 ns of slew at the slow
+# corner, so no wire of the tree runs longer than this
+export CTS_BUFFER_DISTANCE = 700
 # at release 1.0 the tree drove each lane's clock pin 0.2 ns earlier than the lane's insertion asked for,
 # and a clkbuf_8 beside the pin made that up; at release 1.2 the tree meets the lanes' views within
 # 0.07 ns, the buffer's 0.33 ns put the lanes' flops 0.27 ns after the top's mean and the skew across both
@@ -58,12 +61,12 @@ export REPAIR_SLEW_MARGIN = 20
 export ECO_SLEW_LIMIT = 0.48
 # at 10.0 ns repair keeps setup margin in hand at each stage, since routing takes some of it and flat setup
 # must keep 0.10 ns
-export CTS_SETUP_MARGIN = 0.4
+export CTS_SETUP_MARGIN = 0.5
 export CTS_HOLD_MARGIN = 0.1
 
 # routing
 export ROUTE_LAYER_ADJUSTMENTS = met1 0.15 met2 0.05 met3 0.05 met4 0 met5 0
-export ROUTE_SETUP_MARGIN = 0.3
+export ROUTE_SETUP_MARGIN = 0.5
 export ROUTE_HOLD_MARGIN = 0.1
 export ROUTE_ANTENNA_MARGIN = 30
 export ROUTE_CONGESTION_ITERATIONS = 100

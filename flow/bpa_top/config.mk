@@ -16,6 +16,8 @@ ADDITIONAL_LIBS_TYPICAL = $(LANE_VIEWS)/bpa_lane_tt_025C_1v80.lib
 
 # synthesis
 export SYNTH_BLACKBOXES = bpa_lane
+# at 10.0 ns the top's synthesis takes more effort, which shortens its paths where the layout misses the clock
+export SYNTH_EFFORT = high
 export SDC_FILE = constraints/bpa_top_func.sdc
 
 # floorplan
