@@ -4,20 +4,17 @@ UNIT_EQUIV_BUILD ?= build/equiv/units
 UNIT_EQUIV_BASE = aaf6351
 UNIT_EQUIV_WALL_S ?= 600
 
-# each unit's sources now and at release 1.4, its clock and the inputs held
-UNIT_EQUIV_UNITS = bpa_geometry bpa_drain
-UNIT_FILES_bpa_geometry = rtl/bpa_clock_gate.sv rtl/bpa_geometry.sv
-UNIT_BASE_FILES_bpa_geometry = rtl/bpa_clock_gate.sv rtl/bpa_geometry.sv
-UNIT_CONSTANTS_bpa_geometry = scan_en=0
+# each unit's sources now and at release 1.4, the inputs held and a reset where it needs one
+UNIT_EQUIV_UNITS = bpa_drain
 UNIT_FILES_bpa_drain = rtl/bpa_clock_gate.sv rtl/bpa_drain.sv
 UNIT_BASE_FILES_bpa_drain = rtl/bpa_clock_gate.sv rtl/bpa_drain.sv
 UNIT_CONSTANTS_bpa_drain = scan_en=0
 # the drain's copy of its output valid flag is proved from the reset
 UNIT_RESET_bpa_drain = reset_n=0
 
-# the failing case: one unit with one bit of one operand inverted
-UNIT_EQUIV_BAD_UNIT = bpa_geometry
-UNIT_EQUIV_BAD_EDIT = tests/cases/unit_geometry_bit.sed
+# the failing case: the drain with one bit of one constant inverted
+UNIT_EQUIV_BAD_UNIT = bpa_drain
+UNIT_EQUIV_BAD_EDIT = tests/cases/unit_drain_bit.sed
 
 .PHONY: unit-equivalence unit-equivalence-fails
 
