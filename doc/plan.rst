@@ -477,57 +477,68 @@ its flops, in the lane's functional constraints. Inputs give the time after
 the clock edge at which the top delivers the signal, and outputs give the time
 that the top needs after the lane's port. The budgets follow what the
 assembled design delivers in flat timing, with at least 0.3 ns to spare on
-the late side, and the integration notes give each group's measured margins.
+the late side, which flat timing's budget check holds, and the integration
+notes give each group's measured margins. The table gives release 1.5's
+budgets at 10.0 ns, with release 1.4's at 12.5 ns beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 50
+   :widths: 22 11 11 11 45
 
    * - Ports
      - Input (ns)
      - Output (ns)
+     - Release 1.4
      - Reason
    * - ``gq_*``
-     - 3.0
-     - 10.5
+     - 2.4
+     - 8.2
+     - 3.0, 10.5
      - The arbiter needs most of cycle 0 at the top, and the lane drives its
-       request flops straight to the port.
+       request flops through a buf_4 to the port; at 8.4 ns synthesis read
+       that path 0.53 ns short and built the whole lane for a slower clock.
    * - ``gd_*``
-     - 7.0
+     - 7.3
      -
+     - 7.0
      - The crossbar's mux and the wire from the bank capture flops to the lane.
    * - ``geo_*``, ``ctl_*``, ``dr_*``
-     - 6.5
-     - 8.5
+     - 6.6
+     - 7.2
+     - 6.5, 8.5
      - The geometry unit and the pulse sequencer sit in the top's south band,
        up to 2 mm of repeated wire from the farthest lane.
    * - ``acc_*`` to the SRAM
      -
+     - 7.2
      - 9.0
      - The wire to the macro, its pin driver and the macro's setup time.
    * - ``acc_dout1``
-     - 8.0
+     - 6.75
      -
-     - Half-cycle path: the falling edge at 6.25 ns, the macro's access time
+     - 8.0
+     - Half-cycle path: the falling edge at 5.0 ns, the macro's access time
        and the wire to capture flops at the lane's south edge.
    * - ``core_rst_n``
-     - 7.5
+     - 6.5
      -
+     - 7.5
      - The released reset leaves the top's synchronizer through the designed
-       reset tree of release 1.4, which delivers it within 6.5 ns. Releases
-       1.2 and 1.3 left it to the flow's repair and budgeted 8.5 ns, because
-       one build of release 1.2's top delivered it at 7.69 ns.
+       reset tree, which delivers it within 5.5 ns. Releases 1.2 and 1.3 left
+       it to the flow's repair and budgeted 8.5 ns, because one build of
+       release 1.2's top delivered it at 7.69 ns.
    * - ``scan_in``, ``scan_out``
-     - 8.0
-     - 8.0
+     - 7.0
+     - 7.0
+     - 8.0, 8.0
      - In functional use the chains run to the top's test pins, whose own
        budget is half the period.
 
 Minimum input delays are 0.0 ns except ``acc_dout1``, whose earliest arrival
-is 5.5 ns: the falling edge plus the macro's fastest access, less the lead of
-the SRAMs' clock over the lane's registers. In scan shift the chains take
-10 ns on each side of the lane, and the read data comes 18.75 ns later than
-in functional use.
+is 4.25 ns at 10.0 ns (5.5 ns at 12.5 ns): the falling edge plus the macro's
+fastest access, less the lead of the SRAMs' clock over the lane's registers.
+In scan shift the chains take 10 ns on each side of the lane, and the read
+data comes 20 ns later than in functional use.
 
 Scan
 ----
@@ -1314,6 +1325,40 @@ class that then still misses is fixed in its unit by the same means, or
 its driver is duplicated, and the record gives the slack before and after
 each change.
 
+What the builds decided
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the image drain's fix went into the RTL. The other two short classes
+closed in the flow, and their RTL fixes were built, measured and left out:
+
+* Image drain. Each output-side register takes its next state for
+  ``img_ready`` high and for ``img_ready`` low from registered state alone,
+  and ``img_ready`` only selects between them. One register is added,
+  ``valid_copy_q``, a copy of ``valid_q`` with the same next-state function
+  that serves the drain's own logic, so that ``valid_q`` drives
+  ``img_valid`` and little else: with about 70 loads on ``valid_q`` the
+  output fell to +0.297 ns. The drain is therefore proved equal to release
+  1.4's from its reset. At global route ``img_ready`` went from -0.914 ns
+  (78 failing endpoints) to +0.218 ns.
+* Geometry unit. Carry-save byte products with parallel-prefix adders,
+  held by keep attributes, took the worst product path at global route only
+  from -0.537 to -0.422 ns, for 4,950 more cells at synthesis, and their
+  proof against release 1.4 did not finish. Release 1.4's RTL with the top's
+  synthesis at high effort and repair margins of 0.5 ns after the tree and
+  at global route ends with +0.30 ns on these paths, so the unit keeps
+  release 1.4's RTL.
+* Interpolation and rotation. Prefix adders in the interpolator and the
+  stepper and a sine table banked by its low address bits, each proved
+  equal to release 1.4's, gave the lane +0.258 ns after routing against
+  +0.255 ns with release 1.4's RTL under the same constraints. What bound
+  the lane was the request outputs' budget: at 8.4 ns synthesis read that
+  path 0.53 ns short and built the whole lane for a slower clock. With the
+  request outputs at 8.2 ns through a buf_4 and repair margins of 0.5 ns,
+  the lane closes on release 1.4's RTL.
+
+The top's clock tree may run no wire longer than 700 um, since one build
+joined the root to its branches by 800 um at 0.59 ns of slew.
+
 Lane budgets, arbitration and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1322,10 +1367,11 @@ assembled top delivers in flat timing, with at least 0.3 ns to spare on the
 late side, and the budget check fails on a lost margin. Until the assembled
 top gives them, they stand at four fifths of release 1.4's. The arbitration
 cycle, from a lane's request flop to the top's registered grant, is split so
-that the lane keeps 1.6 ns from its clock to its ``gq_*`` pins for its
-request flops' clock-to-output and pin drivers, and the top keeps 8.4 ns
+that the lane keeps 1.8 ns from its clock to its ``gq_*`` pins for its
+request flops' clock-to-output and pin drivers, and the top keeps 8.2 ns
 for the wire, the arbiter and the grant register's setup. Both sides meet it
-in one cycle at the trial. The designed reset tree delivers the released
+in one cycle. The trial's split of 1.6 and 8.4 ns left the lane short, as
+the section above says. The designed reset tree delivers the released
 core reset to every lane pin within 5.5 ns at the slow corner, which its
 stage and the reset report now hold, and the lane's reset budget is 6.5 ns,
 which leaves the lane 3.1 ns for its own distribution and recovery.
