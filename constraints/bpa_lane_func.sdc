@@ -31,11 +31,11 @@ set_input_delay {*}$outside -max 6.5 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$outside -max 2.4 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
-# in functional use the chains run to the top's test pins, whose own budget is half the period; the lane's
-# budgets keep 0.3 ns above what the assembled top delivers, as the other ports' do
-set_input_delay {*}$outside -max 7.0 [get_ports {scan_in[*]}]
+# in functional use the chains run to the top's test pins, whose own budget is half the period, so the
+# lane's follows the grade's period, 7.0 ns at 10.0 ns, 0.3 ns or more above what the assembled top delivers
+set_input_delay {*}$outside -max [expr {$core_period / 2 + 2.0}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 7.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {$core_period / 2 + 2.0}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # geometry load, pulse control and drain pacing
@@ -62,8 +62,8 @@ set_input_delay {*}$outside -min 0.0 [get_ports {gd_*}]
 set_output_delay {*}$outside -max 7.2 [get_ports {acc_csb0 acc_web0 acc_addr0[*] acc_din0[*] acc_csb1 acc_addr1[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {acc_csb0 acc_web0 acc_addr0[*] acc_din0[*] acc_csb1 acc_addr1[*]}]
 
-# read data leaves the macro after the falling edge, so its earliest arrival is the fall at 5.0 ns plus
+# read data leaves the macro after the falling edge, so its earliest arrival is the fall at half the period plus
 # the fastest access, less the lead of the SRAMs' clock over the lane's registers, and its latest leaves
 # the wire to the capture flops at the south edge
-set_input_delay {*}$outside -max 6.75 [get_ports {acc_dout1[*]}]
-set_input_delay {*}$outside -min 4.25 [get_ports {acc_dout1[*]}]
+set_input_delay {*}$outside -max [expr {$core_period / 2 + 1.75}] [get_ports {acc_dout1[*]}]
+set_input_delay {*}$outside -min [expr {$core_period / 2 - 0.75}] [get_ports {acc_dout1[*]}]

@@ -38,7 +38,7 @@ set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # geometry load, pulse control and drain pacing
-set_input_delay {*}$outside -max 6.5 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
+set_input_delay {*}$outside -max 6.6 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {geo_* ctl_start ctl_first ctl_void dr_*}]
 set_output_delay {*}$outside -max 8.5 [get_ports {ctl_busy ctl_done}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ctl_busy ctl_done}]
@@ -50,7 +50,7 @@ set_output_delay {*}$outside -max 10.5 [get_ports {gq_valid gq_bin[*] gq_lo gq_h
 set_output_delay {*}$outside -min 0.0 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
 
 # gather return
-set_input_delay {*}$outside -max 7.0 [get_ports {gd_*}]
+set_input_delay {*}$outside -max 7.3 [get_ports {gd_*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {gd_*}]
 
 # accumulator SRAM

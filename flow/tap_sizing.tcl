@@ -345,6 +345,9 @@ set exempt {}
 set added_area 0
 if {[dict size $control]} {
     set tap_slew $::env(SPARE_TAP_SLEW)
+    # after the spare stage the sizing aims 2% under the limit, since the spare report's reading on the final
+    # parasitics put one gate 1 ps over where the ECO stage's own read met it
+    set tap_aim [expr {$tap_stage eq "6_scan_stitch" ? $tap_slew : 0.98 * $tap_slew}]
     set slow [sta::find_corner slow]
     set buffer ""
     foreach entry $::env(SPARE_GROUP) {
@@ -370,7 +373,7 @@ if {[dict size $control]} {
         dict for {inst flag} $control {
             if {[is_clock_cell $inst] || [$inst findITerm CLK] ne "NULL" || [dict exists $unmet $inst] \
                 || [dict exists $exempt $inst] || [string match spare_* [$inst getName]] || [tap_buffered $inst] \
-                || [tap_slew_of $inst $tap_length] <= $tap_slew} continue
+                || [tap_slew_of $inst $tap_length] <= $tap_aim} continue
             set master [$inst getMaster]
             set drives [drives_of [$master getName]]
             set found ""
@@ -383,7 +386,7 @@ if {[dict size $control]} {
             if {![$inst isDoNotTouch] && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
                 foreach other [lrange $drives [expr {[lsearch -exact $drives [$master getName]] + 1}] end] {
                     $inst swapMaster [[ord::get_db] findMaster $other]
-                    if {[tap_slew_of $inst $tap_length] <= $tap_slew} {
+                    if {[tap_slew_of $inst $tap_length] <= $tap_aim} {
                         set found $other
                         break
                     }
@@ -426,7 +429,7 @@ if {[dict size $control]} {
         # flops are buffered only after the spare stage, since repair buffers most of their long nets first
         set flop [expr {[$inst findITerm CLK] ne "NULL"}]
         if {![dict exists $unmet $inst] && (!$flop || $tap_stage eq "6_scan_stitch" \
-            || [tap_slew_of $inst $tap_length] <= $tap_slew)} continue
+            || [tap_slew_of $inst $tap_length] <= $tap_aim)} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             set net [$iterm getNet]

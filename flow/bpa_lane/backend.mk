@@ -4,10 +4,11 @@
 export CLOCK_NAME = core_clk
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # at the slow corner one clkbuf_16 stage takes about 0.4 ns, so the tree is built of them alone and its
-# leaves aim at 230 ps, which is near 150 ps at the typical corner
+# leaves aim at 220 ps, since at 230 ps the 10.0 ns layout put 30 clock pins at up to 153.7 ps at the typical
+# corner, over its 150 ps
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW = 0.25
-export CTS_MAX_SLEW = 0.23
+export CTS_MAX_SLEW = 0.22
 
 # repair after the tree
 # at 10.0 ns repair keeps setup margin in hand at each stage, since routing takes about 0.15 ns of it and

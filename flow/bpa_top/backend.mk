@@ -101,6 +101,8 @@ export FLAT_LANE_SDC = constraints/bpa_lane_func.sdc
 FLAT_RUN ?= release-1.5
 FLAT_ENVIRONMENT ?=
 FLAT_MODES = $(foreach sdc,$(SDC_MODES),$(lastword $(subst _, ,$(basename $(notdir $(sdc))))))
+# the reports of flat timing, apart for the 80 MHz grade
+FLAT_REPORTS ?= $(REPORT_DIR)
 FLAT_CLOCK_REPORT ?= doc/clock_report_1.5.rst
 FLAT_RESET_REPORT ?= doc/reset_report.rst
 
@@ -109,7 +111,7 @@ FLAT_RESET_REPORT ?= doc/reset_report.rst
 FLAT_80_REPORTS = $(REPORT_DIR)/grade_80
 flat-timing-80:
 	@mkdir -p $(FLAT_80_REPORTS)
-	$(MAKE) --no-print-directory flat-timing FLAT_ENVIRONMENT=CORE_PERIOD=12.5 REPORT_DIR=$(FLAT_80_REPORTS) \
+	$(MAKE) --no-print-directory flat-timing FLAT_ENVIRONMENT=CORE_PERIOD=12.5 FLAT_REPORTS=$(FLAT_80_REPORTS) \
 	    FLAT_RUN=$(FLAT_RUN)-80mhz FLAT_CLOCK_REPORT=$(FLAT_80_REPORTS)/clock_report.rst \
 	    FLAT_RESET_REPORT=$(FLAT_80_REPORTS)/reset_report.rst
 
@@ -120,20 +122,20 @@ $(BUILD)/$(FINAL_STAGE).v: $(BUILD)/$(FINAL_STAGE).odb flow/bpa_top/netlist.tcl
 flat-timing: $(BUILD)/$(FINAL_STAGE).v $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) $(FLAT_LANE_NETLIST) \
     $(FLAT_LANE_SPEF_SLOW) $(FLAT_LANE_SPEF_FAST) $(FLAT_LANE_SDC) flow/bpa_top/flat_timing.tcl \
     scripts/clock_report.py scripts/lane_budgets.py scripts/reset_report.py
-	@mkdir -p $(REPORT_DIR)
+	@mkdir -p $(FLAT_REPORTS)
 	@status=0; for sdc in $(SDC_MODES); do \
 	    mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
-	    $(FLAT_ENVIRONMENT) FLAT_SDC=$$sdc FLAT_MODE=$$mode $(PNR_RUN) flow/bpa_top/flat_timing.tcl \
-	        > $(REPORT_DIR)/flat_timing.$$mode.log 2>&1 || status=1; \
-	    grep -E '^(PASS|FAIL|[0-9]+ failed)|ERROR|Error' $(REPORT_DIR)/flat_timing.$$mode.log; \
+	    $(FLAT_ENVIRONMENT) REPORT_DIR=$(FLAT_REPORTS) FLAT_SDC=$$sdc FLAT_MODE=$$mode $(PNR_RUN) flow/bpa_top/flat_timing.tcl \
+	        > $(FLAT_REPORTS)/flat_timing.$$mode.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|[0-9]+ failed)|ERROR|Error' $(FLAT_REPORTS)/flat_timing.$$mode.log; \
 	done; \
 	python3 scripts/clock_report.py --run $(FLAT_RUN) --level $(LEVEL) --output $(FLAT_CLOCK_REPORT) \
-	    $(foreach mode,$(FLAT_MODES),--figures $(mode) $(REPORT_DIR)/flat_timing.$(mode).clock_figures.txt) \
+	    $(foreach mode,$(FLAT_MODES),--figures $(mode) $(FLAT_REPORTS)/flat_timing.$(mode).clock_figures.txt) \
 	    || status=1; \
-	python3 scripts/lane_budgets.py --spare $(LANE_BUDGET_SPARE) --output $(REPORT_DIR)/lane_budgets.rst \
-	    $(REPORT_DIR)/flat_timing.func.lane_budgets.txt || status=1; \
+	python3 scripts/lane_budgets.py --spare $(LANE_BUDGET_SPARE) --output $(FLAT_REPORTS)/lane_budgets.rst \
+	    $(FLAT_REPORTS)/flat_timing.func.lane_budgets.txt || status=1; \
 	python3 scripts/reset_report.py --run $(FLAT_RUN) --limit $(RESET_MAX_ARRIVAL) --output $(FLAT_RESET_REPORT) \
-	    $(REPORT_DIR)/flat_timing.func.reset_figures.txt || status=1; \
+	    $(FLAT_REPORTS)/flat_timing.func.reset_figures.txt || status=1; \
 	exit $$status
 
 # the reset report must refuse figures whose reset reaches a lane after the tree's target, and a
