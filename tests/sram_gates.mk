@@ -93,7 +93,7 @@ endef
 .PHONY: sram-toggle-rates sram-toggle-rates-fails
 sram-toggle-rates:
 	$(call sram_rates_run,$(SRAM_RATES_BUILD),$(XPROP_RTL))
-	python3 tests/sram_gates/toggle_table.py $(SRAM_RATES_BUILD)/workload.0.log $(SRAM_RATES_TABLE)
+	python3 tests/sram_gates/toggle_table.py --period-ns $(BENCH_PERIOD) $(SRAM_RATES_BUILD)/workload.0.log $(SRAM_RATES_TABLE)
 
 # the table must fail on a log that lacks one pin's counts, and on a wrapper whose port 0 pin takes the clock
 # past its gate
@@ -102,14 +102,14 @@ sram-toggle-rates-fails: sram-toggle-rates
 	@mkdir -p $(SRAM_UNGATED_BUILD)
 	@sed -f tests/cases/sram_rates_line_lost.sed $(SRAM_RATES_BUILD)/workload.0.log > $(SRAM_BUILD)/line_lost.log
 	@if cmp -s $(SRAM_RATES_BUILD)/workload.0.log $(SRAM_BUILD)/line_lost.log; then echo "sram: the line_lost edit changed nothing"; exit 1; fi
-	@if python3 tests/sram_gates/toggle_table.py $(SRAM_BUILD)/line_lost.log $(SRAM_BUILD)/line_lost.rst \
+	@if python3 tests/sram_gates/toggle_table.py --period-ns $(BENCH_PERIOD) $(SRAM_BUILD)/line_lost.log $(SRAM_BUILD)/line_lost.rst \
 	    > $(SRAM_BUILD)/line_lost.out 2>&1; then echo "sram: the table passed a log without acc_bank2 port 1"; exit 1; fi
 	@grep 'no count of acc_bank2 port 1' $(SRAM_BUILD)/line_lost.out
 	@sed -f tests/cases/sram_port0_ungated.sed $(SRAM_FILE) > $(SRAM_UNGATED_BUILD)/$(notdir $(SRAM_FILE))
 	@if cmp -s $(SRAM_FILE) $(SRAM_UNGATED_BUILD)/$(notdir $(SRAM_FILE)); then echo "sram: the ungated edit changed nothing"; exit 1; fi
 	@$(call sram_rates_run,$(SRAM_UNGATED_BUILD),$(patsubst $(SRAM_FILE),$(SRAM_UNGATED_BUILD)/$(notdir $(SRAM_FILE)),$(XPROP_RTL))) \
 	    > $(SRAM_UNGATED_BUILD).log 2>&1 || { echo "sram: the ungated copy's bench failed"; tail -5 $(SRAM_UNGATED_BUILD).log; exit 1; }
-	@if python3 tests/sram_gates/toggle_table.py $(SRAM_UNGATED_BUILD)/workload.0.log $(SRAM_UNGATED_BUILD)/table.rst \
+	@if python3 tests/sram_gates/toggle_table.py --period-ns $(BENCH_PERIOD) $(SRAM_UNGATED_BUILD)/workload.0.log $(SRAM_UNGATED_BUILD)/table.rst \
 	    > $(SRAM_BUILD)/ungated.out 2>&1; then echo "sram: the table passed an ungated pin"; exit 1; fi
 	@grep 'not clocked by its gate' $(SRAM_BUILD)/ungated.out
 	@echo "the toggle table fails a missing count and an ungated pin, as it must"

@@ -3,7 +3,8 @@ import argparse
 import re
 import sys
 
-PIN_POWER_MW = 2.21
+# the macro's typical Liberty charges each clock pin 13.8 pJ an edge, two edges a cycle
+PIN_ENERGY_PJ = 13.8
 BANKS = [f"line_bank{b}" for b in range(4)] + [f"acc_bank{b}" for b in range(4)]
 PROBE_LINE = re.compile(
     r"^sram probe: \S*\.u_(\w+)\.clock_probe port (\d) cycles (\d+) gate edges (\d+) pin edges (\d+) "
@@ -19,7 +20,9 @@ def fail(message):
 parser = argparse.ArgumentParser()
 parser.add_argument("log")
 parser.add_argument("table")
+parser.add_argument("--period-ns", type=float, required=True, help="the workload's core clock period")
 arguments = parser.parse_args()
+PIN_POWER_MW = 2 * PIN_ENERGY_PJ / arguments.period_ns
 
 counts = {}
 with open(arguments.log) as log:
@@ -63,9 +66,11 @@ lines = [
     "===============================",
     "",
     "Each macro clock pin's rising edges on the workload run are set against its port's accesses, the line",
-    "banks' extra edges that fall outside an access, and the edges in reset. The saving takes 2.21 mW for a",
-    "pin that never toggles, from the macro's typical Liberty, so it is an estimate. The table is written by",
-    "``make sram-toggle-rates`` (tests/sram_gates/toggle_table.py) and is not edited by hand.",
+    "banks' extra edges that fall outside an access, and the edges in reset, with the core clock at "
+    f"{arguments.period_ns:g} ns. The",
+    f"saving takes {PIN_POWER_MW:.2f} mW for a pin that never toggles, from the macro's typical Liberty, so it is an "
+    "estimate. The table",
+    "is written by ``make sram-toggle-rates`` (tests/sram_gates/toggle_table.py) and is not edited by hand.",
     "",
     rule,
     "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(),
