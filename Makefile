@@ -303,7 +303,7 @@ SIGNOFF_STEPS = lane-views top-views lane-signoff-run top-signoff-run top-flat-t
     lane-spare-report-fails top-spare-report-fails lane-lef-check top-lef-check revision-cells-all \
     top-revision-geometry top-revision-geometry-fails sram-toggle-rates sram-toggle-rates-fails \
     sram-extra-edge-fails sram-gate-assertion-fails sram-open-assertion-fails register-gate-assertion-fails \
-    register-activity mutant-equivalence unit-equivalence unit-equivalence-fails top-flat-timing-80 top-power-80 \
+    register-activity mutant-equivalence unit-equivalence unit-equivalence-fails top-flat-timing-80 lane-power-80 top-power-80 \
     top-metal-eco-exercise top-metal-eco-exercise-frozen top-metal-eco-exercise-fails lane-eco-exercise top-eco-exercise
 .PHONY: signoff signoff-run
 # the release bars hold, so that an open item fails

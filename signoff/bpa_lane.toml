@@ -1,27 +1,15 @@
-include = "signoff/bpa_lane.limits.toml"
+# the speed grade's modes and goals come from a file of their own
+include = ["signoff/bpa_lane.limits.toml", "signoff/bpa_lane_$grade.toml"]
 design = "designs/bpa_lane.json"
 
-# release 1.5's goals: the 100 MHz grade, and its power on the workload at the typical corner, the lane
-[[goal]]
-figure = "period_ns"
-max = 10.0
-
-[[goal]]
-figure = "power_mw"
-max = 12.0
+# the speed grade, 100mhz for the release and 80mhz for the power of the same layout at 12.5 ns
+[vars]
+grade = "100mhz"
 
 [files]
 synth = "build/bpa_lane/1_synth.v"
 def = "build/bpa_lane/12_eco.def"
 gds = "build/bpa_lane/views/bpa_lane.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bpa_lane_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bpa_lane_shift.sdc"]
 
 # Port budgets from the lane timing budget of the specification, counted from the lane's own mean clock
 # arrival. Inputs are driven by a buf_4 at the top and outputs see one buffer input and a short wire.
