@@ -1,9 +1,10 @@
 """Table of path classes from the PATH lines of flow/path_classes.tcl.
 
-usage: path_classes.py LEVEL=LOG [LEVEL=LOG ...]
+usage: path_classes.py [--named] LEVEL=LOG [LEVEL=LOG ...]
 
 Each class gives its endpoints listed, the failing ones, the worst slack and the worst path, as a table of
-reStructuredText. A log without PATH lines or without its worst slack line fails.
+reStructuredText; --named leaves out the other endpoints, which are grouped by their unit. A log without PATH
+lines or without its worst slack line fails.
 """
 import re
 import sys
@@ -39,17 +40,19 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) < 2:
+    named = "--named" in sys.argv[1:]
+    arguments = [argument for argument in sys.argv[1:] if argument != "--named"]
+    if not arguments:
         sys.exit(__doc__)
     print(".. list-table::")
     print("   :header-rows: 1")
     print("   :widths: 14 18 9 8 9 42")
     print()
     rows = [("Level and stage", "Class", "Endpoints", "Failing", "Worst (ns)", "Worst path")]
-    for argument in sys.argv[1:]:
+    for argument in arguments:
         level, path = argument.split("=", 1)
         classes, worst = read(path)
-        names = [name for name in ORDER if name in classes] + sorted(set(classes) - set(ORDER))
+        names = [name for name in ORDER if name in classes] + ([] if named else sorted(set(classes) - set(ORDER)))
         for name in names:
             entry = classes[name]
             slack, start, end = entry["worst"]
