@@ -16,10 +16,13 @@ port budgets were four fifths of release 1.4's, and the top read release
 1.4's lane views. The table gives each path class at detailed placement
 (before the clock tree, clocks ideal) and at global route (after the clock
 tree and the reset tree), from ``flow/path_classes.tcl`` with every
-endpoint within 20 ns and ``scripts/path_classes.py``. Endpoints counts
-each endpoint once, at its worst path. Classes that the table does not
-name had no endpoint at that level. The other classes are named by the unit
-of their endpoint.
+endpoint within 20 ns and ``scripts/path_classes.py --named``. Endpoints
+counts each endpoint once, at its worst path. A class named under "none
+listed" has no endpoint at that level, and endpoints of no named class (the
+register file, the line loader, the pass-through stations, the SRAM address
+pins and the rest) are left out; at global route the closest of them kept
++0.750 ns at the top (the sequencer) and +0.481 ns in the lane (the
+accumulator).
 
 .. list-table::
    :header-rows: 1
@@ -74,24 +77,6 @@ of their endpoint.
      - +1.364
      - ``core_rst_n`` to ``u_fetch.entry_low_data[0][2]$_DFF_PN0_/RESET_B``
    * - lane, placed
-     - other
-     - 8
-     - 0
-     - +7.449
-     - ``u_accumulator.context_pop[7]$_DFFE_PN0P_/Q`` to ``spare_core_0_4_flop1/SCD``
-   * - lane, placed
-     - other u accumulator
-     - 238
-     - 0
-     - +0.312
-     - ``u_accumulator.context_add[1]$_DFFE_PN0P_/Q`` to ``u_accumulator.acc_din0[27]$_DFFE_PN0P_/D``
-   * - lane, placed
-     - other u fetch
-     - 372
-     - 0
-     - +3.709
-     - ``u_fetch.read_pointer[0]$_DFFE_PN0P_/Q`` to ``u_fetch.read_pointer[1]$_DFFE_PN0P_/D``
-   * - lane, placed
      - none listed
      -
      -
@@ -145,24 +130,6 @@ of their endpoint.
      - 0
      - +0.814
      - ``core_rst_n`` to ``u_fetch.entry_low_data[2][29]$_DFF_PN0_/RESET_B``
-   * - lane, global route
-     - other
-     - 8
-     - 0
-     - +7.540
-     - ``u_accumulator.context_pop[7]$_DFFE_PN0P_/Q`` to ``spare_core_0_4_flop1/SCD``
-   * - lane, global route
-     - other u accumulator
-     - 238
-     - 0
-     - +0.481
-     - ``u_accumulator.step[6]$_DFF_PN0_/Q`` to ``u_accumulator.acc_din0[27]$_DFFE_PN0P_/D``
-   * - lane, global route
-     - other u fetch
-     - 372
-     - 0
-     - +3.849
-     - ``u_fetch.read_pointer[0]$_DFFE_PN0P_/Q`` to ``u_fetch.read_pointer[1]$_DFFE_PN0P_/D``
    * - lane, global route
      - none listed
      -
@@ -224,90 +191,6 @@ of their endpoint.
      - -1.063
      - ``u_core_reset_sync.stage2$_DFF_PN0_/Q`` to ``u_lane3/core_rst_n``
    * - top, placed
-     - other
-     - 134
-     - 0
-     - +2.999
-     - ``spare_east3_0_0_flop0/Q`` to ``spare_west3_0_0_flop1/SCD``
-   * - top, placed
-     - other u apb
-     - 35
-     - 0
-     - +7.847
-     - ``u_registers.rdata_q[3]$_DFF_P_/Q`` to ``u_apb.prdata_q[3]$_DFF_PN0_/D``
-   * - top, placed
-     - other u core reset sync
-     - 3
-     - 0
-     - +8.174
-     - ``u_registers.rdata_q[12]$_DFF_P_/Q`` to ``u_core_reset_sync.stage2$_DFF_PN0_/SCD``
-   * - top, placed
-     - other u drain
-     - 1191
-     - 0
-     - +2.433
-     - ``u_core_reset_sync.stage2$_DFF_PN0_/Q`` to ``u_drain.g_pixel[1].u_gate.u_cell/GATE``
-   * - top, placed
-     - other u gather
-     - 248
-     - 0
-     - +6.436
-     - ``u_sequencer.read_half_q$_DFFE_PN0P_/Q`` to ``u_gather.bank_addr_q[26]$_DFF_PN0_/D``
-   * - top, placed
-     - other u line bank0
-     - 52
-     - 0
-     - +6.978
-     - ``u_gather.bank_addr_q[1]$_DFF_PN0_/Q`` to ``u_line_bank0.u_macro/addr1[1]``
-   * - top, placed
-     - other u line bank1
-     - 52
-     - 0
-     - +7.522
-     - ``u_gather.bank_addr_q[16]$_DFF_PN0_/Q`` to ``u_line_bank1.u_macro/addr1[7]``
-   * - top, placed
-     - other u line bank2
-     - 52
-     - 0
-     - +6.941
-     - ``u_gather.bank_addr_q[24]$_DFF_PN0_/Q`` to ``u_line_bank2.u_macro/addr1[6]``
-   * - top, placed
-     - other u line bank3
-     - 52
-     - 0
-     - +6.642
-     - ``u_gather.bank_addr_q[34]$_DFF_PN0_/Q`` to ``u_line_bank3.u_macro/addr1[7]``
-   * - top, placed
-     - other u line loader
-     - 226
-     - 0
-     - +5.330
-     - ``spare_west3_1_0_flop0/Q`` to ``u_line_loader.bank_addr_q[32]$_DFF_PN0_/SCD``
-   * - top, placed
-     - other u pt station0
-     - 128
-     - 0
-     - +7.759
-     - ``spare_north_1_2_flop1/Q`` to ``u_pt_station0.data_q[23]$_DFF_P_/SCD``
-   * - top, placed
-     - other u pt station1
-     - 256
-     - 0
-     - +7.148
-     - ``spare_north_1_6_flop1/Q`` to ``u_pt_station1.data_q[68]$_DFF_P_/SCD``
-   * - top, placed
-     - other u registers
-     - 410
-     - 0
-     - +1.497
-     - ``u_sequencer.cycles_q[1]$_DFFE_PN0P_/Q`` to ``u_registers.run_q$_DFF_PN0_/D``
-   * - top, placed
-     - other u sequencer
-     - 132
-     - 0
-     - +0.235
-     - ``u_sequencer.pulse_count_q[1]$_DFFE_PN0P_/Q`` to ``u_sequencer.drain_start_q$_DFF_PN0_/D``
-   * - top, placed
      - none listed
      -
      -
@@ -367,90 +250,6 @@ of their endpoint.
      - 0
      - +0.620
      - ``u_core_reset_sync.stage2$_DFF_PN0_/Q`` to ``u_lane3/core_rst_n``
-   * - top, global route
-     - other
-     - 267
-     - 0
-     - +3.266
-     - ``spare_east3_0_0_flop0/Q`` to ``spare_west3_0_0_flop1/SCD``
-   * - top, global route
-     - other u apb
-     - 35
-     - 0
-     - +7.865
-     - ``u_registers.rdata_q[3]$_DFF_P_/Q`` to ``u_apb.prdata_q[3]$_DFF_PN0_/D``
-   * - top, global route
-     - other u core reset sync
-     - 3
-     - 0
-     - +8.033
-     - ``u_registers.rdata_q[12]$_DFF_P_/Q`` to ``u_core_reset_sync.stage2$_DFF_PN0_/SCD``
-   * - top, global route
-     - other u drain
-     - 1191
-     - 0
-     - +2.858
-     - ``u_drain.credit_q[1]$_DFF_PN1_/Q`` to ``u_drain.index_q[9]$_DFFE_PN0P_/D``
-   * - top, global route
-     - other u gather
-     - 250
-     - 0
-     - +4.874
-     - ``u_gather.grant_q[0]$_DFF_PN0_/Q`` to ``u_gather.pointer_q[1]$_DFF_PN0_/D``
-   * - top, global route
-     - other u line bank0
-     - 52
-     - 0
-     - +6.416
-     - ``u_gather.bank_addr_q[6]$_DFF_PN0_/Q`` to ``u_line_bank0.u_macro/addr1[6]``
-   * - top, global route
-     - other u line bank1
-     - 52
-     - 0
-     - +7.274
-     - ``u_line_loader.bank_din_q[63]$_DFF_P_/Q`` to ``u_line_bank1.u_macro/din0[31]``
-   * - top, global route
-     - other u line bank2
-     - 52
-     - 0
-     - +6.827
-     - ``u_gather.bank_addr_q[23]$_DFF_PN0_/Q`` to ``u_line_bank2.u_macro/addr1[5]``
-   * - top, global route
-     - other u line bank3
-     - 52
-     - 0
-     - +6.486
-     - ``u_gather.bank_addr_q[31]$_DFF_PN0_/Q`` to ``u_line_bank3.u_macro/addr1[4]``
-   * - top, global route
-     - other u line loader
-     - 226
-     - 0
-     - +5.688
-     - ``spare_west3_1_0_flop0/Q`` to ``u_line_loader.bank_addr_q[32]$_DFF_PN0_/SCD``
-   * - top, global route
-     - other u pt station0
-     - 128
-     - 0
-     - +6.622
-     - ``u_pt_station1.data_q[10]$_DFF_P_/Q`` to ``u_pt_station0.data_q[13]$_DFF_P_/SCD``
-   * - top, global route
-     - other u pt station1
-     - 256
-     - 0
-     - +6.584
-     - ``u_pt_station0.data_q[94]$_DFF_P_/Q`` to ``u_pt_station1.data_q[94]$_DFF_P_/D``
-   * - top, global route
-     - other u registers
-     - 410
-     - 0
-     - +1.276
-     - ``u_sequencer.cycles_q[1]$_DFFE_PN0P_/Q`` to ``u_registers.run_q$_DFF_PN0_/D``
-   * - top, global route
-     - other u sequencer
-     - 165
-     - 0
-     - +0.750
-     - ``u_sequencer.pulse_count_q[1]$_DFFE_PN0P_/Q`` to ``u_sequencer.drain_start_q$_DFF_PN0_/D``
    * - top, global route
      - none listed
      -
