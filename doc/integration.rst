@@ -90,7 +90,8 @@ must stay within what the 3% leaves.
 Clocks
 ------
 
-``core_clk`` runs at 80 MHz in functional use and ``apb_clk`` at 25 MHz,
+``core_clk`` runs at up to 100 MHz in functional use from release 1.5 (80 MHz
+before) and ``apb_clk`` at 25 MHz,
 asynchronous to it. Both run at 20 MHz in scan shift. The block's own trees
 take, from each clock pin to its registers and macro clock pins:
 
@@ -173,8 +174,8 @@ signs are turned so that a smaller figure is again the kinder one. The margin
 is the budget less the delivered figure, so it is positive where the
 assembled design is kinder than the lane's constraints assume. Each row gives
 the worst pin over the four lanes. The table is written by
-``make LEVEL=bpa_top flat-timing`` (scripts/lane_budgets.py) from the
-release run.
+``make LEVEL=bpa_top flat-timing`` (scripts/lane_budgets.py), here from
+release 1.5's recorded build at 10.0 ns.
 
 .. list-table:: Lane port budgets in the assembled design (ns)
    :header-rows: 1
@@ -192,25 +193,25 @@ release run.
    * - ``core_rst_n``
      - in
      - max, slow
-     - 7.500
-     - 5.581
-     - 1.919
-     - ``u_lane0``
+     - 6.500
+     - 4.727
+     - 1.773
+     - ``u_lane3``
      - ``core_rst_n``
      - none
    * - ``core_rst_n``
      - in
      - min, fast
      - 0.000
-     - -0.782
-     - 0.782
-     - ``u_lane2``
+     - -0.734
+     - 0.734
+     - ``u_lane1``
      - ``core_rst_n``
      - none
    * - ``scan_en``
      - in
      - max, slow
-     - 3.000
+     - 2.400
      - untimed
      - untimed
      - none
@@ -228,10 +229,10 @@ release run.
    * - ``scan_in[*]``
      - in
      - max, slow
-     - 8.000
-     - 7.647
-     - 0.353
-     - ``u_lane1``
+     - 7.000
+     - 6.423
+     - 0.577
+     - ``u_lane0``
      - ``scan_in[0]``
      - none
    * - ``scan_in[*]``
@@ -241,50 +242,50 @@ release run.
      - -0.110
      - 0.110
      - ``u_lane3``
-     - ``scan_in[0]``
+     - ``scan_in[1]``
      - none
    * - ``scan_out[*]``
      - out
      - max, slow
-     - 8.000
-     - 7.618
-     - 0.382
-     - ``u_lane1``
+     - 7.000
+     - 6.342
+     - 0.658
+     - ``u_lane2``
      - ``scan_out[1]``
      - none
    * - ``scan_out[*]``
      - out
      - min, fast
      - 0.000
-     - -0.291
-     - 0.291
+     - -0.240
+     - 0.240
      - ``u_lane0``
      - ``scan_out[0]``
      - none
    * - ``geo_*``, ``ctl_start``, ``ctl_first``, ``ctl_void``, ``dr_*``
      - in
      - max, slow
-     - 6.500
-     - 5.610
-     - 0.890
+     - 6.600
+     - 6.152
+     - 0.448
      - ``u_lane3``
-     - ``geo_data[6]``
+     - ``geo_data[1]``
      - none
    * - ``geo_*``, ``ctl_start``, ``ctl_first``, ``ctl_void``, ``dr_*``
      - in
      - min, fast
      - 0.000
-     - -0.032
-     - 0.032
-     - ``u_lane1``
-     - ``geo_valid``
+     - -0.154
+     - 0.154
+     - ``u_lane3``
+     - ``dr_pixel[0]``
      - none
    * - ``ctl_busy``, ``ctl_done``
      - out
      - max, slow
-     - 8.500
-     - 6.866
-     - 1.634
+     - 7.200
+     - 6.232
+     - 0.968
      - ``u_lane3``
      - ``ctl_done``
      - ``ctl_busy`` unconstrained in every lane
@@ -292,17 +293,17 @@ release run.
      - out
      - min, fast
      - 0.000
-     - -0.387
-     - 0.387
+     - -0.294
+     - 0.294
      - ``u_lane1``
      - ``ctl_done``
      - ``ctl_busy`` unconstrained in every lane
    * - ``gq_grant``
      - in
      - max, slow
-     - 3.000
-     - 1.104
-     - 1.896
+     - 2.400
+     - 1.181
+     - 1.219
      - ``u_lane3``
      - ``gq_grant``
      - none
@@ -310,88 +311,88 @@ release run.
      - in
      - min, fast
      - 0.000
-     - -0.067
-     - 0.067
-     - ``u_lane1``
+     - -0.148
+     - 0.148
+     - ``u_lane2``
      - ``gq_grant``
      - none
    * - ``gq_valid``, ``gq_bin[*]``, ``gq_lo``, ``gq_hi``
      - out
      - max, slow
-     - 10.500
-     - 9.085
-     - 1.415
+     - 8.200
+     - 7.410
+     - 0.790
      - ``u_lane0``
-     - ``gq_bin[3]``
+     - ``gq_bin[1]``
      - none
    * - ``gq_valid``, ``gq_bin[*]``, ``gq_lo``, ``gq_hi``
      - out
      - min, fast
      - 0.000
-     - -0.152
-     - 0.152
+     - -0.017
+     - 0.017
      - ``u_lane1``
      - ``gq_bin[0]``
      - none
    * - ``gd_*``
      - in
      - max, slow
-     - 7.000
-     - 5.850
-     - 1.150
+     - 7.300
+     - 6.174
+     - 1.126
      - ``u_lane3``
-     - ``gd_lo[23]``
+     - ``gd_lo[25]``
      - none
    * - ``gd_*``
      - in
      - min, fast
      - 0.000
-     - -0.064
-     - 0.064
-     - ``u_lane1``
+     - -0.146
+     - 0.146
+     - ``u_lane2``
      - ``gd_valid``
      - none
    * - ``acc_csb0``, ``acc_web0``, ``acc_addr0[*]``, ``acc_din0[*]``, ``acc_csb1``, ``acc_addr1[*]``
      - out
      - max, slow
-     - 9.000
-     - 1.970
-     - 7.030
-     - ``u_lane0``
-     - ``acc_din0[8]``
+     - 7.200
+     - 2.468
+     - 4.732
+     - ``u_lane3``
+     - ``acc_din0[31]``
      - none
    * - ``acc_csb0``, ``acc_web0``, ``acc_addr0[*]``, ``acc_din0[*]``, ``acc_csb1``, ``acc_addr1[*]``
      - out
      - min, fast
      - 0.000
-     - -0.230
-     - 0.230
+     - -0.110
+     - 0.110
      - ``u_lane1``
      - ``acc_csb1``
      - none
    * - ``acc_dout1[*]``
      - in
      - max, slow
-     - 8.000
-     - 6.507
-     - 1.493
+     - 6.750
+     - 5.862
+     - 0.888
      - ``u_lane1``
-     - ``acc_dout1[15]``
+     - ``acc_dout1[31]``
      - none
    * - ``acc_dout1[*]``
      - in
      - min, fast
-     - -5.500
-     - -6.412
-     - 0.912
-     - ``u_lane2``
-     - ``acc_dout1[23]``
+     - -4.250
+     - -5.138
+     - 0.888
+     - ``u_lane3``
+     - ``acc_dout1[19]``
      - none
 
 At the other corner the margin is smaller for these groups:
 
-- ``acc_dout1[*]``, max side, fast corner: delivered 6.648 ns, margin 1.352 ns (``u_lane1/acc_dout1[15]``)
-- ``acc_dout1[*]``, min side, slow corner: delivered -6.048 ns, margin 0.548 ns (``u_lane2/acc_dout1[23]``)
+- ``acc_csb0``, ``acc_web0``, ``acc_addr0[*]``, ``acc_din0[*]``, ``acc_csb1``, ``acc_addr1[*]``, min side, slow corner: delivered -0.103 ns, margin 0.103 ns (``u_lane1/acc_csb1``)
+- ``acc_dout1[*]``, min side, slow corner: delivered -4.735 ns, margin 0.485 ns (``u_lane3/acc_dout1[19]``)
 
 ``scan_en`` is held by case analysis in both modes and has no timed path.
 ``ctl_busy`` has no load at the top, which reads it only in an assertion of
@@ -626,3 +627,59 @@ constraints. A chip timed in the open timer therefore sees up to 17 ps more
 setup slack on the top's worst path than the block's own flow did; sign-off
 gives +0.789 ns there.
 
+
+Release 1.5
+-----------
+
+Release 1.5 (runs rec15 and release15-1, ``runs/release_1.5.rst``) is a new
+base at both levels with release 1.4's function at every port, cycle for
+cycle, and ``core_clk`` at up to 100 MHz. Chip integration swaps every view
+of both levels. The die, core, pins, pin order, clocks and supplies are
+release 1.0's (``make lane-lef-check top-lef-check``), so the chip's
+floorplan and routes to the block stay. Software reads ``ID`` 0x4250_0105.
+
+The same views serve both grades: a 100 MHz chip times them with its core
+clock at 10.0 ns, and an 80 MHz chip at 12.5 ns, where flat timing of the
+layout passes every check with +2.693 ns of setup. The hand-off SDCs are
+written at 10.0 ns. For the 80 MHz grade the core clock's period, the
+crossing bounds of one core period and the scan ports' half period move
+with the clock, and every port delay of the statement stays, so a chip at
+80 MHz changes only those figures in its copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5, 100 MHz
+     - Release 1.5, 80 MHz
+   * - Power on the workload, top with lanes
+     - 124.1 mW
+     - 142.3 mW
+     - 123.6 mW (132.7 mW with the lanes at their 100 MHz power)
+   * - Power on the workload, a lane
+     - 9.17 mW
+     - 11.45 mW
+     - 9.18 mW
+   * - Static drop, top
+     - 0.41%
+     - 0.45%
+     - not run
+   * - Lane's ``core_rst_n`` budget
+     - 7.5 ns, delivered at 5.108 ns at most
+     - 6.5 ns, delivered at 4.727 ns at most
+     - as at 100 MHz
+   * - Clock insertion, slow
+     - 4.115 ns
+     - 4.548 ns
+     - 4.548 ns
+   * - Flat setup, slow
+     - +0.164 ns at 12.5 ns
+     - +0.193 ns
+     - +2.693 ns
+
+Every hand-off SDC reads back on the views within its 5 ps tolerance at
+release 1.5, the top's functional setup at the slow corner included (1.3 ps
+apart), since the reference figures are now timed on the kit's cell delays
+alone. The scan chains follow the 1.5 netlists.

@@ -363,6 +363,56 @@ file named in the last column.
      - 0 router
      - 270,104
      - release_1.4.rst
+   * - trial15-top
+     - 4a57782
+     - release 1.4's RTL at 10.0 ns, global route
+     - -0.910
+     - -73.62
+     - not read
+     - 0
+     - not routed
+     - not kept
+     - release_1.5.rst
+   * - top15-b
+     - cf77202
+     - release 1.5, drain fixed, routed
+     - +0.161
+     - 0
+     - +0.101
+     - 0
+     - 0 router
+     - not kept
+     - release_1.5.rst
+   * - top15-g
+     - 884ee02
+     - top synthesis at high effort, routed
+     - +0.143
+     - 0
+     - +0.116
+     - 0
+     - 0 router
+     - not kept
+     - release_1.5.rst
+   * - top15-j
+     - 1a3cd84
+     - budgets from the assembled top, routed
+     - +0.163
+     - 0
+     - +0.104
+     - 0
+     - 0 router
+     - not kept
+     - release_1.5.rst
+   * - rec15
+     - a075fa4
+     - recorded at 0388db9
+     - +0.193
+     - 0
+     - +0.123
+     - 0
+     - 0 router
+     - 276,702
+     - release_1.5.rst
 
 The top's WNS and TNS from top-2 on are flat figures across both levels,
 which include the lanes' own trees. The arbitration cycle model's results, beside the RTL's, are in
@@ -383,4 +433,7 @@ clean clone (top13-1). Top13-2 is that release's
 ``make signoff`` repeated uninterrupted at its release commit. Top14-1 to
 top14-4 lead to release 1.4, a new base of both levels; top14-4 is the build
 that recorded ``runs/signoff.csv``, and the release's clean-clone run rebuilt
-the same content.
+the same content. Trial15-top is release 1.4's RTL at 10.0 ns, and top15-b to
+rec15 lead to release 1.5, the 100 MHz grade; rec15 recorded
+``runs/signoff.csv`` for it, and earlier builds of this release were
+overwritten, so their area was not kept.

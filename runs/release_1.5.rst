@@ -327,3 +327,581 @@ open timer's +0.6306 ns, 2.4 ps apart, and hold is unchanged at +0.4481 ns.
 The read-back's reference figures and the ECO stage's report are now timed
 on the kit's cell delays alone, and the read-back keeps its 5 ps tolerance.
 Repair still counts the term, which only adds margin there.
+
+Runs that decided something
+---------------------------
+
+Each build below is both levels at eight threads, from the commit named or
+its working tree, and its flat figures are across both levels. A build that
+stopped in the top's post-route ECO stage left no final layout, and its
+figures are the stage's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Run
+     - Commit
+     - Result
+     - Cause and fix
+   * - trial15-lane, trial15-top
+     - 4a57782
+     - release 1.4's RTL: the drain's ports -0.914 ns and the geometry unit
+       -0.537 ns at global route; the lane's ECO stage 0.004 ns short
+     - the plan's fixes by class (the specification's section Release 1.5)
+   * - lane15-a
+     - 4a57782 and its tree
+     - with prefix adders and a banked sine table +0.011 ns at
+       the lane's end, +0.258 ns with the request outputs at 8.0 ns and
+       repair margins, +0.255 ns with release 1.4's RTL
+     - synthesis read the request outputs 0.53 ns short at 8.4 ns and built
+       the whole lane for a slower clock; the budget moved to 8.0 ns and the
+       lane kept release 1.4's RTL (0514abc)
+   * - top15-b
+     - cf77202 and its tree
+     - with the drain's fix: flat setup +0.161 ns; the lane budgets of the
+       geometry inputs and the return data lost -0.517 and -0.119 ns
+     - budgets derived again from this build (8b65043)
+   * - top15-d
+     - 8b65043 and its tree
+     - the post-route ECO stage left three clock pins at up to 0.59 ns of
+       slew: the tree joined its root to its two branches by 800 um
+     - a longest tree wire of 400 um raised the insertion to 6.064 ns, so
+       700 um (884ee02, 1a3cd84)
+   * - top15-f
+     - 884ee02 and its tree
+     - with the lane's new views the top's ECO stage ended at +0.067 ns,
+       short of its margin, on ``img_ready`` and the geometry products
+     - synthesis of the top at high effort: +0.309 ns in the ECO stage on
+       the same RTL (top15-g)
+   * - top15-h, top15-i
+     - 884ee02 and its tree
+     - with repair margins of 0.5 ns at the top flat setup +0.289 ns, the
+       request outputs 0.252 ns above what the top needed; with those at
+       8.2 ns +0.217 ns and 0.255 ns, and the geometry inputs and the return
+       data moved later with their budgets
+     - the lane's outputs through a buf_4, and the budgets of the geometry,
+       pulse and return ports set further above what the top delivers
+   * - top15-j
+     - 1a3cd84
+     - flat setup +0.163 ns, every budget margin 0.307 ns or more
+     - the closure of both levels
+   * - lane15-k
+     - 1a3cd84
+     - sign-off of the lane failed its clock-pin slew (153.7 ps typical at
+       30 pins) and the shift constraints' geometry and return budgets
+     - clock leaves at 220 ps, the shift constraints at the functional
+       budgets (a075fa4)
+   * - rec15
+     - a075fa4 (recorded at 0388db9)
+     - the build that recorded ``runs/signoff.csv``: SIGNOFF PASS at both
+       levels, flat setup +0.193 ns, hold +0.123 ns
+     - the spare report read one gate 1 ps over the tap rule on the build
+       before; the later tap sizing aims 2% under the limit
+
+Path classes after the changes
+------------------------------
+
+The same table as the trial's, on the recorded build (rec15), at global
+route and on the final layout of each level. The top is timed with the
+lane's views, so the lane's own classes show in the lane's rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 9 8 9 42
+
+   * - Level and stage
+     - Class
+     - Endpoints
+     - Failing
+     - Worst (ns)
+     - Worst path
+   * - lane, global route
+     - lane recurrences
+     - 639
+     - 0
+     - +0.485
+     - ``u_stepper.range_step[1]$_DFFE_PN0P_/Q`` to ``u_stepper.range_step[39]$_DFFE_PN0P_/D``
+   * - lane, global route
+     - interpolation rotation
+     - 833
+     - 0
+     - +0.364
+     - ``u_sine_table.magnitude[2]$_DFF_PN0_/Q`` to ``u_rotator.q_sin[22]$_DFFE_PN0P_/D``
+   * - lane, global route
+     - arbitration cycle
+     - 14
+     - 0
+     - +0.289
+     - ``u_fetch.gq_bin[9]$_DFFE_PN0P_/Q`` to ``gq_bin[9]``
+   * - lane, global route
+     - crossbar into gd
+     - 260
+     - 0
+     - +0.635
+     - ``gd_valid`` to ``u_fetch.entry_ready[0]$_DFFE_PN0P_/D``
+   * - lane, global route
+     - port paths
+     - 522
+     - 0
+     - +0.438
+     - ``core_rst_n`` to ``clone_1_u_stepper_g_shadow_4__u_gate_u_cell/GATE``
+   * - lane, global route
+     - half cycle reads
+     - 32
+     - 0
+     - +1.514
+     - ``acc_dout1[15]`` to ``u_accumulator.stored[15]$_DFF_PN0_/D``
+   * - lane, global route
+     - reset
+     - 1365
+     - 0
+     - +0.737
+     - ``core_rst_n`` to ``u_interp.base_i[3]$_DFF_PN0_/RESET_B``
+   * - lane, global route
+     - none listed
+     -
+     -
+     -
+     - geometry unit, lane ports, sram gate enables
+   * - lane, global route
+     - worst of the level
+     -
+     -
+     - +0.290
+     -
+   * - lane, final
+     - lane recurrences
+     - 644
+     - 0
+     - +0.258
+     - ``u_stepper.range_step[1]$_DFFE_PN0P_/Q`` to ``u_stepper.range_step[39]$_DFFE_PN0P_/D``
+   * - lane, final
+     - interpolation rotation
+     - 833
+     - 0
+     - +0.193
+     - ``u_sine_table.magnitude[2]$_DFF_PN0_/Q`` to ``u_rotator.q_sin[22]$_DFFE_PN0P_/D``
+   * - lane, final
+     - arbitration cycle
+     - 14
+     - 0
+     - +0.291
+     - ``u_fetch.gq_bin[9]$_DFFE_PN0P_/Q`` to ``gq_bin[9]``
+   * - lane, final
+     - crossbar into gd
+     - 260
+     - 0
+     - +0.615
+     - ``gd_valid`` to ``u_fetch.entry_ready[0]$_DFFE_PN0P_/D``
+   * - lane, final
+     - port paths
+     - 517
+     - 0
+     - +0.361
+     - ``dr_read`` to ``u_accumulator.acc_addr0[8]$_DFFE_PN0P_/D``
+   * - lane, final
+     - half cycle reads
+     - 32
+     - 0
+     - +1.435
+     - ``acc_dout1[15]`` to ``u_accumulator.stored[15]$_DFF_PN0_/D``
+   * - lane, final
+     - reset
+     - 1365
+     - 0
+     - +0.722
+     - ``core_rst_n`` to ``u_interp.sample_q[13]$_DFF_PN0_/RESET_B``
+   * - lane, final
+     - none listed
+     -
+     -
+     -
+     - geometry unit, lane ports, sram gate enables
+   * - lane, final
+     - worst of the level
+     -
+     -
+     - +0.190
+     -
+   * - top, global route
+     - geometry unit
+     - 2552
+     - 0
+     - +0.455
+     - ``u_geometry.operand_q[24]$_DFF_PN0_/Q`` to ``u_geometry.partial_q[113]$_DFF_PN0_/D``
+   * - top, global route
+     - arbitration cycle
+     - 52
+     - 0
+     - +0.836
+     - ``u_lane0/gq_bin[1]`` to ``u_gather.bank_addr_q[3]$_DFF_PN0_/D``
+   * - top, global route
+     - crossbar into gd
+     - 260
+     - 0
+     - +2.793
+     - ``u_gather.select_3_q[7]$_DFF_PN0_/Q`` to ``u_lane3/gd_lo[25]``
+   * - top, global route
+     - port paths
+     - 583
+     - 0
+     - +0.307
+     - ``img_ready`` to ``u_drain.valid_copy_q$_DFF_PN0_/D``
+   * - top, global route
+     - lane ports
+     - 424
+     - 0
+     - +1.626
+     - ``u_lane0/scan_out[1]`` to ``scan_out[1]``
+   * - top, global route
+     - half cycle reads
+     - 384
+     - 0
+     - +2.510
+     - ``u_acc_bank0.u_macro/dout0[5]`` to ``u_drain.capture_q[5]$_DFF_P_/D``
+   * - top, global route
+     - sram gate enables
+     - 16
+     - 0
+     - +1.946
+     - ``u_core_reset_sync.stage2$_DFF_PN0_/Q`` to ``u_line_bank3.u_port1_gate.u_cell/GATE``
+   * - top, global route
+     - reset
+     - 1803
+     - 0
+     - +2.278
+     - ``u_core_reset_sync.stage2$_DFF_PN0_/Q`` to ``u_lane3/core_rst_n``
+   * - top, global route
+     - none listed
+     -
+     -
+     -
+     - lane recurrences, interpolation rotation
+   * - top, global route
+     - worst of the level
+     -
+     -
+     - +0.310
+     -
+   * - top, final
+     - geometry unit
+     - 2552
+     - 0
+     - +0.412
+     - ``u_geometry.operand_q[24]$_DFF_PN0_/Q`` to ``u_geometry.partial_q[113]$_DFF_PN0_/D``
+   * - top, final
+     - arbitration cycle
+     - 52
+     - 0
+     - +0.904
+     - ``u_lane2/gq_bin[1]`` to ``u_gather.bank_addr_q[3]$_DFF_PN0_/D``
+   * - top, final
+     - crossbar into gd
+     - 260
+     - 0
+     - +2.496
+     - ``u_gather.select_3_q[7]$_DFF_PN0_/Q`` to ``u_lane3/gd_lo[25]``
+   * - top, final
+     - port paths
+     - 583
+     - 0
+     - +0.420
+     - ``img_ready`` to ``u_drain.valid_copy_q$_DFF_PN0_/D``
+   * - top, final
+     - lane ports
+     - 424
+     - 0
+     - +1.652
+     - ``u_lane2/scan_out[1]`` to ``scan_out[5]``
+   * - top, final
+     - half cycle reads
+     - 384
+     - 0
+     - +2.563
+     - ``u_acc_bank0.u_macro/dout0[22]`` to ``u_drain.capture_q[22]$_DFF_P_/D``
+   * - top, final
+     - sram gate enables
+     - 16
+     - 0
+     - +2.402
+     - ``u_core_reset_sync.stage2$_DFF_PN0_/Q`` to ``u_line_bank3.u_port1_gate.u_cell/GATE``
+   * - top, final
+     - reset
+     - 1803
+     - 0
+     - +2.476
+     - ``u_core_reset_sync.stage2$_DFF_PN0_/Q`` to ``u_lane3/core_rst_n``
+   * - top, final
+     - none listed
+     -
+     -
+     -
+     - lane recurrences, interpolation rotation
+   * - top, final
+     - worst of the level
+     -
+     -
+     - +0.410
+     -
+
+The image drain's ports go from -0.914 ns at the trial's global route to
++0.420 ns on the final layout (``img_ready`` to the copied valid flag), the
+geometry unit from -0.537 to +0.412 ns and the lane's interpolation and
+rotation from +0.126 to +0.364 ns (the lane's final worst is +0.190 ns).
+Only the drain's change is in the RTL; the geometry unit and the lane close
+in the flow (the specification's section "What the builds decided").
+
+Equivalence with release 1.4
+----------------------------
+
+``make unit-equivalence`` proves the one changed unit, the image drain,
+equal to its release 1.4 source from its reset, since its copy of the valid
+flag is a register that release 1.4 lacks; the checker accepted the proof
+(mode replace, registers free, ``scan_en`` at 0). ``make
+unit-equivalence-fails`` sees it refuse a drain whose store-empty compare
+has one bit inverted. The geometry unit and the lane keep release 1.4's RTL.
+The proofs made for the RTL fixes that were left out (the lane's prefix
+adders and banked sine table, proved equal by Yosys's equivalence passes;
+the geometry unit's carry-save products, whose proof did not finish) are
+not part of the release.
+
+Timing, release 1.4 against release 1.5
+---------------------------------------
+
+Flat timing across both levels (ns), release 1.4 at 12.5 ns against release
+1.5 at 10.0 ns and at 12.5 ns (``make LEVEL=bpa_top flat-timing`` and
+``flat-timing-80`` on rec15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4, 12.5 ns
+     - Release 1.5, 10.0 ns
+     - Release 1.5, 12.5 ns
+   * - Setup, functional, slow / fast
+     - +0.164 / +3.856
+     - +0.193 / +2.042
+     - +2.693 / +4.542
+   * - Hold, functional, slow / fast
+     - +0.448 / +0.091
+     - +0.555 / +0.123
+     - +0.555 / +0.123
+   * - Setup, shift, slow / fast
+     - +14.800 / +18.144
+     - +13.164 / +17.612
+     - +13.164 / +17.612
+   * - Hold, shift, slow / fast
+     - +0.448 / +0.091
+     - +0.468 / +0.123
+     - +0.468 / +0.123
+   * - Insertion, slow
+     - 4.115
+     - 4.548
+     - 4.548
+   * - Skew, slow / fast
+     - 0.416 / 0.158
+     - 0.482 / 0.190
+     - 0.482 / 0.190
+   * - Hold cells, share of cell area
+     - 0.66%
+     - 0.45%
+     - 0.45%
+   * - Top sign-off setup / hold
+     - +0.789 / +0.081
+     - +0.419 / +0.123
+     - not run
+   * - Lane sign-off setup / hold
+     - +0.312 / +0.085
+     - +0.340 / +0.092
+     - not run
+
+Every check of flat timing passes at both periods, the lane budgets and
+the reset report included. The largest clock-pin slew at the top's own pins
+is 0.356 ns at the slow corner (the geometry unit's operand gate), and
+sign-off's typical figures are 137.2 ps at the top and 145.6 ps in the lane,
+against 150 ps.
+
+.. list-table:: Worst paths by mode and corner
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Check
+     - Release 1.4
+     - Release 1.5, both periods
+   * - Setup, functional, slow
+     - lane 1, stepper ``range_step[0]`` to ``range_step[39]``
+     - lane 0, sine table magnitude to rotator ``q_sin[22]``
+   * - Setup, functional, fast
+     - ``img_ready`` to the drain's output register
+     - ``img_ready`` to the drain's copied valid flag
+   * - Hold, functional, slow
+     - the drain's stage valid flag to its gated capture registers
+     - ``rl_data`` to the loader's bank words
+   * - Hold, functional, fast
+     - the drain's stage valid flag to its gated capture registers
+     - ``apb_paddr`` to the APB side's index register
+   * - Setup, shift, slow and fast
+     - ``core_rst_n`` to the APB side's core reset flag
+     - ``core_rst_n`` to the APB side's core reset flag
+   * - Hold, shift, fast
+     - the drain's stage valid flag to its gated capture registers
+     - ``apb_paddr`` to the APB side's index register
+
+Hand-off read-back
+------------------
+
+On rec15 all 46 read-backs of the top's hand-off SDCs pass, the functional
+slow corner with +0.3041 ns read back against +0.3028 ns in the router's
+timer on the routed database (1.3 ps apart), and the lane's pass as well.
+
+Power at 100 and 80 MHz
+-----------------------
+
+Sign-off's power check at the typical corner on the workload. The 100 MHz
+figures come from rec15's sign-off runs, the 80 MHz figures from
+``make LEVEL=bpa_lane power-80`` and ``make LEVEL=bpa_top power-80`` on the
+same layouts. The top's run at 12.5 ns counts each lane at its own run's
+power, which is the 100 MHz run's 11.45 mW, so the top at 80 MHz with the
+lanes at their 80 MHz power is 132.71 - 4 x (11.45 - 9.18) = 123.6 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - Release 1.4, 80 MHz
+     - Release 1.5, 100 MHz
+     - Release 1.5, 80 MHz
+   * - Top with the lanes
+     - 124.08
+     - 142.28 (goal 148.0)
+     - 132.71 as sign-off counts it, 123.6 with the lanes at 80 MHz
+   * - A lane
+     - 9.17
+     - 11.45 (goal 12.0)
+     - 9.18
+   * - Macros: SRAMs' own, SRAM clock pins and the lanes
+     - 48.0, 14.65, 36.67
+     - 48.0, 18.22, 45.80
+     - 48.0, 14.65, 45.80
+   * - Top's clock tree
+     - 7.13
+     - 8.18
+     - 6.55
+   * - Top's registers
+     - 4.63
+     - 5.78
+     - 4.65
+   * - Top's combinational cells
+     - 12.99
+     - 16.30
+     - 13.06
+
+At 100 MHz the top's dynamic power is 1.17 times release 1.4's at 80 MHz
+against the 1.25 of the clock, and a lane's 1.25 times; at 80 MHz the lane
+takes release 1.4's power. The sixteen SRAM clock gates save 26.27 mW at
+100 MHz (``runs/sram_toggle_rates.rst``, ``make sram-toggle-rates`` at
+10.0 ns), and every gated register group keeps its idle share of release 1.4
+(``make register-activity``), since the function is unchanged cycle for
+cycle. Every SRAM figure is an estimate, since the kit gives only a typical
+Liberty for the macro.
+
+Reset tree and lane budgets
+---------------------------
+
+The designed reset tree delivers the released core reset to the lane pins
+at 4.347, 3.076, 4.100 and 4.727 ns at the slow corner (limit 5.5 ns, lane
+budget 6.5 ns), and recovery and removal are met at every core flop at both
+corners (``doc/reset_report.rst``). The lane budgets against what the
+assembled top delivers at the slow corner, late side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ns)
+     - Delivered (ns)
+     - Margin (ns)
+   * - ``core_rst_n``
+     - 6.5
+     - 4.727
+     - 1.773
+   * - ``scan_in``, ``scan_out``
+     - 7.0, 7.0
+     - 6.423, 6.342
+     - 0.577, 0.658
+   * - ``geo_*``, ``ctl_start``, ``ctl_first``, ``ctl_void``, ``dr_*``
+     - 6.6
+     - 6.152
+     - 0.448
+   * - ``ctl_busy``, ``ctl_done``
+     - 7.2
+     - 6.232
+     - 0.968
+   * - ``gq_grant``
+     - 2.4
+     - 1.181
+     - 1.219
+   * - ``gq_*`` requests
+     - 8.2
+     - 7.410
+     - 0.790
+   * - ``gd_*``
+     - 7.3
+     - 6.174
+     - 1.126
+   * - ``acc_*`` to the SRAM
+     - 7.2
+     - 2.468
+     - 4.732
+   * - ``acc_dout1``
+     - 6.75
+     - 5.862
+     - 0.888
+
+Across the builds of this release what the top delivers moved by up to
+0.5 ns from one layout to the next, more than the budgets' own changes.
+
+Spare cells
+-----------
+
+The top has 229 groups (10.26% of its standard-cell area), 158 of them
+among the control logic, and the lane 9. Every control cell lies within
+35.2 um of a group (limit 55 um), every other cell within 248.8 um (limit
+250) and the lane's within 113.4 um (limit 120). The spare stage sized 468
+control gates for a tap and buffered 16 that no drive of their kind lets
+meet the rule; the end of global route sized 50 more and buffered 4, and
+the post-route ECO sized 12 on the extracted wires. On the final layout all
+1,485 control outputs meet the tap rule, and every size that the spare stage
+gave is still there (``make LEVEL=bpa_top spare-report``); the report fails
+on a gate that a later stage sized put back to its weak drive.
+
+Other checks
+------------
+
+On rec15 every project check of ``make signoff`` passed: scan shift through
+every chain at both levels, the four-state reset check, equivalence of both
+stitched netlists, the floorplan and LEF checks, the revision checks reading
+0x05 with the revision geometry, the spare reports and their failing cases,
+the SRAM and register gate cases, the mutant proof of the sequencer
+survivor, the unit equivalence, the full-mask ECO exercises at both levels
+and the metal-only exercise on a copy of the top. The metal-only exercise's
+hold margin is 0.125 ns by the plan's rule (2 ps above the worst fast hold
+slack of +0.123 ns); it wired in two spare buffers, on ``apb_paddr`` to the
+APB side's index register, and its frozen check passed. Mutants: top 100%
+and 90% (survivors 93, the pulse counter counting outside a pulse, which
+``make mutant-equivalence`` proves invisible, and 97, the return-buffer
+context gate of release 1.4's survivor 95, still without a decided proof),
+lane 100% and 100%. Coverage at the top 100% of lines and 99.5% of
+branches, in the lane 100% and 100%. Cells at synthesis: top 10,183
+(release 1.4: 9,998), lane 9,130 (8,717).
+
+Not run
+-------
+
+The lane fetch survivor's port proof (``make lane-fetch-mutant-equivalence``)
+ends undecided, so that mutant stays a survivor. No gate-level power was
+simulated with cell delays, so glitch power is left out. Sign-off's full
+run was not made at 12.5 ns; the 80 MHz grade has flat timing and
+power-only runs.
