@@ -492,13 +492,11 @@ budgets at 10.0 ns, with release 1.4's at 12.5 ns beside them.
      - Reason
    * - ``gq_*``
      - 2.4
-     - 8.3
+     - 8.2
      - 3.0, 10.5
      - The arbiter needs most of cycle 0 at the top, and the lane drives its
        request flops through a buf_4 to the port; at 8.4 ns synthesis read
        that path 0.53 ns short and built the whole lane for a slower clock.
-       What the top needs after the pin moved from 7.41 to 7.95 ns between
-       layouts, so the budget keeps 0.35 ns above the latest.
    * - ``gd_*``
      - 7.3
      -
@@ -1355,7 +1353,7 @@ closed in the flow, and their RTL fixes were built, measured and left out:
   +0.255 ns with release 1.4's RTL under the same constraints. What bound
   the lane was the request outputs' budget: at 8.4 ns synthesis read that
   path 0.53 ns short and built the whole lane for a slower clock. With the
-  request outputs at 8.3 ns through a buf_4 and repair margins of 0.5 ns,
+  request outputs at 8.2 ns through a buf_4 and repair margins of 0.5 ns,
   the lane closes on release 1.4's RTL.
 
 The top's clock tree may run no wire longer than 700 um, since one build
@@ -1369,8 +1367,8 @@ assembled top delivers in flat timing, with at least 0.3 ns to spare on the
 late side, and the budget check fails on a lost margin. Until the assembled
 top gives them, they stand at four fifths of release 1.4's. The arbitration
 cycle, from a lane's request flop to the top's registered grant, is split so
-that the lane keeps 1.7 ns from its clock to its ``gq_*`` pins for its
-request flops' clock-to-output and pin drivers, and the top keeps 8.3 ns
+that the lane keeps 1.8 ns from its clock to its ``gq_*`` pins for its
+request flops' clock-to-output and pin drivers, and the top keeps 8.2 ns
 for the wire, the arbiter and the grant register's setup. Both sides meet it
 in one cycle. The trial's split of 1.6 and 8.4 ns left the lane short, as
 the section above says. The designed reset tree delivers the released

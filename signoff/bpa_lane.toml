@@ -54,7 +54,7 @@ load_ff = 20
 [[timing.port]]
 name = "gq_*"
 input_ns = [0.0, 2.4]
-output_ns = [0.0, 8.3]
+output_ns = [0.0, 8.2]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 

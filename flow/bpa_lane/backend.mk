@@ -25,4 +25,4 @@ export ROUTE_CONGESTION_ITERATIONS = 100
 export ROUTE_DETAIL_ITERATIONS = 64
 
 # the post-route ECO repairs setup to this margin
-ECO_SETUP_MARGIN = 0.10
+ECO_SETUP_MARGIN = 0.15
