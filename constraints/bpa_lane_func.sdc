@@ -48,7 +48,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {ctl_busy ctl_done}]
 # gather request and grant
 set_input_delay {*}$outside -max 2.4 [get_ports gq_grant]
 set_input_delay {*}$outside -min 0.0 [get_ports gq_grant]
-set_output_delay {*}$outside -max 8.2 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
+# the lane keeps 1.8 ns of the period for its request flops and their pin drivers, at either grade
+set_output_delay {*}$outside -max [expr {$core_period - 1.8}] [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
 set_output_delay {*}$outside -min 0.0 [get_ports {gq_valid gq_bin[*] gq_lo gq_hi}]
 
 # gather return

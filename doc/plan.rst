@@ -492,7 +492,7 @@ budgets at 10.0 ns, with release 1.4's at 12.5 ns beside them.
      - Reason
    * - ``gq_*``
      - 2.4
-     - 8.2
+     - 8.2, the period less 1.8
      - 3.0, 10.5
      - The arbiter needs most of cycle 0 at the top, and the lane drives its
        request flops through a buf_4 to the port; at 8.4 ns synthesis read
@@ -1371,7 +1371,11 @@ that the lane keeps 1.8 ns from its clock to its ``gq_*`` pins for its
 request flops' clock-to-output and pin drivers, and the top keeps 8.2 ns
 for the wire, the arbiter and the grant register's setup. Both sides meet it
 in one cycle. The trial's split of 1.6 and 8.4 ns left the lane short, as
-the section above says. The designed reset tree delivers the released
+the section above says. In the release build the top needs 7.947 ns after the request
+pins, so their budget keeps 0.253 ns, under the 0.3 ns above; what the top
+needs there follows the lane's own timing view rather than the budget, and
+moved from 7.41 to 8.02 ns between layouts, so the miss stands open with
+the flat path meeting in one cycle. The designed reset tree delivers the released
 core reset to every lane pin within 5.5 ns at the slow corner, which its
 stage and the reset report now hold, and the lane's reset budget is 6.5 ns,
 which leaves the lane 3.1 ns for its own distribution and recovery.

@@ -434,8 +434,8 @@ if {$mode eq "func"} {
         if {![regexp {^set_(input|output)_delay\M} $line]} continue
         # a budget that follows the grade's period is read at this session's period
         while {[info exists lane_period]
-            && [regexp {\[expr \{\$core_period / 2 ([-+]) ([0-9.]+)\}\]} $line whole sign amount]} {
-            set value [format %.4f [expr "$lane_period / 2 $sign $amount"]]
+            && [regexp {\[expr \{\$core_period( / 2)? ([-+]) ([0-9.]+)\}\]} $line whole half sign amount]} {
+            set value [format %.4f [expr "$lane_period $half $sign $amount"]]
             set line [string map [list $whole $value] $line]
         }
         if {[regexp {^set_(input|output)_delay \{\*\}\$\w+ -(max|min) ([-0-9.]+) \[get_ports (\{[^\}]*\}|\S+)\]\s*$} \

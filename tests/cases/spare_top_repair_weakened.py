@@ -1,8 +1,9 @@
 import re
 import sys
 
-# puts one control gate that a stage after the spare stage sized for a tap back to its weak drive, which the
-# spare stage's own sizes do not name: the first by name of those taken from drive 1 or 0
+# puts every control gate that a stage after the spare stage sized for a tap back to its weak drive, which the
+# spare stage's own sizes do not name: those taken from drive 1 or 0; the later stages aim under the limit,
+# so one such gate alone may still meet it
 source, target, spare_stage, later = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[5:]
 if not later:
     sys.exit("no sizes of a stage after the spare stage")
@@ -19,5 +20,4 @@ for name in sorted(weak):
     if match and match[2] != weak[name]:
         text = text[:match.start(2)] + weak[name] + text[match.end(2):]
         print(f"{name} {match[2]} back to {weak[name]}")
-        break
 open(target, "w").write(text)
