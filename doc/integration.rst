@@ -175,7 +175,8 @@ is the budget less the delivered figure, so it is positive where the
 assembled design is kinder than the lane's constraints assume. Each row gives
 the worst pin over the four lanes. The table is written by
 ``make LEVEL=bpa_top flat-timing`` (scripts/lane_budgets.py), here from
-release 1.5's recorded build at 10.0 ns.
+release 1.5's clean-clone build at 10.0 ns (release15-1), where the request
+outputs keep 0.253 ns, under the 0.3 ns that must be spare (``signoff/pending``).
 
 .. list-table:: Lane port budgets in the assembled design (ns)
    :header-rows: 1
@@ -194,8 +195,8 @@ release 1.5's recorded build at 10.0 ns.
      - in
      - max, slow
      - 6.500
-     - 4.727
-     - 1.773
+     - 4.736
+     - 1.764
      - ``u_lane3``
      - ``core_rst_n``
      - none
@@ -203,8 +204,8 @@ release 1.5's recorded build at 10.0 ns.
      - in
      - min, fast
      - 0.000
-     - -0.734
-     - 0.734
+     - -0.693
+     - 0.693
      - ``u_lane1``
      - ``core_rst_n``
      - none
@@ -230,17 +231,17 @@ release 1.5's recorded build at 10.0 ns.
      - in
      - max, slow
      - 7.000
-     - 6.423
-     - 0.577
-     - ``u_lane0``
+     - 6.442
+     - 0.558
+     - ``u_lane2``
      - ``scan_in[0]``
      - none
    * - ``scan_in[*]``
      - in
      - min, fast
      - 0.000
-     - -0.110
-     - 0.110
+     - -0.124
+     - 0.124
      - ``u_lane3``
      - ``scan_in[1]``
      - none
@@ -248,44 +249,44 @@ release 1.5's recorded build at 10.0 ns.
      - out
      - max, slow
      - 7.000
-     - 6.342
-     - 0.658
-     - ``u_lane2``
-     - ``scan_out[1]``
+     - 6.490
+     - 0.510
+     - ``u_lane0``
+     - ``scan_out[0]``
      - none
    * - ``scan_out[*]``
      - out
      - min, fast
      - 0.000
-     - -0.240
-     - 0.240
-     - ``u_lane0``
-     - ``scan_out[0]``
+     - -0.289
+     - 0.289
+     - ``u_lane1``
+     - ``scan_out[1]``
      - none
    * - ``geo_*``, ``ctl_start``, ``ctl_first``, ``ctl_void``, ``dr_*``
      - in
      - max, slow
      - 6.600
-     - 6.152
-     - 0.448
+     - 6.268
+     - 0.332
      - ``u_lane3``
-     - ``geo_data[1]``
+     - ``geo_data[0]``
      - none
    * - ``geo_*``, ``ctl_start``, ``ctl_first``, ``ctl_void``, ``dr_*``
      - in
      - min, fast
      - 0.000
-     - -0.154
-     - 0.154
+     - -0.199
+     - 0.199
      - ``u_lane3``
-     - ``dr_pixel[0]``
+     - ``dr_pixel[6]``
      - none
    * - ``ctl_busy``, ``ctl_done``
      - out
      - max, slow
      - 7.200
-     - 6.232
-     - 0.968
+     - 6.450
+     - 0.750
      - ``u_lane3``
      - ``ctl_done``
      - ``ctl_busy`` unconstrained in every lane
@@ -293,17 +294,17 @@ release 1.5's recorded build at 10.0 ns.
      - out
      - min, fast
      - 0.000
-     - -0.294
-     - 0.294
-     - ``u_lane1``
+     - -0.313
+     - 0.313
+     - ``u_lane2``
      - ``ctl_done``
      - ``ctl_busy`` unconstrained in every lane
    * - ``gq_grant``
      - in
      - max, slow
      - 2.400
-     - 1.181
-     - 1.219
+     - 1.361
+     - 1.039
      - ``u_lane3``
      - ``gq_grant``
      - none
@@ -311,62 +312,62 @@ release 1.5's recorded build at 10.0 ns.
      - in
      - min, fast
      - 0.000
-     - -0.148
-     - 0.148
-     - ``u_lane2``
+     - -0.155
+     - 0.155
+     - ``u_lane0``
      - ``gq_grant``
      - none
    * - ``gq_valid``, ``gq_bin[*]``, ``gq_lo``, ``gq_hi``
      - out
      - max, slow
      - 8.200
-     - 7.410
-     - 0.790
-     - ``u_lane0``
+     - 7.947
+     - 0.253
+     - ``u_lane2``
      - ``gq_bin[1]``
      - none
    * - ``gq_valid``, ``gq_bin[*]``, ``gq_lo``, ``gq_hi``
      - out
      - min, fast
      - 0.000
-     - -0.017
-     - 0.017
+     - -0.113
+     - 0.113
      - ``u_lane1``
-     - ``gq_bin[0]``
+     - ``gq_bin[1]``
      - none
    * - ``gd_*``
      - in
      - max, slow
      - 7.300
-     - 6.174
-     - 1.126
+     - 6.566
+     - 0.734
      - ``u_lane3``
-     - ``gd_lo[25]``
+     - ``gd_lo[20]``
      - none
    * - ``gd_*``
      - in
      - min, fast
      - 0.000
-     - -0.146
-     - 0.146
-     - ``u_lane2``
+     - -0.169
+     - 0.169
+     - ``u_lane1``
      - ``gd_valid``
      - none
    * - ``acc_csb0``, ``acc_web0``, ``acc_addr0[*]``, ``acc_din0[*]``, ``acc_csb1``, ``acc_addr1[*]``
      - out
      - max, slow
      - 7.200
-     - 2.468
-     - 4.732
-     - ``u_lane3``
-     - ``acc_din0[31]``
+     - 2.034
+     - 5.166
+     - ``u_lane1``
+     - ``acc_din0[8]``
      - none
    * - ``acc_csb0``, ``acc_web0``, ``acc_addr0[*]``, ``acc_din0[*]``, ``acc_csb1``, ``acc_addr1[*]``
      - out
      - min, fast
      - 0.000
-     - -0.110
-     - 0.110
+     - -0.140
+     - 0.140
      - ``u_lane1``
      - ``acc_csb1``
      - none
@@ -374,8 +375,8 @@ release 1.5's recorded build at 10.0 ns.
      - in
      - max, slow
      - 6.750
-     - 5.862
-     - 0.888
+     - 5.976
+     - 0.774
      - ``u_lane1``
      - ``acc_dout1[31]``
      - none
@@ -383,16 +384,15 @@ release 1.5's recorded build at 10.0 ns.
      - in
      - min, fast
      - -4.250
-     - -5.138
-     - 0.888
+     - -5.213
+     - 0.963
      - ``u_lane3``
      - ``acc_dout1[19]``
      - none
 
 At the other corner the margin is smaller for these groups:
 
-- ``acc_csb0``, ``acc_web0``, ``acc_addr0[*]``, ``acc_din0[*]``, ``acc_csb1``, ``acc_addr1[*]``, min side, slow corner: delivered -0.103 ns, margin 0.103 ns (``u_lane1/acc_csb1``)
-- ``acc_dout1[*]``, min side, slow corner: delivered -4.735 ns, margin 0.485 ns (``u_lane3/acc_dout1[19]``)
+- ``acc_dout1[*]``, min side, slow corner: delivered -4.919 ns, margin 0.669 ns (``u_lane3/acc_dout1[19]``)
 
 ``scan_en`` is held by case analysis in both modes and has no timed path.
 ``ctl_busy`` has no load at the top, which reads it only in an assertion of
@@ -631,7 +631,7 @@ gives +0.789 ns there.
 Release 1.5
 -----------
 
-Release 1.5 (runs rec15 and release15-1, ``runs/release_1.5.rst``) is a new
+Release 1.5 (runs release15-1 to release15-3, ``runs/release_1.5.rst``) is a new
 base at both levels with release 1.4's function at every port, cycle for
 cycle, and ``core_clk`` at up to 100 MHz. Chip integration swaps every view
 of both levels. The die, core, pins, pin order, clocks and supplies are
@@ -656,8 +656,8 @@ with the clock, and every port delay of the statement stays, so a chip at
      - Release 1.5, 80 MHz
    * - Power on the workload, top with lanes
      - 124.1 mW
-     - 142.3 mW
-     - 123.6 mW (132.7 mW with the lanes at their 100 MHz power)
+     - 142.9 mW
+     - 124.1 mW (133.24 mW with the lanes at their 100 MHz power)
    * - Power on the workload, a lane
      - 9.17 mW
      - 11.45 mW
@@ -668,18 +668,18 @@ with the clock, and every port delay of the statement stays, so a chip at
      - not run
    * - Lane's ``core_rst_n`` budget
      - 7.5 ns, delivered at 5.108 ns at most
-     - 6.5 ns, delivered at 4.727 ns at most
+     - 6.5 ns, delivered at 4.736 ns at most
      - as at 100 MHz
    * - Clock insertion, slow
      - 4.115 ns
-     - 4.548 ns
-     - 4.548 ns
+     - 4.368 ns
+     - 4.368 ns
    * - Flat setup, slow
      - +0.164 ns at 12.5 ns
      - +0.193 ns
      - +2.693 ns
 
 Every hand-off SDC reads back on the views within its 5 ps tolerance at
-release 1.5, the top's functional setup at the slow corner included (1.3 ps
+release 1.5, the top's functional setup at the slow corner included (1.1 ps
 apart), since the reference figures are now timed on the kit's cell delays
 alone. The scan chains follow the 1.5 netlists.

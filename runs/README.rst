@@ -405,13 +405,23 @@ file named in the last column.
      - release_1.5.rst
    * - rec15
      - a075fa4
-     - recorded at 0388db9
+     - recorded at 0388db9; its top's later stages at four threads
      - +0.193
      - 0
      - +0.123
      - 0
      - 0 router
      - 276,702
+     - release_1.5.rst
+   * - release15-3
+     - 5618f6f
+     - clean-clone make signoff, the release (release15-1 and -2 the same layouts)
+     - +0.193
+     - 0
+     - +0.121
+     - 0
+     - 0 router
+     - 276,968
      - release_1.5.rst
 
 The top's WNS and TNS from top-2 on are flat figures across both levels,
@@ -434,6 +444,7 @@ clean clone (top13-1). Top13-2 is that release's
 top14-4 lead to release 1.4, a new base of both levels; top14-4 is the build
 that recorded ``runs/signoff.csv``, and the release's clean-clone run rebuilt
 the same content. Trial15-top is release 1.4's RTL at 10.0 ns, and top15-b to
-rec15 lead to release 1.5, the 100 MHz grade; rec15 recorded
-``runs/signoff.csv`` for it, and earlier builds of this release were
-overwritten, so their area was not kept.
+release15-3 lead to release 1.5, the 100 MHz grade; rec15 recorded
+``runs/signoff.csv`` for it, and release15-3 is the clean-clone run that
+declares it. Earlier builds of this release were overwritten, so their area
+was not kept.

@@ -331,10 +331,10 @@ Repair still counts the term, which only adds margin there.
 Runs that decided something
 ---------------------------
 
-Each build below is both levels at eight threads, from the commit named or
-its working tree, and its flat figures are across both levels. A build that
-stopped in the top's post-route ECO stage left no final layout, and its
-figures are the stage's own.
+Each build below is both levels, from the commit named or its working tree,
+and its flat figures are across both levels. A build that stopped in the
+top's post-route ECO stage left no final layout, and its figures are the
+stage's own.
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +351,9 @@ figures are the stage's own.
      - the plan's fixes by class (the specification's section Release 1.5)
    * - lane15-a
      - 4a57782 and its tree
-     - with prefix adders and a banked sine table +0.011 ns at
-       the lane's end, +0.258 ns with the request outputs at 8.0 ns and
-       repair margins, +0.255 ns with release 1.4's RTL
+     - with prefix adders and a banked sine table +0.011 ns at the lane's
+       end, +0.258 ns with the request outputs at 8.0 ns and repair margins,
+       +0.255 ns with release 1.4's RTL
      - synthesis read the request outputs 0.53 ns short at 8.4 ns and built
        the whole lane for a slower clock; the budget moved to 8.0 ns and the
        lane kept release 1.4's RTL (0514abc)
@@ -394,17 +394,51 @@ figures are the stage's own.
        budgets (a075fa4)
    * - rec15
      - a075fa4 (recorded at 0388db9)
-     - the build that recorded ``runs/signoff.csv``: SIGNOFF PASS at both
-       levels, flat setup +0.193 ns, hold +0.123 ns
-     - the spare report read one gate 1 ps over the tap rule on the build
-       before; the later tap sizing aims 2% under the limit
+     - recorded ``runs/signoff.csv``: SIGNOFF PASS at both levels, flat
+       setup +0.193 ns, every budget margin 0.448 ns or more
+     - its top's stages from detailed placement on had been rebuilt by a
+       check run at four threads, which a stage's stamp does not record, so
+       its layout is not the one that a clean clone builds at eight
+   * - release15-1
+     - 7c49637
+     - clean-clone ``make signoff``: SIGNOFF PASS with ``--release`` at both
+       levels, the record included; flat timing failed its budget check on
+       the request outputs, 0.253 ns above what the top needs where 0.3 ns
+       must be spare; the run was stopped after 20 steps
+     - budgets of 8.3 ns with the lane's ECO at 0.10 ns (rec15b-a, 0.284 ns)
+       and top repair margins of 0.7 ns (rec15b-b, 0.299 ns) on clean
+       builds did not reach 0.3 ns, so 8.2 ns stays and the miss stands in
+       ``signoff/pending`` (df64674, c557326)
+   * - release15-2
+     - c557326
+     - clean-clone ``make signoff``, uninterrupted: SIGNOFF PASS with
+       ``--release`` at both levels; 40 of 43 steps passed; flat timing
+       failed on the request outputs' spare at 10.0 ns and at 12.5 ns (an
+       absolute 8.2 ns budget there, where release 1.4's was 10.5 ns), and
+       the spare report's repair case passed a layout that it must fail,
+       since the one gate that it put back still met the rule
+     - the request outputs' budget follows the period (the period less
+       1.8 ns), the case puts back every gate that a later stage sized
+       (5618f6f); on that build flat timing at 12.5 ns then passed and the
+       case failed as it must, with the layouts unchanged
+   * - release15-3
+     - 5618f6f
+     - clean-clone ``make signoff``, uninterrupted, 46 minutes: SIGNOFF PASS
+       with ``--release`` at both levels, the goals and the record included;
+       42 of 43 steps passed; flat timing failed only its budget check on
+       the request outputs' spare at 10.0 ns (0.253 ns)
+     - the release run
+
+Clean builds at eight threads repeat exactly: release15-1, release15-2 and
+release15-3 built the same layouts at both levels, byte for byte. The figures below
+come from them, unless another run is named.
 
 Path classes after the changes
 ------------------------------
 
-The same table as the trial's, on the recorded build (rec15), at global
-route and on the final layout of each level. The top is timed with the
-lane's views, so the lane's own classes show in the lane's rows.
+The same table as the trial's, on the clean-clone build (release15-1), at
+global route and on the final layout of each level. The top is timed with
+the lane's views, so the lane's own classes show in the lane's rows.
 
 .. list-table::
    :header-rows: 1
@@ -528,49 +562,49 @@ lane's views, so the lane's own classes show in the lane's rows.
      - geometry unit
      - 2552
      - 0
-     - +0.455
+     - +0.521
      - ``u_geometry.operand_q[24]$_DFF_PN0_/Q`` to ``u_geometry.partial_q[113]$_DFF_PN0_/D``
    * - top, global route
      - arbitration cycle
      - 52
      - 0
-     - +0.836
-     - ``u_lane0/gq_bin[1]`` to ``u_gather.bank_addr_q[3]$_DFF_PN0_/D``
+     - +0.622
+     - ``u_lane0/gq_bin[4]`` to ``u_gather.bank_addr_q[9]$_DFF_PN0_/D``
    * - top, global route
      - crossbar into gd
      - 260
      - 0
-     - +2.793
-     - ``u_gather.select_3_q[7]$_DFF_PN0_/Q`` to ``u_lane3/gd_lo[25]``
+     - +2.333
+     - ``u_gather.select_3_q[7]$_DFF_PN0_/Q`` to ``u_lane3/gd_lo[20]``
    * - top, global route
      - port paths
      - 583
      - 0
-     - +0.307
+     - +0.454
      - ``img_ready`` to ``u_drain.valid_copy_q$_DFF_PN0_/D``
    * - top, global route
      - lane ports
      - 424
      - 0
-     - +1.626
-     - ``u_lane0/scan_out[1]`` to ``scan_out[1]``
+     - +1.390
+     - ``u_lane0/scan_out[0]`` to ``scan_out[0]``
    * - top, global route
      - half cycle reads
      - 384
      - 0
-     - +2.510
+     - +2.192
      - ``u_acc_bank0.u_macro/dout0[5]`` to ``u_drain.capture_q[5]$_DFF_P_/D``
    * - top, global route
      - sram gate enables
      - 16
      - 0
-     - +1.946
-     - ``u_core_reset_sync.stage2$_DFF_PN0_/Q`` to ``u_line_bank3.u_port1_gate.u_cell/GATE``
+     - +3.025
+     - ``u_core_reset_sync.stage2$_DFF_PN0_/Q`` to ``u_line_bank0.u_port0_gate.u_cell/GATE``
    * - top, global route
      - reset
      - 1803
      - 0
-     - +2.278
+     - +2.377
      - ``u_core_reset_sync.stage2$_DFF_PN0_/Q`` to ``u_lane3/core_rst_n``
    * - top, global route
      - none listed
@@ -582,55 +616,55 @@ lane's views, so the lane's own classes show in the lane's rows.
      - worst of the level
      -
      -
-     - +0.310
+     - +0.450
      -
    * - top, final
      - geometry unit
      - 2552
      - 0
-     - +0.412
-     - ``u_geometry.operand_q[24]$_DFF_PN0_/Q`` to ``u_geometry.partial_q[113]$_DFF_PN0_/D``
+     - +0.486
+     - ``u_geometry.operand_q[6]$_DFF_PN0_/Q`` to ``u_geometry.partial_q[71]$_DFF_PN0_/D``
    * - top, final
      - arbitration cycle
      - 52
      - 0
-     - +0.904
+     - +0.476
      - ``u_lane2/gq_bin[1]`` to ``u_gather.bank_addr_q[3]$_DFF_PN0_/D``
    * - top, final
      - crossbar into gd
      - 260
      - 0
-     - +2.496
-     - ``u_gather.select_3_q[7]$_DFF_PN0_/Q`` to ``u_lane3/gd_lo[25]``
+     - +1.942
+     - ``u_gather.select_3_q[7]$_DFF_PN0_/Q`` to ``u_lane3/gd_lo[20]``
    * - top, final
      - port paths
      - 583
      - 0
-     - +0.420
-     - ``img_ready`` to ``u_drain.valid_copy_q$_DFF_PN0_/D``
+     - +0.395
+     - ``img_ready`` to ``u_drain.data_q[59]$_DFF_PN0_/D``
    * - top, final
      - lane ports
      - 424
      - 0
-     - +1.652
-     - ``u_lane2/scan_out[1]`` to ``scan_out[5]``
+     - +1.603
+     - ``u_lane0/scan_out[0]`` to ``scan_out[0]``
    * - top, final
      - half cycle reads
      - 384
      - 0
-     - +2.563
+     - +2.206
      - ``u_acc_bank0.u_macro/dout0[22]`` to ``u_drain.capture_q[22]$_DFF_P_/D``
    * - top, final
      - sram gate enables
      - 16
      - 0
-     - +2.402
-     - ``u_core_reset_sync.stage2$_DFF_PN0_/Q`` to ``u_line_bank3.u_port1_gate.u_cell/GATE``
+     - +2.969
+     - ``u_core_reset_sync.stage2$_DFF_PN0_/Q`` to ``u_line_bank0.u_port0_gate.u_cell/GATE``
    * - top, final
      - reset
      - 1803
      - 0
-     - +2.476
+     - +2.463
      - ``u_core_reset_sync.stage2$_DFF_PN0_/Q`` to ``u_lane3/core_rst_n``
    * - top, final
      - none listed
@@ -642,15 +676,15 @@ lane's views, so the lane's own classes show in the lane's rows.
      - worst of the level
      -
      -
-     - +0.410
+     - +0.390
      -
 
 The image drain's ports go from -0.914 ns at the trial's global route to
-+0.420 ns on the final layout (``img_ready`` to the copied valid flag), the
-geometry unit from -0.537 to +0.412 ns and the lane's interpolation and
-rotation from +0.126 to +0.364 ns (the lane's final worst is +0.190 ns).
-Only the drain's change is in the RTL; the geometry unit and the lane close
-in the flow (the specification's section "What the builds decided").
++0.395 ns on the final layout, the geometry unit from -0.537 to +0.486 ns
+and the lane's interpolation and rotation from +0.126 to +0.193 ns, which is
+the lane's final worst. Only the drain's change is in the RTL; the geometry
+unit and the lane close in the flow (the specification's section "What the
+builds decided").
 
 Equivalence with release 1.4
 ----------------------------
@@ -671,7 +705,7 @@ Timing, release 1.4 against release 1.5
 
 Flat timing across both levels (ns), release 1.4 at 12.5 ns against release
 1.5 at 10.0 ns and at 12.5 ns (``make LEVEL=bpa_top flat-timing`` and
-``flat-timing-80`` on rec15).
+``flat-timing-80`` in release15-3).
 
 .. list-table::
    :header-rows: 1
@@ -682,46 +716,45 @@ Flat timing across both levels (ns), release 1.4 at 12.5 ns against release
      - Release 1.5, 12.5 ns
    * - Setup, functional, slow / fast
      - +0.164 / +3.856
-     - +0.193 / +2.042
-     - +2.693 / +4.542
+     - +0.193 / +2.048
+     - +2.693 / +4.548
    * - Hold, functional, slow / fast
      - +0.448 / +0.091
-     - +0.555 / +0.123
-     - +0.555 / +0.123
+     - +0.536 / +0.121
+     - +0.536 / +0.121
    * - Setup, shift, slow / fast
      - +14.800 / +18.144
-     - +13.164 / +17.612
-     - +13.164 / +17.612
+     - +14.401 / +17.995
+     - +14.401 / +17.995
    * - Hold, shift, slow / fast
      - +0.448 / +0.091
-     - +0.468 / +0.123
-     - +0.468 / +0.123
+     - +0.483 / +0.121
+     - +0.483 / +0.121
    * - Insertion, slow
      - 4.115
-     - 4.548
-     - 4.548
+     - 4.368
+     - 4.368
    * - Skew, slow / fast
      - 0.416 / 0.158
-     - 0.482 / 0.190
-     - 0.482 / 0.190
+     - 0.504 / 0.166
+     - 0.504 / 0.166
    * - Hold cells, share of cell area
      - 0.66%
-     - 0.45%
-     - 0.45%
+     - 0.59%
+     - 0.59%
    * - Top sign-off setup / hold
      - +0.789 / +0.081
-     - +0.419 / +0.123
+     - +0.423 / +0.105
      - not run
    * - Lane sign-off setup / hold
      - +0.312 / +0.085
      - +0.340 / +0.092
      - not run
 
-Every check of flat timing passes at both periods, the lane budgets and
-the reset report included. The largest clock-pin slew at the top's own pins
-is 0.356 ns at the slow corner (the geometry unit's operand gate), and
-sign-off's typical figures are 137.2 ps at the top and 145.6 ps in the lane,
-against 150 ps.
+Flat timing passes every check at 10.0 ns but the lane budget of the
+request outputs (below), and at 12.5 ns every check passes, the lane budgets included, since the request outputs' budget follows the period (10.7 ns there). Sign-off's
+clock-pin slew at the typical corner is 133.5 ps at the top and 145.6 ps in
+the lane, against 150 ps.
 
 .. list-table:: Worst paths by mode and corner
    :header-rows: 1
@@ -738,33 +771,34 @@ against 150 ps.
      - ``img_ready`` to the drain's copied valid flag
    * - Hold, functional, slow
      - the drain's stage valid flag to its gated capture registers
-     - ``rl_data`` to the loader's bank words
+     - the APB reset synchronizer to the APB side's read data
    * - Hold, functional, fast
      - the drain's stage valid flag to its gated capture registers
-     - ``apb_paddr`` to the APB side's index register
+     - the geometry unit's staging word to its queue entry
    * - Setup, shift, slow and fast
      - ``core_rst_n`` to the APB side's core reset flag
-     - ``core_rst_n`` to the APB side's core reset flag
+     - ``core_rst_n`` to the APB side's core release flag
    * - Hold, shift, fast
      - the drain's stage valid flag to its gated capture registers
-     - ``apb_paddr`` to the APB side's index register
+     - the geometry unit's staging word to its queue entry
 
 Hand-off read-back
 ------------------
 
-On rec15 all 46 read-backs of the top's hand-off SDCs pass, the functional
-slow corner with +0.3041 ns read back against +0.3028 ns in the router's
-timer on the routed database (1.3 ps apart), and the lane's pass as well.
+All 46 read-backs of the top's hand-off SDCs pass in the clean-clone
+builds, the functional slow corner with +0.4469 ns read back against
++0.4480 ns in the router's timer on the routed database (1.1 ps apart), and
+the lane's pass as well.
 
 Power at 100 and 80 MHz
 -----------------------
 
 Sign-off's power check at the typical corner on the workload. The 100 MHz
-figures come from rec15's sign-off runs, the 80 MHz figures from
-``make LEVEL=bpa_lane power-80`` and ``make LEVEL=bpa_top power-80`` on the
-same layouts. The top's run at 12.5 ns counts each lane at its own run's
-power, which is the 100 MHz run's 11.45 mW, so the top at 80 MHz with the
-lanes at their 80 MHz power is 132.71 - 4 x (11.45 - 9.18) = 123.6 mW.
+figures come from release15-2's sign-off runs, the 80 MHz figures from its
+``make LEVEL=bpa_lane power-80`` and ``make LEVEL=bpa_top power-80``. The
+top's run at 12.5 ns counts each lane at its own run's power, which is the
+100 MHz run's 11.45 mW, so the top at 80 MHz with the lanes at their 80 MHz
+power is 133.24 - 4 x (11.45 - 9.18) = 124.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -775,8 +809,8 @@ lanes at their 80 MHz power is 132.71 - 4 x (11.45 - 9.18) = 123.6 mW.
      - Release 1.5, 80 MHz
    * - Top with the lanes
      - 124.08
-     - 142.28 (goal 148.0)
-     - 132.71 as sign-off counts it, 123.6 with the lanes at 80 MHz
+     - 142.94 (goal 148.0)
+     - 133.24 as sign-off counts it, 124.1 with the lanes at 80 MHz
    * - A lane
      - 9.17
      - 11.45 (goal 12.0)
@@ -787,31 +821,30 @@ lanes at their 80 MHz power is 132.71 - 4 x (11.45 - 9.18) = 123.6 mW.
      - 48.0, 14.65, 45.80
    * - Top's clock tree
      - 7.13
-     - 8.18
-     - 6.55
+     - 8.94
+     - 7.17
    * - Top's registers
      - 4.63
-     - 5.78
-     - 4.65
+     - 5.77
+     - 4.63
    * - Top's combinational cells
      - 12.99
-     - 16.30
-     - 13.06
+     - 16.22
+     - 12.99
 
-At 100 MHz the top's dynamic power is 1.17 times release 1.4's at 80 MHz
-against the 1.25 of the clock, and a lane's 1.25 times; at 80 MHz the lane
-takes release 1.4's power. The sixteen SRAM clock gates save 26.27 mW at
-100 MHz (``runs/sram_toggle_rates.rst``, ``make sram-toggle-rates`` at
-10.0 ns), and every gated register group keeps its idle share of release 1.4
-(``make register-activity``), since the function is unchanged cycle for
-cycle. Every SRAM figure is an estimate, since the kit gives only a typical
-Liberty for the macro.
+At 100 MHz a lane's power is 1.25 times release 1.4's, as the clock, and at
+80 MHz the lane takes release 1.4's power. The sixteen SRAM clock gates save
+26.27 mW at 100 MHz (``runs/sram_toggle_rates.rst``, ``make
+sram-toggle-rates`` at 10.0 ns), and every gated register group keeps its
+idle share of release 1.4 (``make register-activity``), since the function
+is unchanged cycle for cycle. Every SRAM figure is an estimate, since the
+kit gives only a typical Liberty for the macro.
 
 Reset tree and lane budgets
 ---------------------------
 
 The designed reset tree delivers the released core reset to the lane pins
-at 4.347, 3.076, 4.100 and 4.727 ns at the slow corner (limit 5.5 ns, lane
+at 4.279, 2.968, 4.305 and 4.736 ns at the slow corner (limit 5.5 ns, lane
 budget 6.5 ns), and recovery and removal are met at every core flop at both
 corners (``doc/reset_report.rst``). The lane budgets against what the
 assembled top delivers at the slow corner, late side:
@@ -825,77 +858,88 @@ assembled top delivers at the slow corner, late side:
      - Margin (ns)
    * - ``core_rst_n``
      - 6.5
-     - 4.727
-     - 1.773
+     - 4.736
+     - 1.764
    * - ``scan_in``, ``scan_out``
      - 7.0, 7.0
-     - 6.423, 6.342
-     - 0.577, 0.658
+     - 6.442, 6.490
+     - 0.558, 0.510
    * - ``geo_*``, ``ctl_start``, ``ctl_first``, ``ctl_void``, ``dr_*``
      - 6.6
-     - 6.152
-     - 0.448
+     - 6.268
+     - 0.332
    * - ``ctl_busy``, ``ctl_done``
      - 7.2
-     - 6.232
-     - 0.968
+     - 6.450
+     - 0.750
    * - ``gq_grant``
      - 2.4
-     - 1.181
-     - 1.219
+     - 1.361
+     - 1.039
    * - ``gq_*`` requests
      - 8.2
-     - 7.410
-     - 0.790
+     - 7.947
+     - 0.253, under the 0.3 ns that must be spare
    * - ``gd_*``
      - 7.3
-     - 6.174
-     - 1.126
+     - 6.566
+     - 0.734
    * - ``acc_*`` to the SRAM
      - 7.2
-     - 2.468
-     - 4.732
+     - 2.034
+     - 5.166
    * - ``acc_dout1``
      - 6.75
-     - 5.862
-     - 0.888
+     - 5.976
+     - 0.774
 
-Across the builds of this release what the top delivers moved by up to
-0.5 ns from one layout to the next, more than the budgets' own changes.
+What the top needs after the request pins is the spare of the top's
+arbitration path over the lane's own slack on its request outputs: the top's
+repair sees the lane's timing view, not the budget, so the figure moved with
+the budget and the layout, from 7.41 to 8.02 ns across this release's
+builds. The arbitration cycle meets in one cycle in flat timing (+0.476 ns
+at the top with the lane's views).
 
 Spare cells
 -----------
 
-The top has 229 groups (10.26% of its standard-cell area), 158 of them
-among the control logic, and the lane 9. Every control cell lies within
-35.2 um of a group (limit 55 um), every other cell within 248.8 um (limit
-250) and the lane's within 113.4 um (limit 120). The spare stage sized 468
-control gates for a tap and buffered 16 that no drive of their kind lets
-meet the rule; the end of global route sized 50 more and buffered 4, and
-the post-route ECO sized 12 on the extracted wires. On the final layout all
-1,485 control outputs meet the tap rule, and every size that the spare stage
-gave is still there (``make LEVEL=bpa_top spare-report``); the report fails
-on a gate that a later stage sized put back to its weak drive.
+The top has 229 groups (10.25% of its standard-cell area), 158 of them
+among the control logic, and the lane 9 (1.45%). Every control cell lies
+within 22.5 um of a group (limit 55 um), every other cell within 248.8 um
+(limit 250) and the lane's within 113.4 um (limit 120). The spare stage
+sized 468 control gates for a tap and buffered 16 that no drive of their
+kind lets meet the rule; the end of global route sized 48 more and buffered
+3, and the post-route ECO sized 12 on the extracted wires and buffered 1. On
+the final layout all 1,485 control outputs meet the tap rule, and every size
+that the spare stage gave is still there (``make LEVEL=bpa_top
+spare-report``); the report fails on a gate that a later stage sized put
+back to its weak drive.
 
 Other checks
 ------------
 
-On rec15 every project check of ``make signoff`` passed: scan shift through
-every chain at both levels, the four-state reset check, equivalence of both
-stitched netlists, the floorplan and LEF checks, the revision checks reading
-0x05 with the revision geometry, the spare reports and their failing cases,
-the SRAM and register gate cases, the mutant proof of the sequencer
-survivor, the unit equivalence, the full-mask ECO exercises at both levels
-and the metal-only exercise on a copy of the top. The metal-only exercise's
-hold margin is 0.125 ns by the plan's rule (2 ps above the worst fast hold
-slack of +0.123 ns); it wired in two spare buffers, on ``apb_paddr`` to the
-APB side's index register, and its frozen check passed. Mutants: top 100%
-and 90% (survivors 93, the pulse counter counting outside a pulse, which
-``make mutant-equivalence`` proves invisible, and 97, the return-buffer
-context gate of release 1.4's survivor 95, still without a decided proof),
-lane 100% and 100%. Coverage at the top 100% of lines and 99.5% of
-branches, in the lane 100% and 100%. Cells at synthesis: top 10,183
-(release 1.4: 9,998), lane 9,130 (8,717).
+In release15-3 every other project check of ``make signoff`` passed: the
+clock and reset report cases and the gated-pin case, the lane bench on the
+routed lane, scan shift through every chain at both levels, the four-state
+reset check, the floorplan checks, equivalence of both stitched netlists,
+the spare reports and their failing cases, the LEF checks, the revision
+checks reading 0x05 with the revision geometry and its failing case, the
+SRAM toggle rates and the SRAM and register gate cases, the register
+activity, the mutant proof of the sequencer survivor, the unit equivalence
+and its failing case, the power-only runs at 12.5 ns, the full-mask ECO
+exercises at both levels and the metal-only exercise on a copy of the top.
+The metal-only exercise's hold margin is 0.123 ns by the plan's rule (2 ps
+above the worst fast hold slack of +0.121 ns); it wired in two spare buffers,
+on the geometry unit's staging words to its queue entries, and its frozen
+check and its failing case passed. Mutants: top 100% and 90% (survivors 93,
+the pulse counter counting outside a pulse, which ``make
+mutant-equivalence`` proves invisible, and 97, the return-buffer context
+gate of release 1.4's survivor 95, still without a decided proof); the lane,
+judged by the top's bench alone at a release, 93.3% and 95% (survivors 12,
+29 and 92, which the lane's own bench catches, as on release 1.4's RTL).
+Coverage at the top 100% of lines and 99.5% of branches, in the lane 100%
+and 100%. Cells at synthesis: top 10,183 (release 1.4: 9,998), lane 9,130
+(8,717); placed, top 25,566 and lane 10,387.
 
 Not run
 -------
