@@ -3,12 +3,13 @@ Integration notes
 
 ``bpa_top`` is delivered as a hard block of 3,488.2 by 2,189.6 um, routed on
 met1 to met5, with four copies of the hardened lane ``bpa_lane`` and eight
-SRAM macros inside. The current release is 1.4, a new base revision built
-from the RTL at both levels with release 1.0's outline, pins and pin order,
-which takes less power than release 1.3 with the same function (see Release
-1.4 below). The figures below come from release 1.0 (commit 7057af7), whose
-record is ``runs/release_1.0.rst``, unless another run is named; the
-sections on releases 1.2 to 1.4 give what changed.
+SRAM macros inside. The current release is 1.5, a 100 MHz speed grade in a new
+base revision built from the RTL at both levels with release 1.0's outline,
+pins and pin order, and with release 1.4's function cycle for cycle (see
+Release 1.5 below). The same views serve an 80 MHz chip. The figures below
+come from release 1.0 (commit 7057af7), whose record is
+``runs/release_1.0.rst``, unless another run is named; the sections on
+releases 1.2 to 1.5 give what changed.
 
 Views
 -----

@@ -135,16 +135,18 @@ A line is 512 beats. A beat is transferred in a cycle where ``rl_valid`` and
 ``rl_valid`` may rise or fall in any cycle; ``rl_data`` and ``rl_last`` are
 only read in a transfer cycle.
 
-``rl_ready`` is low while the core is in reset and in the first cycle after
-its release, then high while the loader can take a beat. It is low while both
-line halves hold lines that the lanes have not finished with. It is computed
-from the loader's next state, so it is already low in the cycle after the
-beat that fills the second half.
+``rl_ready`` is low while the core is in reset, and rises at the third rising
+edge of ``core_clk`` after ``core_rst_n`` rises. It is then high while the
+loader can take a beat. It is low while both line halves hold lines that the
+lanes have not finished with. It is computed from the loader's next state, so
+it is already low in the cycle after the beat that fills the second half.
 
 A line whose ``rl_last`` arrives on a beat other than 511, or whose beat 511
 has no ``rl_last``, is malformed. Its beats are written up to the point of
-detection, the loader discards every further beat through the next
-``rl_last`` (with ``rl_ready`` high), and the line is paired with the next
+detection. A line whose ``rl_last`` comes on a beat before 511 ends at that
+beat, and the next beat begins a new line. After a beat 511 without
+``rl_last`` the loader discards every further beat through the next
+``rl_last`` (with ``rl_ready`` high). A malformed line is paired with the next
 geometry record as a void pulse, in which every pixel is out of range. The
 interrupt flag ``LINE_ERROR`` is set and ``LINE_DROPS`` counts it.
 
@@ -191,13 +193,13 @@ access completes.
 Registers
 ---------
 
-Registers live in the core domain. Offsets are byte addresses. Reads of
-write-only fields return zero. A write to a read-only register has no effect
-and no error. Release 1.1 adds ``PULSE_LIMIT`` and bit 3 of ``IRQ_STATUS``
-and ``IRQ_ENABLE``, and release 1.2 keeps them. Release 1.0 has none of them:
-there bits 31:3 of both words read zero, and 0x04C is outside the register
-map. Release 1.3 adds bit 1 of ``CTRL``, which reads zero in earlier
-releases.
+Registers live in the core domain. Offsets are byte addresses. Bits outside a
+register's fields read 0. Reads of write-only fields return zero. A write to a
+read-only register has no effect and no error. Release 1.1 adds
+``PULSE_LIMIT`` and bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and release
+1.2 keeps them. Release 1.0 has none of them: there bits 31:3 of both words
+read zero, and 0x04C is outside the register map. Release 1.3 adds bit 1 of
+``CTRL``, which reads zero in earlier releases.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +221,8 @@ releases.
      - ``CTRL``
      - RW
      - Bit 0 ``RUN``: pulses start only while it is set. Clearing it lets
-       the pulse in progress and any drain finish, then holds the sequencer.
+       the pulse in progress finish, and the tile's drain when that pulse is
+       the tile's last, then holds the sequencer.
        From release 1.3 bit 1 ``HALT_ON_ERROR``: while it is set, a
        ``LINE_ERROR`` or ``PULSE_OVERRUN`` clears ``RUN`` and holds it clear
        (see Halt on error). Reset 0, by the core reset only.
@@ -227,9 +230,11 @@ releases.
      - ``STATUS``
      - RO
      - Bit 0 ``TILE_ACTIVE`` (a tile has started and not yet drained),
-       bit 1 ``PULSE_ACTIVE``, bit 2 ``DRAINING``, bit 3 ``RESYNC``,
+       bit 1 ``PULSE_ACTIVE``, bit 2 ``DRAINING``, bit 3 ``RESYNC`` (set only
+       in the discard after a core reset),
        bits 5:4 ``QUEUE_COUNT`` (records waiting, 0 to 2),
-       bits 7:6 ``LINES_READY`` (loaded lines not yet started, 0 to 2),
+       bits 7:6 ``LINES_READY`` (loaded lines not yet started, 0 to 2; a
+       malformed line counts from the beat that shows it malformed),
        bit 8 ``GEOMETRY_READY`` (the lanes hold the next pulse's coefficients).
    * - 0x00C
      - ``IRQ_STATUS``
@@ -238,7 +243,10 @@ releases.
        bit 1 ``LINE_ERROR`` (a malformed line), bit 2 ``PUSH_ERROR`` (a push
        was refused), and from release 1.1 bit 3 ``PULSE_OVERRUN`` (a pulse
        ran longer than ``PULSE_LIMIT``). Writing 1 clears a bit; an event in
-       the same cycle as its clear sets it. Reset 0.
+       the same cycle as its clear sets it. ``TILE_DONE`` reads set from the
+       third cycle after the cycle in which the tile's last pixel is taken,
+       and ``LINE_ERROR`` from the second cycle after the beat that shows the
+       line malformed. Reset 0.
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -265,48 +273,51 @@ releases.
      - ``GEO_R0``
      - RW
      - Range R0 of lane 0's pixel 0, bins, 12 integer and 20 fraction bits.
+       Reset 0.
    * - 0x024
      - ``GEO_D1``
      - RW
-     - First difference D1 of range along lane 0, same format.
+     - First difference D1 of range along lane 0, same format. Reset 0.
    * - 0x028
      - ``GEO_D2``
      - RW
      - Second difference D2 along a lane, 4 integer and 28 fraction bits.
+       Reset 0.
    * - 0x02C
      - ``GEO_E1``
      - RW
-     - First difference E1 of R0 across lanes, 12.20 format.
+     - First difference E1 of R0 across lanes, 12.20 format. Reset 0.
    * - 0x030
      - ``GEO_E2``
      - RW
-     - Second difference E2 of R0 across lanes, 12.20 format.
+     - Second difference E2 of R0 across lanes, 12.20 format. Reset 0.
    * - 0x034
      - ``GEO_F1``
      - RW
-     - Difference F1 of D1 across lanes, 12.20 format.
+     - Difference F1 of D1 across lanes, 12.20 format. Reset 0.
    * - 0x038
      - ``PULSE_COUNT``
      - RO
-     - Bits 15:0, pulses finished in the current tile.
+     - Bits 15:0, pulses finished in the current tile. Returns to 0 when
+       the tile's last pixel has been taken. Reset 0.
    * - 0x03C
      - ``TILE_COUNT``
      - RO
-     - Bits 15:0, tiles drained since reset, wrapping.
+     - Bits 15:0, tiles drained since reset, wrapping. Reset 0.
    * - 0x040
      - ``LINE_DROPS``
      - RO
-     - Bits 15:0, malformed lines since reset, saturating.
+     - Bits 15:0, malformed lines since reset, saturating. Reset 0.
    * - 0x044
      - ``LAST_PULSE_CYCLES``
      - RO
      - Bits 15:0, cycles of the last pulse, from the lanes' start to the
-       last accumulator write of the pulse, both counted.
+       last accumulator write of the pulse, both counted. Reset 0.
    * - 0x048
      - ``MAX_PULSE_CYCLES``
      - RW
      - Bits 15:0, the longest pulse since reset or since the last write to
-       this register, which clears it.
+       this register, which clears it. Reset 0.
    * - 0x04C
      - ``PULSE_LIMIT``
      - RW
@@ -395,9 +406,9 @@ real-time bound is broken.
 While ``HALT_ON_ERROR`` is set and ``LINE_ERROR`` or ``PULSE_OVERRUN`` is set
 in ``IRQ_STATUS``, ``RUN`` is clear, and a ``CTRL`` write that keeps
 ``HALT_ON_ERROR`` set cannot set it. The event that sets either flag clears
-``RUN`` at the clock edge that sets the flag. Clearing ``RUN`` in this way acts
-as a write of 0 does: the pulse in progress and any drain finish, and no
-further pulse starts, so no further geometry record is consumed.
+``RUN`` at the clock edge that sets the flag. Clearing ``RUN`` in this way
+acts as a write of 0 does (see ``CTRL``), so no further pulse starts and no
+further geometry record is consumed.
 
 The halt does not stop the loader. ``rl_ready`` behaves as with the halt
 clear: the loader finishes a discard and fills its free line halves, then

@@ -4,10 +4,12 @@ SAR back-projection accumulator
 The block forms a SAR image tile of 1,024 pixels by back-projection. Each
 range-compressed line (one pulse) adds its contribution to every pixel of the
 tile. It is built in sky130 (sky130_fd_sc_hd, with sky130_sram_macros) at
-80 MHz as a two-level hierarchy: the top ``bpa_top`` and four copies of the
-hardened lane partition ``bpa_lane`` (instances ``u_lane0`` to ``u_lane3``).
-All eight SRAMs are instances of ``sky130_sram_2kbyte_1rw1r_32x512_8`` (512 x
-32, one read-write port and one read port) and sit at the top.
+100 MHz (``core_clk`` at 10.0 ns, from release 1.5) as a two-level hierarchy:
+the top ``bpa_top`` and four copies of the hardened lane partition ``bpa_lane``
+(instances ``u_lane0`` to ``u_lane3``). All eight SRAMs are instances of
+``sky130_sram_2kbyte_1rw1r_32x512_8`` (512 x 32, one read-write port and one
+read port) and sit at the top. The same views serve an 80 MHz chip, which
+times the layout at 12.5 ns.
 
 Ports and registers are specified in the interface document, which this
 specification relies on.
@@ -212,8 +214,9 @@ Line loader
 Beat m of a line carries bins 2m and 2m + 1. Bin k goes to line bank k mod 4
 at address {h, k div 4}, where h is the half being written (address bit 8).
 Even beats write banks 0 and 1, odd beats banks 2 and 3, each through port 0.
-A half is free when no started or waiting pulse uses it. The loader writes
-the halves alternately, beginning with half 0 after reset.
+A half is free when no started or waiting pulse uses it. A void pulse holds
+its line's half until it ends, as any pulse does. The loader writes the halves
+alternately, beginning with half 0 after reset.
 
 The loader has three states: writing a line, discarding, and waiting for a
 free half. Beats are accepted while writing or discarding. See the interface
@@ -279,9 +282,10 @@ pulse among them, takes 521 to 525.
 The stepper offers the next pixel in every cycle. The lane takes it into the
 return buffer when the buffer has a free entry and, if the pixel needs a
 request, when no request is waiting or the waiting one sees its grant in that
-cycle. A pixel that needs no request therefore enters behind a waiting one
-and waits in the buffer behind earlier pixels, so samples stay in pixel order.
-A pixel leaves the buffer at most every second cycle, once its data are in.
+cycle. A pixel that needs no request therefore enters behind a waiting one and
+waits in the buffer behind earlier pixels, so samples stay in pixel order. A
+pixel leaves the buffer at most every second cycle, once its data are in. An
+entry that a pixel leaves is free from the next cycle.
 
 Arbitration
 ~~~~~~~~~~~
@@ -439,7 +443,7 @@ Clocking
      - Scan shift
      - Sinks
    * - ``core_clk``
-     - 12.5 ns
+     - 10.0 ns (12.5 ns in an 80 MHz chip)
      - 50 ns
      - Every macro clock pin, lane flop and top flop except APB
    * - ``apb_clk``
